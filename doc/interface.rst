@@ -1,0 +1,183 @@
+Noise mitigation block: interface
+=================================
+
+This document gives what is seen at the ports and in the configuration and
+status registers of ``noise_mitigation``, and the outcome wherever two
+requests meet on one resource. Stream timing, formats and arithmetic are in
+doc/plan.rst. Every port is a scalar or a packed vector, inputs are driven
+by a ``sg13g2_buf_4`` and outputs load 10 fF.
+
+Ports
+-----
+
+=====================  ===  ======  ========  =====  ======================
+port                   dir  width   clock     edge   budget
+=====================  ===  ======  ========  =====  ======================
+``clk``                in   1                 west
+``rst_n``              in   1       async     west
+``afe_valid``          in   1       clk       west   5.0 ns in
+``afe_sample_0``       in   12      clk       west   5.0 ns in
+``afe_sample_1``       in   12      clk       west   5.0 ns in
+``mains_zc``           in   1       async     west
+``cln_valid``          out  1       clk       notch  3.5 ns out
+``cln_sample_0``       out  16      clk       notch  3.5 ns out
+``cln_sample_1``       out  16      clk       notch  3.5 ns out
+``tone_valid``         in   1       clk       notch  3.5 ns in
+``tone_first``         in   1       clk       notch  3.5 ns in
+``tone_i``             in   16      clk       notch  3.5 ns in
+``tone_q``             in   16      clk       notch  3.5 ns in
+``eqe_i``              in   10      clk       south  4.5 ns in
+``eqe_q``              in   10      clk       south  4.5 ns in
+``rmd_valid``          in   1       clk       south  4.5 ns in
+``rmd_last``           in   1       clk       south  4.5 ns in
+``rmd_sample_0``       in   12      clk       south  4.5 ns in
+``rmd_sample_1``       in   12      clk       south  4.5 ns in
+``rmd_ready``          out  1       clk       south  4.5 ns out
+``rmd_req``            out  1       clk       south  4.5 ns out
+``rmd_req_lane``       out  3       clk       south  4.5 ns out
+``rmd_req_start``      out  24      clk       south  4.5 ns out
+``wht_valid``          out  1       clk       south  4.5 ns out
+``wht_first``          out  1       clk       south  4.5 ns out
+``wht_i``              out  16      clk       south  4.5 ns out
+``wht_q``              out  16      clk       south  4.5 ns out
+``ring_clk``           in   1                 south
+``ring_rst_n``         in   1       async     south
+``ring_in``            in   1       ring_clk  south  16 ns in
+``ring_shift``         in   1       ring_clk  south  16 ns in
+``ring_update``        in   1       ring_clk  south  16 ns in
+``ring_out``           out  1       ring_clk  south  16 ns out
+``scan_en``            in   1       static    south  16 ns in (shift)
+``scan_mode``          in   1       static    south  16 ns in (shift)
+``scan_in``            in   8       scan      south  16 ns in (shift)
+``scan_out``           out  8       scan      south  16 ns out (shift)
+=====================  ===  ======  ========  =====  ======================
+
+Samples
+-------
+
+A pair presented with ``afe_valid`` high in cycle c is accepted when
+``cln_valid`` is high in cycle c + 1. Its cleaned pair is on ``cln_*``
+during the third advancing cycle after that one (see Stream timing in
+doc/plan.rst). ``cln_sample_*`` and ``wht_*`` hold between loads. In reset,
+and until the ports open, ``cln_valid`` is low and ``cln_sample_*`` is zero.
+
+Tones
+-----
+
+``tone_*`` and ``eqe_*`` are sampled in advancing cycles only. A tone
+accepted in advancing cycle j appears on ``wht_*`` with ``wht_valid`` high
+in advancing cycle j + 6. ``wht_valid`` is low in an advancing cycle whose
+tone slot six cycles earlier was empty, and ``wht_i``, ``wht_q`` and
+``wht_first`` then hold.
+
+Re-modulated decisions
+----------------------
+
+========================  ================================================
+signal                    rule
+========================  ================================================
+``rmd_req``               high from the cycle after a claim until the
+                          advancing cycle of the 512th transfer
+``rmd_req_lane``          lane of the request, held while ``rmd_req``
+``rmd_req_start``         pair number of window pair 0, held while
+                          ``rmd_req``
+``rmd_ready``             high in an advancing cycle of a request when no
+                          transfer was accepted in the previous advancing
+                          cycle
+``rmd_valid``             may rise and fall at will, a transfer happens
+                          when both are high
+``rmd_last``              high with the 512th transfer only
+========================  ================================================
+
+Between requests ``rmd_req_lane`` and ``rmd_req_start`` hold their last
+values. The re-modulator may take as long as it needs, and the block keeps
+cancelling meanwhile with the lane's old template.
+
+Configuration and status
+------------------------
+
+The ring holds the configuration in bits 0 to ``CFG_BITS - 1`` and the
+status above it. Fields are listed from bit 0 upwards, lane by lane. The
+first bit shifted in ends in the top bit of the ring, so after
+``CFG_BITS + STS_BITS`` shifts the first bit shifted in is bit 0.
+
+Configuration, for each lane l at base ``26 * l``:
+
+========  =====  ======================================================
+offset    bits   field
+========  =====  ======================================================
+0         1      ``enable``, tracker setting
+1         3      ``step``, template averaging step code, set at window
+4         22     ``phase``, tracker setting
+========  =====  ======================================================
+
+then at base ``26 * LANES``:
+
+========  =====  ======================================================
+offset    bits   field
+========  =====  ======================================================
+0         12     ``tolerance``, lock tolerance in pairs, tracker setting
+12        3      ``power_step``, noise power averaging step code, set at
+                 ``tone_first``
+15        16     ``power_init``, power written to every tone after a main
+                 reset
+========  =====  ======================================================
+
+Status, at base ``CFG_BITS``:
+
+========  =====  ======================================================
+offset    bits   field
+========  =====  ======================================================
+0         1      ``locked``
+1         22     ``period``, last measured mains period in pairs
+========  =====  ======================================================
+
+then for each lane l at base ``CFG_BITS + 23 + 24 * l``:
+
+========  =====  ======================================================
+offset    bits   field
+========  =====  ======================================================
+0         8      ``skipped``, windows skipped while claimed, saturating
+8         8      ``missed``, windows that found no capture buffer,
+                 saturating
+16        8      ``updates``, completed updates, wrapping
+========  =====  ======================================================
+
+then at base ``CFG_BITS + 23 + 24 * LANES``:
+
+========  =====  ======================================================
+offset    bits   field
+========  =====  ======================================================
+0         8      ``framing``, updates with a wrong ``rmd_last``,
+                 saturating
+========  =====  ======================================================
+
+Every field is zero after a main reset, and the image is zero after a ring
+reset.
+
+Requests that meet
+------------------
+
+=====================================  ====================================
+meeting                                outcome
+=====================================  ====================================
+engine claim and window due, same      the window opens, the engine waits
+lane and cycle                         until the window has closed
+window due while the lane is claimed   skipped and counted, the update runs
+                                       to its end
+window due while the lane is in a      ignored
+window
+two windows due in one cycle, one      lower lane index takes the buffer of
+free buffer                            lower index, the other is missed
+buffer released, several lanes         oldest stamp first, lower index on a
+missed                                 tie
+whitener read and write-back, one      the write-back takes a slot of the
+word                                   four-cycle group with no read; every
+                                       read sees every earlier update
+ring update during a transfer          held until the transfer ends
+ring reset during a transfer           the whole new image or nothing
+main reset during a ring update        the reload after release copies the
+                                       image that is stable at that time
+crossing and lane disabled while       reservation passed on at the
+reserved                               crossing
+=====================================  ====================================

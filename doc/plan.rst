@@ -1,0 +1,405 @@
+Noise mitigation block
+======================
+
+The block ``noise_mitigation`` removes mains-synchronous impulse noise from
+the received sample stream of the AV2-band powerline modem, and whitens the
+FFT tones by their measured noise power. It sits between the rate converter
+and the FFT on the sample side, and between the FFT and the demapper on the
+tone side. It is hardened flat in IHP SG13G2 with a main clock ``clk`` of
+100 MHz and a configuration ring clock ``ring_clk`` of 25 MHz. The
+requirements are in the document "Noise mitigation block: requirements".
+This specification, with doc/interface.rst, is the reference for the RTL,
+the reference model in model/ and the testbench.
+
+Names
+-----
+
+========================  ==================================================
+item                      name
+========================  ==================================================
+level and top module      ``noise_mitigation``
+main clock and reset      ``clk`` (100 MHz), ``rst_n`` (active low)
+ring clock and reset      ``ring_clk`` (25 MHz, asynchronous), ``ring_rst_n``
+modes                     ``func``, ``shift`` (scan shift, 25 MHz)
+sizing parameter          ``LANES`` (3 to 5), default 4
+stall enable copies       registers named ``stall_en_*``
+broadcast nets            nets named ``bcast_*``
+========================  ==================================================
+
+Number formats
+--------------
+
+Every value is two's complement unless it is called unsigned. A format QI.F
+has I integer bits, including the sign, and F fraction bits.
+
+=====================  ======  ========  ===================================
+quantity               bits    format    note
+=====================  ======  ========  ===================================
+ADC sample             12      Q12.0     ``afe_sample_*``, ``rmd_sample_*``
+cleaned sample         16      Q12.4     ``cln_sample_*``, capture words
+template sample        16      Q12.4     two a template word
+gain                   10      Q1.9      range -1 to 511/512
+FFT tone               16      Q16.0     ``tone_i``, ``tone_q``
+decision error         10      Q10.0     ``eqe_i``, ``eqe_q``
+noise power            16      unsigned  four a power word
+whitened tone          16      Q16.0     ``wht_i``, ``wht_q``
+=====================  ======  ========  ===================================
+
+Two operators are used throughout. ``rnd(v, s)`` rounds half up while it
+drops ``s`` fraction bits, and is ``floor((v + 2^(s-1)) / 2^s)``, an
+arithmetic right shift of ``v + 2^(s-1)``. ``sat16(v)`` clamps to the range
+-32768 to 32767, and ``usat16(v)`` clamps to 0 to 65535. Every narrowing is
+written below with both, and intermediate values are exact.
+
+An averaging step is coded in three bits as ``code``, and its shift is
+``k = min(code + 2, 8)``, so codes 0 to 6 give k = 2 to 8 and code 7 gives 8.
+
+Stream timing
+-------------
+
+The receive chain advances on one strobe. ``afe_valid`` is registered at the
+west edge, and that register, replicated as the ``stall_en_*`` copies, is
+the stall enable of the whole main domain. A clock cycle in which the stall
+enable is high is an *advancing cycle*. Every pipeline register, SRAM enable
+and counter of the main domain changes state only at the end of an
+advancing cycle. The exceptions are the AFE port registers that make the
+stall enable, the synchronizers, the reset logic, the configuration
+crossing, and the noise power fill after reset.
+
+The stall enable is loaded with ``afe_valid & ports_open`` at every clock
+edge. ``ports_open`` is low in reset and until the configuration has been
+copied and the noise power memory filled (see Resets). ``cln_valid`` is a
+copy of the stall enable, so a pair presented with ``afe_valid`` in cycle c
+has been accepted exactly when ``cln_valid`` is high in cycle c + 1. The
+tone, decision-error and re-modulator inputs are sampled only in advancing
+cycles, that is, in cycles in which ``cln_valid`` is high.
+
+Advancing cycles are numbered n = 0, 1, 2 and so on from the opening of the
+ports. Pair n is the pair that is held in the AFE port register during
+advancing cycle n. The pair counter gives pair n the number n modulo 2^24.
+
+Every output register loads only at the end of an advancing cycle, and holds
+its value through the cycles that do not advance. ``cln_valid`` and
+``rmd_ready`` are low in every cycle that does not advance.
+
+Latency is counted in advancing cycles and is fixed:
+
+* Pair n leaves on ``cln_*`` in advancing cycle n + 3, four cycles after it
+  was presented when there are no gaps. In advancing cycles 0, 1 and 2 the
+  cleaned outputs are zero.
+* A tone accepted in advancing cycle j leaves on ``wht_*`` in advancing
+  cycle j + 6, with ``wht_valid`` high.
+
+Mains-phase tracker
+-------------------
+
+``mains_zc`` passes through a two-stage synchronizer in ``clk``, followed by
+a third register for edge detection. A rising edge at the synchronizer
+output is held until it is applied in an advancing cycle: the *crossing* is
+applied in the first advancing cycle that starts at or after the second
+clock edge at which the first synchronizer stage reads 1. The pulse must be
+high and low for at least two ``clk`` cycles each.
+
+The tracker holds a 22-bit phase ``ph`` (the phase of the current pair), a
+22-bit period ``period``, a crossing count ``seen`` (0 to 2) and the flag
+``locked``, all zero after reset. At the end of advancing cycle n:
+
+* With a crossing applied in n: ``meas = min(ph + 1, 2^22 - 1)``. If
+  ``seen == 2`` then ``locked`` becomes ``|meas - period| <= tolerance``.
+  ``period`` becomes ``meas``, ``seen`` becomes ``min(seen + 1, 2)`` and
+  ``ph`` becomes 0. The tracker settings (the tolerance, and the enable and
+  phase of every lane) are copied from the shadow configuration at the same
+  edge. The comparison uses the tolerance in force before that copy.
+* Otherwise ``ph`` becomes ``min(ph + 1, 2^22 - 1)``.
+
+Lane l is *due* in advancing cycle n when ``locked`` is set, the lane's
+enable is set, and ``ph`` equals the lane's phase, all as held during n.
+Because the lane phases are tracker settings, a new phase is in force from
+the crossing that loads it, before any window can open at it.
+
+Template lanes and cancellation
+-------------------------------
+
+Each lane holds a 1,024-sample template ``T`` in a 512x32 SRAM, two samples
+a word (sample 2k in bits 15:0 of word k, sample 2k + 1 in bits 31:16), a
+gain ``g`` and a flag ``trained``, both zero after reset. It has three
+states: idle, window and claimed (by the update engine).
+
+When lane l is due in advancing cycle n:
+
+* if it is claimed, the window is skipped and the lane's skip counter
+  counts it;
+* if it is in a window, nothing happens;
+* if it is idle, its window opens. The lane's template step is copied from
+  the shadow configuration, and the lane stays in the window state for
+  advancing cycles n to n + 515, so it is idle again from n + 516.
+
+The window covers pairs n + 3 + k for k = 0 to 511, and pair n + 3 + k uses
+template word k. The three cycles between the due cycle and the first pair
+let the lane fetch word 0 through its read register. A trained lane's
+product for sample i (0 or 1) of such a pair is the 26-bit
+``T[2k + i] * g``. An untrained lane reads nothing from its SRAM and its
+product is zero, as is the product of a lane for a pair outside its window.
+
+For sample i of pair n, with ``x`` the 12-bit ADC sample and ``S`` the sum
+of all lane products for that sample:
+
+``cln_i = sat16(rnd(x * 2^13 - S, 9))``
+
+so the cleaned sample is in Q12.4. The stages are: products registered in
+each lane, then the sum and difference at full precision, then rounding,
+saturation and the ``cln_*`` registers.
+
+Capture buffer
+--------------
+
+Two 512x32 SRAMs (buffer A, index 0, and buffer B, index 1) hold the
+*cleaned* pairs of recent windows, one window each. Each buffer is free,
+reserved for a lane, capturing, full, or being processed. A lane that had a
+window opened without a buffer is *missed* and waits for one.
+
+When lane l's window opens in advancing cycle n (lanes are taken in index
+order when several open in one cycle):
+
+* if a buffer of lane l is capturing, full or being processed, the window
+  is not captured;
+* otherwise, if a buffer is reserved for lane l, that buffer captures it;
+* otherwise, if a buffer is free, the free buffer of lower index captures
+  it;
+* otherwise the window is not captured, the lane's miss counter counts it,
+  and the lane is marked missed, stamped with the cycle of the miss unless
+  it already was.
+
+A capturing buffer writes the cleaned pair of window pair k (the values on
+``cln_*`` in advancing cycle n + 6 + k) as its word k at the end of that
+cycle, with sample 0 in bits 15:0. It is full from advancing cycle n + 518,
+and records the lane, the window start ``(n + 3) mod 2^24`` and its place in
+capture order.
+
+When the update engine releases a buffer at the end of advancing cycle r,
+the buffer is reserved for the missed lane with the oldest stamp (the lower
+index on a tie), and that lane is no longer missed. With no missed lane the
+buffer is free. When a crossing loads a disabled enable for a lane, that
+lane stops being missed, and a buffer reserved for it is passed on by the
+same rule at the same edge.
+
+With adjacent windows each lane is captured at least once in every
+``ceil(LANES / 2)`` mains periods.
+
+Update engine
+-------------
+
+The engine refreshes one lane's template and gain from one full buffer at a
+time, taken in capture order. It is idle, transferring, or finishing.
+
+*Claim.* In an advancing cycle m in which it is idle, the engine claims the
+oldest full buffer, if there is one and its lane is idle and not due in m.
+At the end of m the buffer becomes processed, the lane becomes claimed, and
+the engine latches the lane's index, gain, trained flag and template step,
+and the buffer's window start. ``rmd_req`` rises with ``rmd_req_lane`` and
+``rmd_req_start`` from cycle m + 1.
+
+*Transfers.* While transferring, ``rmd_ready`` is high in an advancing
+cycle when no transfer was accepted in the previous advancing cycle, so it
+is high at most every other advancing cycle. A transfer is accepted in an
+advancing cycle in which ``rmd_ready`` and ``rmd_valid`` are both high, and
+transfer k carries the re-modulated decisions ``d`` of window pair k. The
+engine takes exactly 512 transfers. ``rmd_last`` should be high on the last
+one only; any other pattern counts once in the framing error counter, and
+the update still completes. ``rmd_req`` falls after the advancing cycle L of
+the last transfer.
+
+*Arithmetic.* For each sample i of word k, with ``c`` the capture word,
+``T`` the old template word, ``g`` and ``trained`` as latched:
+
+* ``own = trained ? sat16(rnd(T * g, 9)) : 0``, the lane's own part of the
+  cancellation, put back
+* ``r = sat16(c + own - d * 16)``, the residual noise in Q12.4
+* ``Tn = trained ? sat16(T + rnd(r - T, k)) : r``, with k from the latched
+  step, so the first update after reset replaces the template
+* ``Srt = Srt + r * Tn`` and ``Stt = Stt + Tn * Tn``, exact, starting at
+  zero
+
+``Tn`` is written back as template word k. When an untrained lane is
+updated, the old template is not read.
+
+*Gain.* After the last word, the new gain is
+
+``g = Stt == 0 ? 0 : clamp(floor((1024 * Srt + Stt) / (2 * Stt)), -512, 511)``
+
+which is ``Srt / Stt`` in Q1.9, rounded half up and saturated. The engine
+finishes at the end of advancing cycle L + 32: the gain is written, the lane
+becomes trained and idle, the lane's update counter counts, the buffer is
+released, and the engine is idle again in advancing cycle L + 33.
+
+Because a claimed lane skips its windows, a template and a gain never
+change during a window, and the engine never meets an open window on the
+lane's single-port SRAM. Because a window opens only on an idle lane and
+the engine claims only an idle lane that is not due, the two never start in
+the same cycle. An update that comes due during a window waits for the
+window to close.
+
+Whitener
+--------
+
+The whitener scales each FFT tone by the inverse square root of the tone's
+noise power. It accepts a tone in an advancing cycle in which ``tone_valid``
+is high. The tone's index t is 0 when ``tone_first`` is high, and otherwise
+one more than the index of the previous accepted tone, modulo 4,096 (the
+first tone after reset without ``tone_first`` has index 0). The whitener
+settings (the averaging step) are copied from the shadow configuration when
+a tone with ``tone_first`` is accepted, and apply to that tone.
+
+For a tone with decision error ``(ei, eq)``, accepted in the same cycle:
+
+* ``e = ei * ei + eq * eq`` (unsigned, at most 2^19)
+* ``e16 = usat16(rnd(e, 4))``
+* ``p = usat16(P[t] + rnd(e16 - P[t], k))``, with k from the averaging
+  step, and ``P[t]`` becomes ``p``
+* ``z`` is the number of leading zeros of ``max(p, 1)`` in 16 bits,
+  ``s = floor(z / 2)``, ``m = max(p, 1) * 4^s``, which lies in 2^14 to
+  2^16 - 1, and ``a = ROOT[floor(m / 1024)]``
+* ``wht = sat16(rnd(tone * a, 11 - s))`` for I and Q alike
+
+``ROOT[i] = round(2^19 / sqrt(1024 * i + 512))`` for i = 16 to 63, which is
+the table below (generated by scripts/root_table.py).
+
+====  ======  ====  ======  ====  ======  ====  ======
+i     ROOT    i     ROOT    i     ROOT    i     ROOT
+====  ======  ====  ======  ====  ======  ====  ======
+16    4033    28    3069    40    2574    52    2261
+17    3917    29    3017    41    2543    53    2240
+18    3809    30    2967    42    2513    54    2219
+19    3710    31    2919    43    2484    55    2199
+20    3619    32    2874    44    2456    56    2180
+21    3533    33    2831    45    2429    57    2161
+22    3454    34    2789    46    2403    58    2142
+23    3380    35    2750    47    2377    59    2124
+24    3310    36    2712    48    2353    60    2106
+25    3245    37    2675    49    2329    61    2089
+26    3183    38    2641    50    2306    62    2072
+27    3124    39    2607    51    2283    63    2056
+====  ======  ====  ======  ====  ======  ====  ======
+
+``wht_first`` is high for a tone of index 0. The powers of four tones share
+a 64-bit word of the 1024x64 SRAM (tone 4w + j in bits 16j + 15 to 16j).
+Every update of ``P[t]`` is seen by the next tone of the same index,
+whenever it comes, including after an FFT restart (a ``tone_first`` before
+index 4,095) and after very short symbols. The powers of tones 0 to 3 are
+also held in a register, so a restart at any index needs no late read.
+
+The pipeline has six stages: tone and error registered, error power,
+averaged power, inverse root, the 16x12 multiply, and rounding with the
+``wht_*`` registers. The SRAM reads each word ahead of its first tone and
+writes the updated word back in a slot of its four-cycle group in which no
+read is due, so one port serves both.
+
+Configuration ring
+------------------
+
+The configuration reaches the block through a daisy-chained ring in
+``ring_clk``. The ring is a shift register of ``CFG_BITS + STS_BITS`` bits,
+with ``CFG_BITS = 26 * LANES + 31`` and ``STS_BITS = 24 * LANES + 31`` (135
+and 127 bits at four lanes). The fields are listed in doc/interface.rst.
+
+At a rising edge of ``ring_clk``:
+
+* with ``ring_update`` high, the image register takes the configuration
+  part of the ring, the status part of the ring takes the status snapshot,
+  and a transfer to the main domain starts;
+* otherwise, with ``ring_shift`` high, the ring shifts by one bit towards
+  bit 0: ``ring_in`` enters the top bit, and ``ring_out`` shows bit 0.
+
+An update that arrives while a transfer is in flight is held and performed
+when that transfer ends. The host must leave 16 ``ring_clk`` cycles after
+``ring_update`` before the next shift or update.
+
+The transfer is a four-phase handshake. The ring domain raises a request;
+the main domain sees it through a two-stage synchronizer, copies the image
+into the shadow configuration and the live status into the snapshot in one
+cycle, and raises an acknowledge; the ring domain sees the acknowledge
+through its own synchronizer and drops the request; the main domain then
+drops the acknowledge. The image and the snapshot are stable from the
+request until the acknowledge is seen, so both crossings are qualified by
+the handshake. The status read out by an update is therefore the snapshot
+of the previous transfer.
+
+The shadow configuration reaches the units only at stream boundaries, so
+the point of change does not depend on the phase between the clocks: the
+tracker settings (tolerance, lane enables and phases) at a crossing, a
+lane's template step when its window opens, and the whitener's averaging
+step at ``tone_first``. The shadow changes at most 12 ``ring_clk`` cycles
+after ``ring_update``. A boundary inside that interval may take the old or
+the new value, so the testbench keeps its boundaries out of it.
+
+Resets
+------
+
+Each reset acts on its own domain alone.
+
+*Main reset* (``rst_n``). Every register of the main domain is cleared, the
+lanes become untrained, the counters and the tracker restart, and
+``ports_open`` is low, so the stall enable, ``cln_valid`` and ``rmd_ready``
+are low and no port accepts a transfer. After release the main domain
+requests a reload: the ring domain answers with a transfer of its current
+image through the same handshake. The whitener then writes the programmed
+initial power to all 1,024 words of the noise power SRAM, one a cycle, and
+``ports_open`` rises after the last write. A main reset does not touch the
+ring domain.
+
+*Ring reset* (``ring_rst_n``). The request drops at once, the ring and the
+held update are cleared, and ``ring_update`` is ignored while the reset is
+asserted. The image is cleared by the ring reset after it has passed a
+two-stage synchronizer, at the second ``ring_clk`` edge after assertion,
+which is longer than the main domain takes to copy a request it has seen.
+A transfer in flight therefore delivers the whole new image or nothing, and
+the main domain keeps its shadow and active settings until the next
+transfer. A reload request from the main domain that meets a ring reset is
+answered after the ring reset ends. The snapshot has no reset, because a
+transfer always writes it before an update reads it, so the status read out
+before the first transfer after power-up is undefined.
+
+Memories and fill rules
+-----------------------
+
+========  ===============================  ======  ============================
+memory    macro                            count   fill rule
+========  ===============================  ======  ============================
+template  RM_IHPSG13_1P_512x32_c2_bm_bist  LANES   read only while trained; the
+                                                   first update replaces it
+capture   RM_IHPSG13_1P_512x32_c2_bm_bist  2       a word is read only after a
+                                                   window wrote it
+power     RM_IHPSG13_1P_1024x64_c2_bm_bist 1       filled with the initial
+                                                   power after each main reset
+========  ===============================  ======  ============================
+
+At the slow corner the 512x32 gives read data 6.4 ns after its clock and the
+1024x64 7.3 ns. A read is a whole stage: address from registers, read data
+into a register placed at the macro's pin edge. A macro accesses at every
+clock edge at which ``A_MEN`` is high, so every ``A_MEN`` is the registered
+request ANDed with the local stall enable copy at the macro. ``A_DLY`` is
+tied high and the BIST pins are tied inactive in the wrappers.
+
+Clocks, crossings and scan
+--------------------------
+
+=============================  ============================================
+crossing                       scheme
+=============================  ============================================
+``mains_zc`` into ``clk``      two-stage synchronizer, edge held until the
+                               next advancing cycle
+image to shadow                held data, qualified by the request
+status to snapshot             same cycle, inside the main domain
+snapshot to the ring           held data, qualified by the acknowledge
+request, acknowledge, reload   two-stage synchronizers
+``rst_n``, ``ring_rst_n``      asynchronous assertion, synchronized release
+=============================  ============================================
+
+Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on each lane, the
+update engine and the whitener. Each opens for every cycle in which its
+registers can change, so gating never changes the function. ``scan_en``
+drives their test enables and the scan multiplexers, and ``scan_mode``
+bypasses the reset synchronizers. Scan replaces every flip-flop, with seven
+chains in ``clk`` and one in ``ring_clk``. The ``shift`` mode runs both
+clocks at 40 ns with ``scan_en`` and ``scan_mode`` held at 1. Until the
+chains are stitched, ``scan_out`` is tied low.
