@@ -1,0 +1,121 @@
+Noise mitigation block: design review
+=====================================
+
+The plan was reviewed against the requirements before any design work, and
+again later by a second reading. Each row gives a case that was worked
+through the plan and failed, its severity, the fix now in the
+specification (doc/plan.rst), and the testbench run or layout run that
+covers it. Severity is high where the block would miss a requirement or
+sign-off, and medium where the fault would cost a re-plan later. The runs
+are the ``+test=`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A template SRAM enabled from a register alone still reads at an
+       edge that does not advance. A gap inside a window then gives pair
+       p + 1 the word of pair p + 2, and about 51 pairs a window differ
+       from the model at 10% gaps.
+     - high
+     - Every ``A_MEN`` is the request ANDed with the local stall enable
+       copy, so the macro and its read register move only on advancing
+       edges.
+     - ``gaps``, ``workload``
+   * - 2
+     - A lane gated exactly over its window fetches word 0 too late, and
+       its frozen product register keeps subtracting after the window.
+     - medium
+     - The window is decided three advancing cycles before its first
+       pair, and the product register loads zero outside the window.
+     - ``gaps``, gate-level simulation of every run
+   * - 3
+     - With four adjacent windows, lanes 0 and 1 hold both capture
+       buffers through the re-modulator's latency, so lanes 2 and 3 are
+       never captured.
+     - medium
+     - A lane that finds no buffer is marked missed, and a released
+       buffer is reserved for the oldest missed lane.
+     - ``overlap``
+   * - 4
+     - A configuration update in mid-window takes effect two or three
+       main cycles after the ring edge, so the model cannot place it.
+     - medium
+     - The shadow configuration reaches the units only at stream
+       boundaries (crossing, window opening, ``tone_first``).
+     - ``config``
+   * - 5
+     - A ring reset during a transfer clears the image at once, and the
+       main domain copies a mix of old and new bits.
+     - high
+     - The request drops at once, and the image is cleared by the ring
+       reset only after its two-stage synchronizer.
+     - ``ring_reset``
+   * - 6
+     - The main domain reloads the image on its reset release without a
+       handshake, while a ring update may be changing it.
+     - medium
+     - The reload is a request through the same handshake, and the ports
+       stay closed until it and the power fill are done.
+     - ``main_reset``, sign-off crossings check
+   * - 7
+     - An FFT restart needs word 0 of the noise power before the restart
+       is seen, so tones 0 to 3 would use the powers of the old count.
+     - medium
+     - The powers of tones 0 to 3 are also held in a register.
+     - ``restart``
+   * - 8
+     - A template address one pair ahead scales pair p + 1 by word p.
+     - medium
+     - Merged with row 1. The address runs two pairs ahead and holds
+       across gaps.
+     - ``gaps``
+   * - 9
+     - Pin channels sized for the read registers alone (10 to 20 um) must
+       carry about 150 nets out of one mouth, and 40 um channels failed
+       global route on this kit.
+     - medium
+     - Facing SRAMs share 80 um channels.
+     - global route of the first placement; floorplan check
+   * - 10
+     - A window comes due while its lane's template is being updated.
+     - medium
+     - The window is skipped and counted, and the update runs to its end.
+     - ``overrun``
+   * - 11
+     - Two lanes with overlapping windows both capture the raw noise, so
+       both learn all of it and the sum subtracts it twice (400 of noise
+       leaves -400).
+     - high
+     - The capture buffers hold the cleaned pairs, and the engine adds
+       back only the lane's own cancellation, so each lane learns what
+       the other lanes leave.
+     - ``overlap`` (convergence check on the cleaned output)
+   * - 12
+     - An update that waited behind another starts while its own lane's
+       window is open, and the lane and the engine then share the
+       single-port template.
+     - high
+     - The engine claims a lane only when it is idle and not due, and
+       otherwise waits for the window to close.
+     - ``overrun``
+   * - 13
+     - A lane's new phase is loaded only by a window that opened at the
+       old phase, so the first capture after reset comes from the wrong
+       phase.
+     - medium
+     - Lane phases and enables are tracker settings, loaded at a
+       crossing, and windows open only after lock.
+     - ``config``, ``directed``
+
+Checked and found to hold: the L outline at 52% holds the seven SRAMs and
+the pins of every edge; the farthest stall enable endpoint is about
+2.5 mm from the west edge, about 3.4 ns with repeaters; the 1024x64 read
+stage leaves about 1.2 ns after uncertainty and setup; the 16x12 multiply
+fits one stage; the static drop at the kit's strap sizes is well below 2%.
