@@ -126,7 +126,7 @@ package nm_model_pkg;
     int lane_step [MAX_LANES];
     int lane_gain [MAX_LANES];
     bit lane_trained [MAX_LANES];
-    int templ [MAX_LANES][1024];
+    int templates [MAX_LANES][1024];
     bit missed [MAX_LANES];
     int miss_stamp [MAX_LANES];
     int skipped_count [MAX_LANES];
@@ -177,8 +177,8 @@ package nm_model_pkg;
     function new(int lanes = 4);
       this.lanes = lanes;
       cfg_bits = 26 * this.lanes + 31;
-      foreach (templ[l, i])
-        templ[l][i] = 0;
+      foreach (templates[l, i])
+        templates[l][i] = 0;
       foreach (capture[b, i])
         capture[b][i] = 0;
       foreach (power_mem[t])
@@ -330,7 +330,7 @@ package nm_model_pkg;
       for (int l = 0; l < lanes; l++) begin
         word = window_word(l);
         if (word >= 0 && lane_trained[l])
-          sum += longint'(templ[l][2 * word + index]) * lane_gain[l];
+          sum += longint'(templates[l][2 * word + index]) * lane_gain[l];
       end
       return int'(sat16(rnd(longint'(sample) * 8192 - sum, 9)));
     endfunction
@@ -418,14 +418,14 @@ package nm_model_pkg;
       for (int i = 0; i < 2; i++) begin
         index = 2 * transfer_count + i;
         c = longint'(capture[engine_buffer][index]);
-        t = longint'(templ[engine_lane][index]);
+        t = longint'(templates[engine_lane][index]);
         d = (i == 0) ? longint'(in.rmd_sample_0) : longint'(in.rmd_sample_1);
         own = engine_trained ? sat16(rnd(t * engine_gain, 9)) : 0;
         r = sat16(c + own - d * 16);
         tn = engine_trained ? sat16(t + rnd(r - t, shift)) : r;
         srt += r * tn;
         stt += tn * tn;
-        templ[engine_lane][index] = int'(tn);
+        templates[engine_lane][index] = int'(tn);
       end
 
       if (in.rmd_last != (transfer_count == WINDOW_WORDS - 1))
@@ -466,7 +466,7 @@ package nm_model_pkg;
       shift = step_shift(power_step);
       e = int'(in.eqe_i) * int'(in.eqe_i) + int'(in.eqe_q) * int'(in.eqe_q);
       e16 = int'(usat16(rnd(longint'(e), 4)));
-      p = int'(usat16(longint'(power_mem[tone_index]) + rnd(longint'(e16 - power_mem[tone_index]), shift)));
+      p = int'(usat16(longint'(power_mem[tone_index]) + rnd(longint'(e16) - power_mem[tone_index], shift)));
       power_mem[tone_index] = p;
 
       level = (p > 1) ? p : 1;
@@ -642,7 +642,7 @@ package nm_model_pkg;
     endfunction
 
     function int template_sample(int lane, int index);
-      return templ[lane][index];
+      return templates[lane][index];
     endfunction
 
     function int power(int tone);
