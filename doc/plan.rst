@@ -125,7 +125,9 @@ a word (sample 2k in bits 15:0 of word k, sample 2k + 1 in bits 31:16), a
 gain ``g`` and a flag ``trained``, both zero after reset. It has three
 states: idle, window and claimed (by the update engine).
 
-When lane l is due in advancing cycle n:
+Note that ``ph`` is zero in the advancing cycle after a crossing, so a lane
+of phase P is due P + 1 advancing cycles after the crossing cycle. When lane
+l is due in advancing cycle n:
 
 * if it is claimed, the window is skipped and the lane's skip counter
   counts it;
@@ -159,7 +161,8 @@ reserved for a lane, capturing, full, or being processed. A lane that had a
 window opened without a buffer is *missed* and waits for one.
 
 When lane l's window opens in advancing cycle n (lanes are taken in index
-order when several open in one cycle):
+order when several open in one cycle, and a window keeps running to its end
+when a crossing disables its lane):
 
 * if a buffer of lane l is capturing, full or being processed, the window
   is not captured;
@@ -176,10 +179,13 @@ cycle, with sample 0 in bits 15:0. It is full from advancing cycle n + 518,
 and records the lane, the window start ``(n + 3) mod 2^24`` and its place in
 capture order.
 
-When the update engine releases a buffer at the end of advancing cycle r,
-the buffer is reserved for the missed lane with the oldest stamp (the lower
-index on a tie), and that lane is no longer missed. With no missed lane the
-buffer is free. When a crossing loads a disabled enable for a lane, that
+A lane stops being missed when one of its windows is captured. When the
+update engine releases a buffer at the end of advancing cycle r, the buffer
+is reserved for the lane with the oldest stamp (the lower index on a tie)
+among the lanes that were missed when cycle r began and whose window is not
+captured in r, and that lane is no longer missed. With no such lane the
+buffer is free. A lane that is first missed in cycle r is therefore not a
+candidate for a release in r. When a crossing loads a disabled enable for a lane, that
 lane stops being missed, and a buffer reserved for it is passed on by the
 same rule at the same edge.
 
@@ -194,9 +200,11 @@ time, taken in capture order. It is idle, transferring, or finishing.
 
 *Claim.* In an advancing cycle m in which it is idle, the engine claims the
 oldest full buffer, if there is one and its lane is idle and not due in m.
-At the end of m the buffer becomes processed, the lane becomes claimed, and
-the engine latches the lane's index, gain, trained flag and template step,
-and the buffer's window start. ``rmd_req`` rises with ``rmd_req_lane`` and
+The engine looks at the oldest full buffer only, and waits while that
+buffer's lane is in a window or due. At the end of m the buffer becomes
+processed, the lane becomes claimed, and the engine latches the lane's
+index, gain, trained flag and template step (the step copied at the lane's
+latest window opening), and the buffer's window start. ``rmd_req`` rises with ``rmd_req_lane`` and
 ``rmd_req_start`` from cycle m + 1.
 
 *Transfers.* While transferring, ``rmd_ready`` is high in an advancing
@@ -206,8 +214,8 @@ advancing cycle in which ``rmd_ready`` and ``rmd_valid`` are both high, and
 transfer k carries the re-modulated decisions ``d`` of window pair k. The
 engine takes exactly 512 transfers. ``rmd_last`` should be high on the last
 one only; any other pattern counts once in the framing error counter, and
-the update still completes. ``rmd_req`` falls after the advancing cycle L of
-the last transfer.
+the update still completes. The framing counter counts at the end of the
+advancing cycle L of the last transfer, and ``rmd_req`` falls after it.
 
 *Arithmetic.* For each sample i of word k, with ``c`` the capture word,
 ``T`` the old template word, ``g`` and ``trained`` as latched:

@@ -377,6 +377,7 @@ package nm_model_pkg;
         buffer_start[b] = (ac + 3) % (1 << 24);
         buffer_order[b] = next_order;
         next_order++;
+        missed[lane] = 0;
         return;
       end
 
