@@ -1,0 +1,23 @@
+# tool bindings for the flow; included by flow/flow.mk
+
+# place and route: the ORFS flow runs on laypnr
+export OPENROAD_EXE := $(shell command -v laypnr)
+PNR := $(OPENROAD_EXE)
+
+# synthesis
+SYNTH_TOOL := $(shell command -v gatesyn)
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+SYNTH_ENV = RTL_FILES="$(RTL_FILES)" LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+
+$(SYNTH_DIR)/noise_mitigation.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	env $(SYNTH_ENV) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|^cells|^registers|^area' $(SYNTH_DIR)/synth.log
+
+# the same design with each unit kept as a module, for cell counts by unit
+$(SYNTH_DIR)/units.txt: $(SYNTH_DIR)/noise_mitigation.v
+	env $(SYNTH_ENV) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR)/units units > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; exit 1)
+	cp $(SYNTH_DIR)/units/units.txt $@
