@@ -1,0 +1,74 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = noise_mitigation
+export DESIGN_NICKNAME = noise_mitigation
+export PLATFORM = ihp-sg13g2
+
+# netlist from the project's own synthesis step
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/noise_mitigation.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAMs
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# corners
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# outline
+# The L core holds cells and SRAMs at 52% utilization. First estimate:
+# (500,000 um2 of cells + 742,000 um2 of SRAM) / 0.52 = 2,388,000 um2.
+# The box is W = 1.5 H, the notch 0.4 W by 0.5 H, and the core is inset by
+# OUTLINE_MARGIN_X/Y from the die and from the notch, so the L core area is
+# (0.6 W - 2 mx) (H - 2 my) + 0.4 W (0.5 H - 2 my). H is solved for the target
+# and rounded up to whole pairs of rows, W to whole site groups.
+export OUTLINE_L_CORE_AREA ?= 2388000
+export OUTLINE_MARGIN_X = 10.08
+export OUTLINE_MARGIN_Y = 7.56
+OUTLINE_HEIGHT := $(shell awk -v area=$(OUTLINE_L_CORE_AREA) -v mx=$(OUTLINE_MARGIN_X) -v my=$(OUTLINE_MARGIN_Y) 'BEGIN { \
+  h = 100; \
+  while ((0.9 * h - 2 * mx) * (h - 2 * my) + 0.6 * h * (0.5 * h - 2 * my) < area) h += 0.1; \
+  step = 2 * 3.78; printf "%.2f", int(h / step + 0.999) * step }')
+OUTLINE_WIDTH := $(shell awk -v h=$(OUTLINE_HEIGHT) 'BEGIN { step = 2.4; printf "%.2f", int(1.5 * h / step + 0.5) * step }')
+export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
+export CORE_AREA = $(OUTLINE_MARGIN_X) $(OUTLINE_MARGIN_Y) \
+  $(shell awk 'BEGIN { printf "%.2f %.2f", $(OUTLINE_WIDTH) - $(OUTLINE_MARGIN_X), $(OUTLINE_HEIGHT) - $(OUTLINE_MARGIN_Y) }')
+
+# floorplan hooks
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# scan: flops swapped after the floorplan, chains stitched after global
+# placement, by the scan scripts in flow/ when they are there
+export SCAN_INSERT ?= 1
+
+# layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+
+# later stages
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+export NUM_CORES ?= 8

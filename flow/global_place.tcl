@@ -1,0 +1,4 @@
+# scan chains stitched by location after global placement
+if {$::env(SCAN_INSERT) && [file exists $::env(FLOW_DIR)/scan_stitch.tcl]} {
+  source $::env(FLOW_DIR)/scan_stitch.tcl
+}
