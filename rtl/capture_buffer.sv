@@ -20,9 +20,14 @@ module capture_buffer #(
   output logic [LANES*8-1:0] missed
 );
 
+  // A released buffer, or a reserved one whose lane is disabled, goes to
+  // PENDING first. Its lane is picked in the next cycle from the registered
+  // miss order, which gives the same result as picking at the edge because
+  // only windows opened after that edge can use the buffer.
   typedef enum logic [2:0] {
     FREE,
     RESERVED,
+    PENDING,
     CAPTURING,
     FULL,
     PROCESSING
@@ -45,12 +50,11 @@ module capture_buffer #(
   logic [9:0]    count_next [2];
   logic          newest_next;
 
-  logic [LANES-1:0]             waiting;
-  logic [LANES-1:0]             waiting_next;
-  logic [LANES-1:0][LANES-1:0]  older;
-  logic [LANES-1:0][LANES-1:0]  older_next;
-  logic [7:0]                   miss_count [LANES];
-  logic [7:0]                   miss_count_next [LANES];
+  logic [LANES-1:0]            waiting;
+  logic [LANES-1:0]            waiting_next;
+  logic [LANES-1:0][LANES-1:0] older;
+  logic [LANES-1:0][LANES-1:0] older_next;
+  logic [7:0]                  miss_count [LANES];
 
   logic [1:0]  write_request;
   logic [1:0]  write_request_next;
@@ -58,46 +62,25 @@ module capture_buffer #(
   logic [8:0]  write_address_next [2];
   logic [31:0] write_data;
 
+  logic [1:0]  reading;
   logic [1:0]  read_pending;
   logic [31:0] read_word [2];
   logic [31:0] macro_data [2];
-  logic [1:0]  reading;
 
-  logic        oldest_full;
+  logic             oldest_full;
   logic [LANES-1:0] dropped;
-  logic [7:0]       dropped_wide;
-
-  // oldest waiting lane, lower index on a tie
-  function automatic logic [3:0] pick_oldest(
-    input logic [LANES-1:0]            candidates,
-    input logic [LANES-1:0][LANES-1:0] order
-  );
-    logic [3:0] result;
-    logic       beaten;
-    result = 4'd0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      beaten = 1'b0;
-      for (int j = 0; j < LANES; j++) begin
-        if (j != l && candidates[j]) begin
-          if (order[j][l] || (!order[l][j] && j < l)) begin
-            beaten = 1'b1;
-          end
-        end
-      end
-      if (candidates[l] && !beaten) begin
-        result = {1'b1, 3'(l)};
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [LANES-1:0] lane_bit(input logic [2:0] index);
-    logic [LANES-1:0] result;
-    for (int l = 0; l < LANES; l++) begin
-      result[l] = (index == 3'(l));
-    end
-    return result;
-  endfunction
+  logic [LANES-1:0] first_waiting;
+  logic [LANES-1:0] second_waiting;
+  logic [1:0]       pick_valid;
+  logic [2:0]       pick_lane [2];
+  logic [1:0]       reserved;
+  logic [1:0]       free;
+  logic [2:0]       reserved_lane [2];
+  logic [LANES-1:0] holding;
+  logic [LANES-1:0] new_miss;
+  logic [LANES-1:0] resolved;
+  logic [1:0]       opened;
+  logic [2:0]       opened_lane [2];
 
   // oldest full buffer for the engine
   always_comb begin
@@ -113,16 +96,100 @@ module capture_buffer #(
   assign full_start = start[oldest_full];
 
   assign dropped = crossing ? ~lane_enable_shadow : '0;
-  assign dropped_wide = 8'(dropped);
+
+  // miss order: oldest stamp first, lower index on a tie
+  always_comb begin
+    int ahead;
+    for (int l = 0; l < LANES; l++) begin
+      ahead = 0;
+      for (int j = 0; j < LANES; j++) begin
+        if (j != l && waiting[j] && (older[j][l] || (!older[l][j] && j < l))) begin
+          ahead = ahead + 1;
+        end
+      end
+      first_waiting[l] = waiting[l] && (ahead == 0);
+      second_waiting[l] = waiting[l] && (ahead == 1);
+    end
+  end
+
+  // lanes of pending buffers, buffer 0 first when both pend
+  always_comb begin
+    logic [1:0] found;
+    logic [2:0] lane_of [2];
+    found = '0;
+    lane_of[0] = '0;
+    lane_of[1] = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (first_waiting[l]) begin
+        found[0] = 1'b1;
+        lane_of[0] = 3'(l);
+      end
+      if (second_waiting[l]) begin
+        found[1] = 1'b1;
+        lane_of[1] = 3'(l);
+      end
+    end
+    pick_valid[0] = found[0];
+    pick_lane[0] = lane_of[0];
+    if (state[0] == PENDING) begin
+      pick_valid[1] = found[1];
+      pick_lane[1] = lane_of[1];
+    end else begin
+      pick_valid[1] = found[0];
+      pick_lane[1] = lane_of[0];
+    end
+  end
 
   always_comb begin
-    logic       holding;
-    logic       taken;
-    logic [3:0] choice;
+    for (int b = 0; b < 2; b++) begin
+      reserved[b] = (state[b] == RESERVED) || (state[b] == PENDING && pick_valid[b]);
+      free[b] = (state[b] == FREE) || (state[b] == PENDING && !pick_valid[b]);
+      reserved_lane[b] = (state[b] == PENDING) ? pick_lane[b] : owner[b];
+    end
+  end
 
-    holding = 1'b0;
-    taken = 1'b0;
-    choice = '0;
+  // window openings in lane order
+  always_comb begin
+    logic [1:0] available;
+    logic       taken;
+    available = free;
+    opened = '0;
+    opened_lane[0] = '0;
+    opened_lane[1] = '0;
+    newest_next = newest;
+    new_miss = '0;
+    for (int l = 0; l < LANES; l++) begin
+      holding[l] = 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (owner[b] == 3'(l) &&
+            (state[b] == CAPTURING || state[b] == FULL || state[b] == PROCESSING)) begin
+          holding[l] = 1'b1;
+        end
+      end
+      taken = holding[l];
+      for (int b = 0; b < 2; b++) begin
+        if (lane_open[l] && !taken && reserved[b] && reserved_lane[b] == 3'(l)) begin
+          taken = 1'b1;
+          opened[b] = 1'b1;
+          opened_lane[b] = 3'(l);
+          newest_next = 1'(b);
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (lane_open[l] && !taken && available[b]) begin
+          taken = 1'b1;
+          available[b] = 1'b0;
+          opened[b] = 1'b1;
+          opened_lane[b] = 3'(l);
+          newest_next = 1'(b);
+        end
+      end
+      new_miss[l] = lane_open[l] && !taken;
+    end
+  end
+
+  // next buffer state
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
       state_next[b] = state[b];
       owner_next[b] = owner[b];
@@ -130,16 +197,7 @@ module capture_buffer #(
       count_next[b] = count[b];
       write_request_next[b] = 1'b0;
       write_address_next[b] = write_address[b];
-    end
-    newest_next = newest;
-    waiting_next = waiting;
-    older_next = older;
-    for (int l = 0; l < LANES; l++) begin
-      miss_count_next[l] = miss_count[l];
-    end
 
-    // capture progress
-    for (int b = 0; b < 2; b++) begin
       if (state[b] == CAPTURING) begin
         count_next[b] = count[b] + 10'd1;
         if (count[b] >= FIRST_WORD_COUNT) begin
@@ -150,85 +208,52 @@ module capture_buffer #(
           state_next[b] = FULL;
         end
       end
-    end
 
-    // claim by the engine
-    if (capture_claim) begin
-      state_next[oldest_full] = PROCESSING;
-    end
+      if (state[b] == PENDING) begin
+        state_next[b] = pick_valid[b] ? RESERVED : FREE;
+        owner_next[b] = pick_lane[b];
+      end
 
-    // window openings in lane order
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_open[l]) begin
-        holding = 1'b0;
-        for (int b = 0; b < 2; b++) begin
-          if (owner_next[b] == 3'(l) &&
-              (state_next[b] == CAPTURING || state_next[b] == FULL ||
-               state_next[b] == PROCESSING)) begin
-            holding = 1'b1;
-          end
-        end
-        taken = holding;
-        for (int b = 0; b < 2; b++) begin
-          if (!taken && state_next[b] == RESERVED && owner_next[b] == 3'(l)) begin
-            taken = 1'b1;
-            state_next[b] = CAPTURING;
-            start_next[b] = pair_count + 24'd3;
-            count_next[b] = 10'd0;
-            newest_next = 1'(b);
-          end
-        end
-        for (int b = 0; b < 2; b++) begin
-          if (!taken && state_next[b] == FREE) begin
-            taken = 1'b1;
-            state_next[b] = CAPTURING;
-            owner_next[b] = 3'(l);
-            start_next[b] = pair_count + 24'd3;
-            count_next[b] = 10'd0;
-            newest_next = 1'(b);
-          end
-        end
-        if (!taken) begin
-          if (miss_count[l] != 8'hff) begin
-            miss_count_next[l] = miss_count[l] + 8'd1;
-          end
-          if (!waiting[l]) begin
-            waiting_next[l] = 1'b1;
-            for (int j = 0; j < LANES; j++) begin
-              older_next[j][l] = waiting[j];
-              older_next[l][j] = 1'b0;
-            end
-          end
+      if (opened[b]) begin
+        state_next[b] = CAPTURING;
+        owner_next[b] = opened_lane[b];
+        start_next[b] = pair_count + 24'd3;
+        count_next[b] = 10'd0;
+      end
+
+      for (int l = 0; l < LANES; l++) begin
+        if (dropped[l] && state_next[b] == RESERVED && owner_next[b] == 3'(l)) begin
+          state_next[b] = PENDING;
         end
       end
-    end
 
-    // crossing that disables lanes
-    waiting_next = waiting_next & ~dropped;
+      if (capture_release && state[b] == PROCESSING) begin
+        state_next[b] = PENDING;
+      end
+
+      if (capture_claim && oldest_full == 1'(b)) begin
+        state_next[b] = PROCESSING;
+      end
+    end
+  end
+
+  // miss order
+  always_comb begin
+    resolved = '0;
     for (int b = 0; b < 2; b++) begin
-      if (state_next[b] == RESERVED && dropped_wide[owner_next[b]]) begin
-        choice = pick_oldest(waiting_next, older_next);
-        if (choice[3]) begin
-          owner_next[b] = choice[2:0];
-          waiting_next = waiting_next & ~lane_bit(choice[2:0]);
-        end else begin
-          state_next[b] = FREE;
+      for (int l = 0; l < LANES; l++) begin
+        if (state[b] == PENDING && pick_valid[b] && pick_lane[b] == 3'(l)) begin
+          resolved[l] = 1'b1;
         end
       end
     end
-
-    // release by the engine
-    if (capture_release) begin
-      for (int b = 0; b < 2; b++) begin
-        if (state[b] == PROCESSING) begin
-          choice = pick_oldest(waiting_next, older_next);
-          if (choice[3]) begin
-            state_next[b] = RESERVED;
-            owner_next[b] = choice[2:0];
-            waiting_next = waiting_next & ~lane_bit(choice[2:0]);
-          end else begin
-            state_next[b] = FREE;
-          end
+    waiting_next = (waiting | new_miss) & ~resolved & ~dropped;
+    older_next = older;
+    for (int l = 0; l < LANES; l++) begin
+      if (new_miss[l] && !waiting[l]) begin
+        for (int j = 0; j < LANES; j++) begin
+          older_next[j][l] = waiting[j];
+          older_next[l][j] = 1'b0;
         end
       end
     end
@@ -263,7 +288,9 @@ module capture_buffer #(
       waiting <= waiting_next;
       older <= older_next;
       for (int l = 0; l < LANES; l++) begin
-        miss_count[l] <= miss_count_next[l];
+        if (new_miss[l] && miss_count[l] != 8'hff) begin
+          miss_count[l] <= miss_count[l] + 8'd1;
+        end
       end
       write_request <= write_request_next;
       read_pending <= reading;
