@@ -93,6 +93,7 @@ module whitener (
 
   logic gated_clk;
   logic zero_clk;
+  logic read_clk;
 
   logic [11:0] next_index;
   logic [2:0]  step_code;
@@ -137,12 +138,14 @@ module whitener (
   logic        word_zero;
 
   logic        read_due;
+  logic        active_hit;
   logic        fresh_due;
   logic        write_due;
   logic        sram_request;
   logic        sram_write;
   logic [9:0]  sram_address;
   logic [63:0] sram_read_data;
+  logic        read_pending;
 
   logic        fill_begin;
   logic        fill_active;
@@ -187,6 +190,14 @@ module whitener (
     .enable      (fill_begin | (stall_en_whitener & s2_valid & word_zero)),
     .test_enable (scan_en),
     .gated_clk   (zero_clk)
+  );
+
+  // read register clock, open in the advancing cycle after a read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stall_en_whitener & read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
   );
 
   // tone index and step
@@ -235,7 +246,8 @@ module whitener (
   // because a restart only goes to word 0 and the tone ahead of the first
   // tone of a word is therefore never a first tone itself.
   assign read_due = s1_valid & (s1_index[1:0] == 2'd2) & (s1_index[11:2] != LAST_WORD);
-  assign fresh_due = s1_valid & (s1_index[1:0] == 2'd0) & (s1_index[11:2] != 10'd0) & ~(active_valid & (active_tag == s1_index[11:2]));
+  assign active_hit = active_valid & (active_tag == s1_index[11:2]);
+  assign fresh_due = s1_valid & (s1_index[1:0] == 2'd0) & (s1_index[11:2] != 10'd0) & ~active_hit;
   assign write_due = fresh_due & active_valid;
 
   always_ff @(posedge gated_clk or negedge main_rst_n) begin
@@ -262,6 +274,7 @@ module whitener (
     end
   end
 
+  // The rounding half of the average is added here to shorten stage 3.
   always_ff @(posedge gated_clk) begin
     s2_target <= {1'b0, error_power16} + (17'd1 << (s1_shift - 4'd1));
     s2_tone_i <= s1_tone_i;
@@ -317,8 +330,9 @@ module whitener (
     end
   end
 
-  // The fill takes word 0 from this register, which also keeps tones 0 to 3
-  // from then on. Its SRAM copy is never written or read again.
+  // The fill writes every word from this register, loaded with power_init
+  // when the fill starts. It then keeps tones 0 to 3 for good, so the SRAM
+  // copy of word 0 is never written or read again.
   always_ff @(posedge zero_clk) begin
     if (fill_begin) begin
       zero_word <= {4{power_init}};
@@ -355,7 +369,15 @@ module whitener (
     .read_data  (sram_read_data)
   );
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= sram_request & ~sram_write;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
     fetched_word <= sram_read_data;
   end
 
