@@ -269,7 +269,7 @@ set old_nets [dict create]
 foreach inst $flops {
   set enable [$inst findITerm SCE]
   if {[$enable getNet] ne "NULL"} {
-    dict set old_nets [$enable getNet] 1
+    dict set old_nets [[$enable getNet] getName] 1
     $enable disconnect
   }
   $enable connect $enable_net
@@ -297,7 +297,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   foreach inst $chain {
     set data [$inst findITerm SCD]
     if {[$data getNet] ne "NULL"} {
-      dict set old_nets [$data getNet] 1
+      dict set old_nets [[$data getNet] getName] 1
       $data disconnect
     }
     $data connect $previous
@@ -329,8 +329,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   lappend report [list $index $clock $length [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 
-foreach net [dict keys $old_nets] {
-  scan_prune $net
+foreach name [dict keys $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    scan_prune $net
+  }
 }
 
 # scan_en tree

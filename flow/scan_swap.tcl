@@ -56,7 +56,7 @@ set leftover {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {[$master isSequential] && ![string match sg13g2_sdf* $master_name]
+  if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_sdf* $master_name]
       && ![string match *lgcp* $master_name] && ![string match sg13g2_dl* $master_name]} {
     lappend leftover "[$inst getName] ([$master getName])"
   }
