@@ -65,7 +65,7 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", nargs="?", help="synthesized netlist (default: files.synth of the sign-off configuration)")
+    parser.add_argument("netlist", nargs="?", help="synthesized netlist (default: files.synth of the sign-off configuration, else the flow's)")
     parser.add_argument("--top", default="noise_mitigation")
     parser.add_argument("--outputs", nargs="+", default=CONTROL_OUTPUTS)
     parser.add_argument("--reset-cycles", type=int, default=8, help="ring clock cycles in reset")
@@ -73,10 +73,12 @@ def main():
     parser.add_argument("--work", default=str(gate_sim.PROJECT / "build/reset_x"))
     arguments = parser.parse_args()
 
-    netlist = arguments.netlist
+    config = tomllib.loads((gate_sim.PROJECT / "signoff/noise_mitigation.toml").read_text())
+    candidates = [gate_sim.PROJECT / config["files"]["synth"],
+                  gate_sim.PROJECT / "build/flow/results/ihp-sg13g2/noise_mitigation/base/1_2_yosys.v"]
+    netlist = arguments.netlist or next((str(path) for path in candidates if path.exists()), None)
     if netlist is None:
-        config = tomllib.loads((gate_sim.PROJECT / "signoff/noise_mitigation.toml").read_text())
-        netlist = str(gate_sim.PROJECT / config["files"]["synth"])
+        sys.exit("no synthesized netlist found")
     ports = gate_sim.top_ports(netlist, arguments.top)
     missing = [name for name in arguments.outputs if ports.get(name, ("",))[0] != "output"]
     if missing:
