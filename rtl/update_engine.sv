@@ -49,11 +49,11 @@ module update_engine #(
   } engine_state_t;
 
   // finishing schedule, in advancing cycles after the last transfer
-  localparam logic [5:0] SUM_CYCLE = 6'd8;
-  localparam logic [5:0] NUMERATOR_CYCLE = 6'd9;
-  localparam logic [5:0] RANGE_CYCLE = 6'd10;
-  localparam logic [5:0] FIRST_BIT_CYCLE = 6'd11;
-  localparam logic [5:0] LAST_BIT_CYCLE = 6'd20;
+  localparam logic [5:0] SUM_CYCLE = 6'd10;
+  localparam logic [5:0] NUMERATOR_CYCLE = 6'd11;
+  localparam logic [5:0] RANGE_CYCLE = 6'd12;
+  localparam logic [5:0] FIRST_BIT_CYCLE = 6'd13;
+  localparam logic [5:0] LAST_BIT_CYCLE = 6'd22;
   localparam logic [5:0] GAIN_CYCLE = 6'd31;
   localparam logic [5:0] RELEASE_CYCLE = 6'd32;
 
@@ -65,6 +65,7 @@ module update_engine #(
   logic [9:0]    lane_gain;
   logic          lane_trained;
   logic [3:0]    shift;
+  logic [7:0]    half_step;
   logic [8:0]    transfers;
   logic          ready;
   logic          framing_error;
@@ -74,27 +75,31 @@ module update_engine #(
   logic [8:0]    write_word;
 
   logic [23:0]   decision;
-  logic [1:0]    accepted;
-  logic [4:0]    stage_valid;
+  logic [7:0]    pipe;
 
   logic [31:0]        s1_template;
   logic [31:0]        s1_capture;
   logic [23:0]        s1_decision;
-  logic signed [25:0] s2_product [2];
-  logic [31:0]        s2_template;
-  logic [31:0]        s2_capture;
-  logic [23:0]        s2_decision;
-  logic [31:0]        s3_residual;
-  logic [31:0]        s3_template;
-  logic [31:0]        s4_residual;
-  logic signed [31:0] s5_cross [2];
-  logic signed [31:0] s5_square [2];
+  logic signed [25:0] s2_product;
+  logic [15:0]        s2_template;
+  logic [15:0]        s2_capture;
+  logic [11:0]        s2_decision;
+  logic [15:0]        s3_residual;
+  logic [15:0]        s3_template;
+  logic [15:0]        s4_residual;
+  logic [15:0]        s4_template;
+  logic signed [31:0] s5_cross;
+  logic signed [31:0] s5_square;
+  logic [23:0]        cross_low;
+  logic [23:0]        cross_high;
+  logic               cross_carry;
+  logic [23:0]        square_low;
+  logic [23:0]        square_high;
+  logic               square_carry;
   logic signed [47:0] sum_cross;
   logic signed [47:0] sum_square;
 
-  logic signed [48:0] divide_sum;
   logic signed [55:0] remainder;
-  logic [55:0]        divisor;
   logic [9:0]         quotient;
   logic               square_zero;
   logic               below_range;
@@ -114,10 +119,10 @@ module update_engine #(
   logic [2:0]  selected_step;
   logic [31:0] lane_template;
 
-  logic [31:0]        own;
-  logic [31:0]        residual;
-  logic [31:0]        template_new;
-  logic signed [56:0] trial;
+  logic               second;
+  logic [15:0]        residual;
+  logic [15:0]        template_new;
+  logic signed [55:0] trial;
   logic [9:0]         gain_result;
 
   function automatic logic [15:0] sat16(input logic signed [19:0] value);
@@ -166,10 +171,10 @@ module update_engine #(
   assign rmd_ready = ready & stall_en_engine;
   assign accept = rmd_ready & rmd_valid;
 
-  // template and capture port: a read follows every transfer, the write
-  // takes the next cycle with no read
+  // template and capture port: a read follows every transfer, and the
+  // write of a word takes the first later cycle with no read
   assign read_next = claim_now || (accept && transfers != 9'd511);
-  assign write_next = !claim_now && !accept && (stage_valid[2] || write_pending);
+  assign write_next = !claim_now && !accept && (pipe[5] || write_pending);
   assign read_address_next = claim_now ? 9'd0 : transfers + 9'd1;
   assign access_lane = claim_now ? full_lane : lane;
   assign access_trained = claim_now ? selected_trained : lane_trained;
@@ -182,6 +187,7 @@ module update_engine #(
       lane_gain <= '0;
       lane_trained <= 1'b0;
       shift <= 4'd2;
+      half_step <= 8'd2;
       transfers <= '0;
       ready <= 1'b0;
       framing_error <= 1'b0;
@@ -203,11 +209,9 @@ module update_engine #(
       capture_address <= '0;
       write_pending <= 1'b0;
       write_word <= '0;
-      accepted <= '0;
-      stage_valid <= '0;
+      pipe <= '0;
     end else if (stall_en_engine) begin
-      accepted <= {accepted[0], accept};
-      stage_valid <= {stage_valid[3:0], accepted[1]};
+      pipe <= {pipe[6:0], accept};
 
       // port access for the next cycle
       for (int l = 0; l < LANES; l++) begin
@@ -222,7 +226,7 @@ module update_engine #(
       end else if (write_next) begin
         bcast_tpl_address <= write_word;
       end
-      write_pending <= (stage_valid[2] || write_pending) && !write_next;
+      write_pending <= (pipe[5] || write_pending) && !write_next;
       if (claim_now) begin
         write_word <= '0;
       end else if (write_next) begin
@@ -237,6 +241,7 @@ module update_engine #(
             lane_gain <= selected_gain;
             lane_trained <= selected_trained;
             shift <= (selected_step >= 3'd6) ? 4'd8 : {1'b0, selected_step} + 4'd2;
+            half_step <= (selected_step >= 3'd6) ? 8'd128 : 8'd2 << selected_step;
             transfers <= '0;
             ready <= 1'b1;
             framing_error <= 1'b0;
@@ -306,10 +311,12 @@ module update_engine #(
     end
   end
 
-  // stage 1: gather the words two cycles after the transfer, when the
-  // read registers hold the word read after the previous transfer
+  // The word is taken two cycles after its transfer, while the read
+  // registers still hold it, and its two samples then pass one after the
+  // other through stages 2 to 6. Transfers are at least two cycles apart,
+  // so the stages never hold two words.
   always_ff @(posedge engine_clk) begin
-    if (stall_en_engine && accepted[1]) begin
+    if (stall_en_engine && pipe[1]) begin
       s1_template <= lane_trained ? lane_template : '0;
       s1_capture <= capture_data;
       s1_decision <= decision;
@@ -317,106 +324,117 @@ module update_engine #(
   end
 
   // stage 2: template times gain
+  assign second = pipe[3];
+
   always_ff @(posedge engine_clk) begin
-    if (stall_en_engine && stage_valid[0]) begin
-      for (int i = 0; i < 2; i++) begin
-        s2_product[i] <= $signed(s1_template[i*16 +: 16]) * $signed(lane_gain);
-      end
-      s2_template <= s1_template;
-      s2_capture <= s1_capture;
-      s2_decision <= s1_decision;
+    if (stall_en_engine && (pipe[2] || pipe[3])) begin
+      s2_product <= $signed(s1_template[second*16 +: 16]) * $signed(lane_gain);
+      s2_template <= s1_template[second*16 +: 16];
+      s2_capture <= s1_capture[second*16 +: 16];
+      s2_decision <= s1_decision[second*12 +: 12];
     end
   end
 
-  // stage 3: own cancellation and residual
+  // stage 3: own cancellation put back, residual
   always_comb begin
     logic signed [16:0] rounded;
+    logic [15:0]        own;
     logic signed [19:0] total;
-    for (int i = 0; i < 2; i++) begin
-      rounded = 17'((s2_product[i] + 26'sd256) >>> 9);
-      own[i*16 +: 16] = lane_trained ? sat16(20'(rounded)) : 16'd0;
-      total = 20'($signed(s2_capture[i*16 +: 16])) +
-              20'($signed(own[i*16 +: 16])) -
-              20'($signed({s2_decision[i*12 +: 12], 4'd0}));
-      residual[i*16 +: 16] = sat16(total);
-    end
+    rounded = 17'((s2_product + 26'sd256) >>> 9);
+    own = lane_trained ? sat16(20'(rounded)) : 16'd0;
+    total = 20'($signed(s2_capture)) + 20'($signed(own)) - 20'($signed({s2_decision, 4'd0}));
+    residual = sat16(total);
   end
 
   always_ff @(posedge engine_clk) begin
-    if (stall_en_engine && stage_valid[1]) begin
+    if (stall_en_engine && (pipe[3] || pipe[4])) begin
       s3_residual <= residual;
       s3_template <= s2_template;
     end
   end
 
-  // stage 4: leaky average into the write register
+  // stage 4: leaky average, both samples into the write register
   always_comb begin
     logic signed [17:0] difference;
     logic signed [17:0] biased;
     logic signed [19:0] total;
-    for (int i = 0; i < 2; i++) begin
-      difference = 18'($signed(s3_residual[i*16 +: 16])) -
-                   18'($signed(s3_template[i*16 +: 16]));
-      biased = difference + (18'sd1 <<< (shift - 4'd1));
-      total = 20'($signed(s3_template[i*16 +: 16])) + 20'(biased >>> shift);
-      template_new[i*16 +: 16] = lane_trained ? sat16(total) : s3_residual[i*16 +: 16];
-    end
+    difference = 18'($signed(s3_residual)) - 18'($signed(s3_template));
+    biased = difference + $signed({10'd0, half_step});
+    total = 20'($signed(s3_template)) + 20'(biased >>> shift);
+    template_new = lane_trained ? sat16(total) : s3_residual;
   end
 
   always_ff @(posedge engine_clk) begin
-    if (stall_en_engine && stage_valid[2]) begin
-      bcast_tpl_data <= template_new;
+    if (stall_en_engine && (pipe[4] || pipe[5])) begin
+      s4_template <= template_new;
       s4_residual <= s3_residual;
+    end
+    if (stall_en_engine && pipe[5]) begin
+      bcast_tpl_data <= {template_new, s4_template};
     end
   end
 
   // stage 5: correlation products
   always_ff @(posedge engine_clk) begin
-    if (stall_en_engine && stage_valid[3]) begin
-      for (int i = 0; i < 2; i++) begin
-        s5_cross[i] <= $signed(s4_residual[i*16 +: 16]) * $signed(bcast_tpl_data[i*16 +: 16]);
-        s5_square[i] <= $signed(bcast_tpl_data[i*16 +: 16]) * $signed(bcast_tpl_data[i*16 +: 16]);
-      end
+    if (stall_en_engine && (pipe[5] || pipe[6])) begin
+      s5_cross <= $signed(s4_residual) * $signed(s4_template);
+      s5_square <= $signed(s4_template) * $signed(s4_template);
     end
   end
 
-  // stage 6: sums
+  // stage 6: sums, split in two halves with the carry of the lower half
+  // added one cycle later
   always_ff @(posedge engine_clk) begin
     if (stall_en_engine) begin
       if (claim_now) begin
-        sum_cross <= '0;
-        sum_square <= '0;
-      end else if (stage_valid[4]) begin
-        sum_cross <= sum_cross + 48'(s5_cross[0]) + 48'(s5_cross[1]);
-        sum_square <= sum_square + 48'(s5_square[0]) + 48'(s5_square[1]);
+        cross_low <= '0;
+        cross_high <= '0;
+        cross_carry <= 1'b0;
+        square_low <= '0;
+        square_high <= '0;
+        square_carry <= 1'b0;
+      end else if (pipe[6] || pipe[7]) begin
+        {cross_carry, cross_low} <= {1'b0, cross_low} + {1'b0, s5_cross[23:0]};
+        cross_high <= cross_high + {{16{s5_cross[31]}}, s5_cross[31:24]} + {23'd0, cross_carry};
+        {square_carry, square_low} <= {1'b0, square_low} + {1'b0, s5_square[23:0]};
+        square_high <= square_high + {{16{s5_square[31]}}, s5_square[31:24]} + {23'd0, square_carry};
+      end else begin
+        cross_carry <= 1'b0;
+        cross_high <= cross_high + {23'd0, cross_carry};
+        square_carry <= 1'b0;
+        square_high <= square_high + {23'd0, square_carry};
       end
     end
   end
 
-  // gain division, one quotient bit a cycle on the numerator offset by
-  // 512 denominators so that the loop only meets non-negative values
-  assign trial = 57'(remainder) - 57'(divisor);
+  assign sum_cross = {cross_high, cross_low};
+  assign sum_square = {square_high, square_low};
+
+  // Gain division, one quotient bit a cycle. The numerator is offset by
+  // 512 denominators so that the restoring loop meets only non-negative
+  // values in range, and the range is checked once beforehand.
+  assign trial = remainder - $signed(56'({sum_square, 10'd0}));
 
   always_ff @(posedge engine_clk) begin
     if (stall_en_engine && state == FINISH) begin
       if (finish_count == SUM_CYCLE) begin
-        divide_sum <= 49'(sum_cross) + 49'(sum_square);
+        remainder <= 56'(sum_cross) + 56'(sum_square);
         square_zero <= (sum_square == '0);
       end
       if (finish_count == NUMERATOR_CYCLE) begin
-        remainder <= (56'(divide_sum) <<< 10) + 56'(sum_square);
-        divisor <= 56'(sum_square) << 10;
+        remainder <= (remainder <<< 10) + 56'(sum_square);
       end
       if (finish_count == RANGE_CYCLE) begin
         below_range <= remainder < 0;
-        above_range <= remainder >= $signed(56'(sum_square) << 11);
+        above_range <= remainder >= $signed(56'({sum_square, 11'd0}));
       end
       if (finish_count >= FIRST_BIT_CYCLE && finish_count <= LAST_BIT_CYCLE) begin
-        if (!trial[56]) begin
-          remainder <= trial[55:0];
+        if (!trial[55]) begin
+          remainder <= {trial[54:0], 1'b0};
+        end else begin
+          remainder <= {remainder[54:0], 1'b0};
         end
-        quotient <= {quotient[8:0], !trial[56]};
-        divisor <= divisor >> 1;
+        quotient <= {quotient[8:0], !trial[55]};
       end
     end
   end
