@@ -323,9 +323,16 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   }
   $sink connect $previous
 
+  set wire 0
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
   set clock [lindex $chain_clocks $index]
   set length [llength $chain]
-  puts "scan chain $index ($clock): $length flops"
+  puts [format "scan chain %d (%s): %d flops, %.0f um between flops" $index $clock $length \
+    [expr {$wire / double([$block getDbUnitsPerMicron])}]]
   lappend report [list $index $clock $length [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 

@@ -10,10 +10,7 @@ from pathlib import Path
 import gate_sim
 
 FLOW = gate_sim.PROJECT / "build/flow"
-NETLISTS = [
-    FLOW / "results/ihp-sg13g2/noise_mitigation/base/6_final.v",
-    FLOW / "results/ihp-sg13g2/noise_mitigation/base/3_place.v",
-]
+FINAL_NETLIST = FLOW / "results/ihp-sg13g2/noise_mitigation/base/6_final.v"
 
 BENCH = """`timescale 1ns/1ps
 module scan_shift_tb;
@@ -79,7 +76,7 @@ def chain_lengths(report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", nargs="?", help="placed or final netlist")
+    parser.add_argument("netlist", nargs="?", help="placed or final netlist (default: the final one)")
     parser.add_argument("--chains", default=str(FLOW / "reports/ihp-sg13g2/noise_mitigation/base/scan_chains.txt"),
                         help="chain report of the stitch step")
     parser.add_argument("--top", default="noise_mitigation")
@@ -87,9 +84,9 @@ def main():
     parser.add_argument("--extra", type=int, default=100, help="shifts beyond the longest chain")
     arguments = parser.parse_args()
 
-    netlist = arguments.netlist or next((str(path) for path in NETLISTS if path.exists()), None)
-    if netlist is None:
-        sys.exit("no placed or final netlist found")
+    netlist = arguments.netlist or str(FINAL_NETLIST)
+    if not Path(netlist).exists():
+        sys.exit(f"no netlist {netlist}")
     lengths = chain_lengths(arguments.chains)
     ports = gate_sim.top_ports(netlist, arguments.top)
     if ports.get("scan_in", (None, 0))[1] != len(lengths) or ports.get("scan_out", (None, 0))[1] != len(lengths):
