@@ -5,4 +5,4 @@
 set -e
 list=$1
 top=$2
-exec poppy sim -f "$list" --top "$top" --timescale 1ns/1ps -nospecify
+exec poppy sim -f "$list" --top "$top" --timescale 1ns/1ps -nospecify --threads "${SIM_THREADS:-4}"
