@@ -1,7 +1,8 @@
 # Every flip-flop is swapped for the kit's scan flip-flop of the same drive.
 # swapMaster refuses masters with different pins, so each flop is rebuilt
 # under its own name with its connections carried over pin by pin.
-# scan_replace is not used because it crashes on IHP once the grid exists.
+# The layout tool has no scan_replace, and OpenROAD's crashes on IHP once
+# the power grid is built.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
