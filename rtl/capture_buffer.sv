@@ -22,8 +22,9 @@ module capture_buffer #(
 
   // A released buffer, or a reserved one whose lane is disabled, goes to
   // PENDING first. Its lane is picked in the next cycle from the registered
-  // miss order, which gives the same result as picking at the edge because
-  // only windows opened after that edge can use the buffer.
+  // miss order, leaving out the lanes first missed in the cycle before,
+  // which gives the same result as picking at the edge because only windows
+  // opened after that edge can use the buffer.
   typedef enum logic [2:0] {
     FREE,
     RESERVED,
@@ -52,6 +53,8 @@ module capture_buffer #(
 
   logic [LANES-1:0]            waiting;
   logic [LANES-1:0]            waiting_next;
+  logic [LANES-1:0]            recent;
+  logic [LANES-1:0]            candidate;
   logic [LANES-1:0][LANES-1:0] older;
   logic [LANES-1:0][LANES-1:0] older_next;
   logic [7:0]                  miss_count [LANES];
@@ -78,6 +81,7 @@ module capture_buffer #(
   logic [2:0]       reserved_lane [2];
   logic [LANES-1:0] holding;
   logic [LANES-1:0] new_miss;
+  logic [LANES-1:0] captured;
   logic [LANES-1:0] resolved;
   logic [1:0]       opened;
   logic [2:0]       opened_lane [2];
@@ -98,17 +102,19 @@ module capture_buffer #(
   assign dropped = crossing ? ~lane_enable_shadow : '0;
 
   // miss order: oldest stamp first, lower index on a tie
+  assign candidate = waiting & ~recent;
+
   always_comb begin
     int ahead;
     for (int l = 0; l < LANES; l++) begin
       ahead = 0;
       for (int j = 0; j < LANES; j++) begin
-        if (j != l && waiting[j] && (older[j][l] || (!older[l][j] && j < l))) begin
+        if (j != l && candidate[j] && (older[j][l] || (!older[l][j] && j < l))) begin
           ahead = ahead + 1;
         end
       end
-      first_waiting[l] = waiting[l] && (ahead == 0);
-      second_waiting[l] = waiting[l] && (ahead == 1);
+      first_waiting[l] = candidate[l] && (ahead == 0);
+      second_waiting[l] = candidate[l] && (ahead == 1);
     end
   end
 
@@ -158,6 +164,7 @@ module capture_buffer #(
     opened_lane[1] = '0;
     newest_next = newest;
     new_miss = '0;
+    captured = '0;
     for (int l = 0; l < LANES; l++) begin
       holding[l] = 1'b0;
       for (int b = 0; b < 2; b++) begin
@@ -185,6 +192,7 @@ module capture_buffer #(
         end
       end
       new_miss[l] = lane_open[l] && !taken;
+      captured[l] = lane_open[l] && taken && !holding[l];
     end
   end
 
@@ -247,7 +255,7 @@ module capture_buffer #(
         end
       end
     end
-    waiting_next = (waiting | new_miss) & ~resolved & ~dropped;
+    waiting_next = (waiting | new_miss) & ~captured & ~resolved & ~dropped;
     older_next = older;
     for (int l = 0; l < LANES; l++) begin
       if (new_miss[l] && !waiting[l]) begin
@@ -270,6 +278,7 @@ module capture_buffer #(
       end
       newest <= 1'b0;
       waiting <= '0;
+      recent <= '0;
       older <= '0;
       for (int l = 0; l < LANES; l++) begin
         miss_count[l] <= '0;
@@ -286,6 +295,7 @@ module capture_buffer #(
       end
       newest <= newest_next;
       waiting <= waiting_next;
+      recent <= new_miss & ~waiting;
       older <= older_next;
       for (int l = 0; l < LANES; l++) begin
         if (new_miss[l] && miss_count[l] != 8'hff) begin

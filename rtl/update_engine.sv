@@ -266,6 +266,9 @@ module update_engine #(
               finish_count <= 6'd1;
               ready <= 1'b0;
               rmd_req <= 1'b0;
+              if ((framing_error || !rmd_last) && framing != 8'hff) begin
+                framing <= framing + 8'd1;
+              end
             end
           end
         end
@@ -288,9 +291,6 @@ module update_engine #(
               if (lane == 3'(l)) begin
                 update_count[l] <= update_count[l] + 8'd1;
               end
-            end
-            if (framing_error && framing != 8'hff) begin
-              framing <= framing + 8'd1;
             end
           end
         end
