@@ -31,12 +31,9 @@ set_input_delay {*}$main_clock -min 0.0 $south_inputs
 set_output_delay {*}$main_clock -max 4.5 $south_outputs
 set_output_delay {*}$main_clock -min 0.0 $south_outputs
 
-# scan ports, south edge; idle while scan_en is held low, so they keep the
-# south interface budget
-set_input_delay {*}$main_clock -max 4.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$main_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$main_clock -max 4.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$main_clock -min 0.0 [get_ports {scan_out[*]}]
+# scan ports, south edge; they carry no data while scan_en is low
+set_input_delay 0.0 -clock clk [get_ports {scan_in[*]}]
+set_output_delay 0.0 -clock clk [get_ports {scan_out[*]}]
 
 # configuration ring, south edge
 set ring_clock [at_mean_arrival ring_clk]
@@ -46,3 +43,14 @@ set_output_delay {*}$ring_clock -max 16.0 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out]
 
 source constraints/crossings.sdc
+
+# scan ports in functional operation: scan_en is low, so no shift data is
+# captured and only the wire delay is bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan ports in functional operation: the chain ends drive scan_out, whose
+# wire delay alone is bounded
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan ports in functional operation carry no data, so they have no hold relation
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan ports in functional operation carry no data, so they have no hold relation
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -26,7 +26,7 @@ STAGE_ENV = FLOW_DIR=$(PROJECT_DIR)/flow RESULTS_DIR=$(RESULTS)
 # run a command, keep its output in a log, and pass its exit status on
 LOGGED = $(PROJECT_DIR)/flow/logged.sh
 
-.PHONY: synth synth-units floorplan place place-checks cts route final flow-clean
+.PHONY: synth synth-units floorplan place place-checks check-floorplan signoff-early cts route final flow-clean
 
 synth: $(SYNTH_DIR)/noise_mitigation.v
 	mkdir -p $(RESULTS)
@@ -52,10 +52,18 @@ place-checks:
 	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_check_func.log env $(STAGE_ENV) MODE=func $(PNR) -exit flow/check_place.tcl
 	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_check_shift.log env $(STAGE_ENV) MODE=shift $(PNR) -exit flow/check_place.tcl
 	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_timing.log env $(STAGE_ENV) $(PNR) -exit flow/report_place.tcl
+	cd $(PROJECT_DIR) && env $(STAGE_ENV) STAGE=3_3_place_gp $(PNR) -exit flow/write_def.tcl
+	grep -E '^(wns|tns|worst slack|stall_en|bcast)' $(REPORTS)/3_timing.log
+
+# the placed design and the flow's settings against the floorplan and scan plan
+check-floorplan:
 	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_floorplan.log env $(STAGE_ENV) DESIGN=$(RESULTS)/3_3_place_gp.odb \
 	  CONFIG=$(PROJECT_DIR)/flow/config.mk $(PNR) -exit scripts/check_floorplan.tcl
-	cd $(PROJECT_DIR) && env $(STAGE_ENV) STAGE=3_3_place_gp $(PNR) -exit flow/write_def.tcl
-	grep -E '^(wns|tns|stall_en|bcast)' $(REPORTS)/3_timing.log
+
+# constraints and taps of the placed design against the limits
+signoff-early:
+	cd $(PROJECT_DIR) && signoff run signoff/noise_mitigation.toml --early $(RESULTS)/3_3_place_gp.def \
+	  --out $(PROJECT_DIR)/build/signoff/noise_mitigation.early
 
 cts route final: place
 	$(ORFS_AFTER_SYNTH) $@
