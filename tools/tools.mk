@@ -21,3 +21,4 @@ $(SYNTH_DIR)/noise_mitigation.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools
 $(SYNTH_DIR)/units.txt: $(SYNTH_DIR)/noise_mitigation.v
 	env $(SYNTH_ENV) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR)/units units > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; exit 1)
 	cp $(SYNTH_DIR)/units/units.txt $@
+	awk '/^=== / { name = $$2 } name != "" && / cells$$/ { printf "%-18s %7d cells %12.0f um2\n", name, $$1, $$2; name = "" }' $@
