@@ -11,8 +11,8 @@ NUM_CORES ?= 8
 LANES ?= 4
 
 # sources: the list in design.json, else every file in rtl/
-RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-SYNTH_SDC := constraints/func.sdc constraints/electrical.sdc constraints/crossings.sdc
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))' 2>/dev/null),$(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+SYNTH_SDC := $(addprefix $(PROJECT_DIR)/constraints/,func.sdc electrical.sdc crossings.sdc)
 
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -28,12 +28,16 @@ LOGGED = $(PROJECT_DIR)/flow/logged.sh
 
 .PHONY: synth synth-units floorplan place place-checks check-floorplan signoff-early cts route final flow-clean
 
-synth: $(SYNTH_DIR)/noise_mitigation.v
+synth: $(RESULTS)/1_synth.odb
+	$(LOGGED) $(SYNTH_DIR)/counts.txt python3 $(PROJECT_DIR)/scripts/count_cells.py $(SYNTH_DIR)/noise_mitigation.v
+
+# the ORFS stages from here on rebuild only when the netlist or the
+# constraints change
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/noise_mitigation.v $(SYNTH_SDC)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/noise_mitigation.v $(RESULTS)/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS_AFTER_SYNTH) do-1_synth
-	$(LOGGED) $(SYNTH_DIR)/counts.txt python3 $(PROJECT_DIR)/scripts/count_cells.py $(SYNTH_DIR)/noise_mitigation.v
 
 synth-units: $(SYNTH_DIR)/units.txt
 	cat $<

@@ -23,6 +23,19 @@ proc same_box {a b} {
   return 1
 }
 
+# routed wire shapes of a net: {layer box} pairs, layer empty for a via
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+    lappend shapes [list $layer [box_um [$shape getBox]]]
+  }
+  return $shapes
+}
+
 proc box_um {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { outline_um $value }]
 }
@@ -54,6 +67,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {_(fill|decap)_} [$master getName]]} continue
   set area [expr {[outline_um [$master getWidth]] * [outline_um [$master getHeight]]}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
@@ -83,8 +97,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[outline_overlap [box_um $shape] $notch]} { incr wires_inside }
+    foreach shape [wire_shapes $wire] {
+      if {[outline_overlap [lindex $shape 1] $notch]} { incr wires_inside }
     }
   }
 }
@@ -186,8 +200,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} { incr high_signal }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] in {TopMetal1 TopMetal2}} { incr high_signal }
     }
   }
 }
