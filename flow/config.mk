@@ -70,9 +70,15 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
-# later stages
+# clock tree: leaves within the kit's fanout limit of 8, and skew in the
+# main domain under its 0.6 ns target with 0.1 ns left for routing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -max_skew 0.5
+export SKIP_CTS_REPAIR_TIMING = 1
+export MODE_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# hold into the SRAMs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 
 export NUM_CORES ?= 8
