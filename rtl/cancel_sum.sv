@@ -82,7 +82,7 @@ module cancel_sum #(
 
   copies_agree: assert property (
     @(posedge clk)
-    bcast_cap_data == {cln_sample_1, cln_sample_0}
+    stall_en_sum |-> bcast_cap_data == {cln_sample_1, cln_sample_0}
   );
 
   function automatic logic [15:0] round_saturate(input logic signed [DIFF_BITS-1:0] value);

@@ -69,15 +69,16 @@ module sample_input #(
     end
   end
 
-  copies_agree: assert property (
+  copies_high: assert property (
     @(posedge clk)
-    stall_en_tracker == stall_en_input
-    && stall_en_lane == {LANES{stall_en_input}}
-    && stall_en_capture == stall_en_input
-    && stall_en_engine == stall_en_input
-    && stall_en_sum == stall_en_input
-    && stall_en_whitener == stall_en_input
-    && stall_en_config == stall_en_input
+    stall_en_input |-> stall_en_tracker && (&stall_en_lane) && stall_en_capture && stall_en_engine
+      && stall_en_sum && stall_en_whitener && stall_en_config
+  );
+
+  copies_low: assert property (
+    @(posedge clk)
+    !stall_en_input |-> !(stall_en_tracker || (|stall_en_lane) || stall_en_capture || stall_en_engine
+      || stall_en_sum || stall_en_whitener || stall_en_config)
   );
 
 endmodule

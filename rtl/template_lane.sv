@@ -118,8 +118,12 @@ module template_lane (
   );
 
   // read register at the macro
-  always_ff @(posedge lane_clk) begin
-    if (stall_en_lane && read_pending) begin
+  // It is reset although only read words reach the products, so that a
+  // four-state netlist simulation sees no unknown value behind the product mux.
+  always_ff @(posedge lane_clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      tpl_read_data <= '0;
+    end else if (stall_en_lane && read_pending) begin
       tpl_read_data <= sram_read_data;
     end
   end
@@ -161,7 +165,7 @@ module template_lane (
 
   no_engine_in_window: assert property (
     @(posedge clk)
-    !(stall_en_lane && in_window && (engine_access || gain_write))
+    stall_en_lane && in_window |-> !(engine_access || gain_write)
   );
 
 endmodule
