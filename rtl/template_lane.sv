@@ -79,6 +79,7 @@ module template_lane (
       if (open) begin
         in_window <= 1'b1;
         position <= '0;
+        // an untrained template is never read, since its words were never written
         read_request <= trained;
         step_active <= step_shadow;
       end else if (in_window) begin
