@@ -356,8 +356,10 @@ initial power to all 1,024 words of the noise power SRAM, one a cycle, and
 ring domain.
 
 *Ring reset* (``ring_rst_n``). The request drops at once, the ring and the
-held update are cleared, and ``ring_update`` is ignored while the reset is
-asserted. The image is cleared by the ring reset after it has passed a
+held update are cleared, and ``ring_shift`` and ``ring_update`` are ignored
+while the reset is asserted and at the first two ``ring_clk`` edges after
+its release, while the release passes the ring domain's reset synchronizer.
+The host therefore shifts from the third edge on. The image is cleared by the ring reset after it has passed a
 two-stage synchronizer, at the second ``ring_clk`` edge after assertion,
 which is longer than the main domain takes to copy a request it has seen.
 A transfer in flight therefore delivers the whole new image or nothing, and
