@@ -351,4 +351,16 @@ module capture_buffer #(
 
   assign capture_data = (state[1] == PROCESSING) ? read_word[1] : read_word[0];
 
+  // the last capture write must land before the engine can read
+  no_write_while_processing: assert property (
+    @(posedge clk)
+    stall_en_capture |-> !(write_request[0] && state[0] == PROCESSING) &&
+                         !(write_request[1] && state[1] == PROCESSING)
+  );
+
+  one_buffer_processing: assert property (
+    @(posedge clk)
+    stall_en_capture |-> !(state[0] == PROCESSING && state[1] == PROCESSING)
+  );
+
 endmodule

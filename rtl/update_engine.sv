@@ -451,4 +451,10 @@ module update_engine #(
     end
   end
 
+  // a delayed template write must be gone before the next word is ready
+  no_write_overrun: assert property (
+    @(posedge clk)
+    stall_en_engine |-> !(pipe[5] && write_pending)
+  );
+
 endmodule
