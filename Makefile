@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+PROJECT_DIR := $(abspath .)
+SIGNOFF_CONFIG := signoff/noise_mitigation.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+
+.PHONY: all bench mutants coverage ci signoff handoff clean
+
+all: place
+
+# testbench on the RTL, with the lock and the design description
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# every landing: bench and mutants, the flow through global placement with its
+# checks, equivalence of the placed netlist, the early sign-off run
+ci:
+	scripts/ci.sh
+
+# the whole block from a clean checkout to GDS, then the sign-off run and
+# the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/noise_mitigation
+	scripts/own_checks.sh
+
+clean:
+	rm -rf build/flow build/signoff
