@@ -13,7 +13,7 @@ SYNTH_ENV = RTL_FILES="$(RTL_FILES)" LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
 # sources, constraints and script are named from the project root
-$(SYNTH_DIR)/noise_mitigation.v: $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file))) $(SYNTH_SDC) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk
+$(SYNTH_DIR)/noise_mitigation.v: $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file))) $(SYNTH_SDC) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(SETTINGS_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	cd $(PROJECT_DIR) && env $(SYNTH_ENV) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|^cells|^registers|^area' $(SYNTH_DIR)/synth.log
