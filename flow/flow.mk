@@ -14,6 +14,12 @@ LANES ?= 4
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))' 2>/dev/null),$(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
 SYNTH_SDC := $(addprefix $(PROJECT_DIR)/constraints/,func.sdc electrical.sdc crossings.sdc)
 
+# settings given on the make command line are kept in a file that changes
+# only with them, so that the stages they touch are built again
+FLOW_SETTINGS := lanes=$(LANES) outline=$(OUTLINE_L_CORE_AREA) scan=$(SCAN_INSERT) files=$(RTL_FILES)
+SETTINGS_STAMP := $(FLOW_BUILD)/settings.txt
+$(shell mkdir -p $(FLOW_BUILD) && (echo '$(FLOW_SETTINGS)' | cmp -s - $(SETTINGS_STAMP) || echo '$(FLOW_SETTINGS)' > $(SETTINGS_STAMP)))
+
 include $(PROJECT_DIR)/tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
@@ -31,9 +37,10 @@ LOGGED = $(PROJECT_DIR)/flow/logged.sh
 synth: $(RESULTS)/1_synth.odb
 	$(LOGGED) $(SYNTH_DIR)/counts.txt python3 $(PROJECT_DIR)/scripts/count_cells.py $(SYNTH_DIR)/noise_mitigation.v
 
-# the ORFS stages from here on rebuild only when the netlist or the
-# constraints change
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/noise_mitigation.v $(SYNTH_SDC)
+# the ORFS stages from here on rebuild when the netlist, the constraints,
+# the settings or the hooks change
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/noise_mitigation.v $(SYNTH_SDC) $(SETTINGS_STAMP) \
+  $(PROJECT_DIR)/flow/config.mk $(wildcard $(PROJECT_DIR)/flow/*.tcl)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/noise_mitigation.v $(RESULTS)/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
