@@ -3,6 +3,7 @@
 # included by the top Makefile
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 FLOW_BUILD := $(PROJECT_DIR)/build/flow
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/noise_mitigation/base
@@ -81,3 +82,6 @@ cts route final: place
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# the including makefile keeps its own default goal
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
