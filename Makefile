@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/noise_mitigation.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include tools/equiv.mk
 
 .PHONY: all bench mutants coverage ci signoff handoff clean
 
