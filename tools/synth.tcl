@@ -1,5 +1,3 @@
-# usage: gatesyn tools/synth.tcl OUT_DIR [units]
-# environment: RTL_FILES, LANES, PLATFORM_DIR, SRAM_DIR, NUM_CORES, SYNTH_DONT_USE
 lassign $argv out_dir by_unit
 set by_unit [expr {$by_unit eq "units"}]
 file mkdir $out_dir

@@ -1,5 +1,3 @@
-# tool bindings for the flow; included by flow/flow.mk
-
 # place and route: the ORFS flow runs on laypnr
 export OPENROAD_EXE := $(shell command -v laypnr)
 PNR := $(OPENROAD_EXE)
