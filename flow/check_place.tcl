@@ -1,5 +1,3 @@
-# checks on the global placement: constraints of one mode, macros, supplies
-# environment: RESULTS_DIR, FLOW_DIR, MODE (func or shift), STAGE (default 3_3_place_gp)
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/outline.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_3_place_gp"}]

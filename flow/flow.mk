@@ -1,7 +1,3 @@
-# implementation flow: synthesis, then the ORFS makefile with the project's
-# hooks from floorplan to global placement, and the checks on its result;
-# included by the top Makefile
-
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 FLOW_BUILD := $(PROJECT_DIR)/build/flow

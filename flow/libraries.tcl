@@ -1,4 +1,3 @@
-# views for the project's own sessions on saved stages: slow and fast corners
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

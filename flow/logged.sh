@@ -1,6 +1,5 @@
 #!/bin/sh
-# usage: logged.sh LOG COMMAND...; the output goes to the terminal and LOG,
-# and the exit status is the command's
+# usage: logged.sh LOG COMMAND...
 log=$1
 shift
 "$@" > "$log" 2>&1

@@ -1,4 +1,4 @@
-# outline geometry shared by the floorplan hooks; all values in microns
+# all values in microns
 
 proc outline_block {} {
   return [ord::get_db_block]

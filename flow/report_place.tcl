@@ -1,5 +1,3 @@
-# setup timing of the global placement at the slow corner, functional mode:
-# estimated wires, OCV derates and uncertainty from the constraints
 set library_corners slow
 source $::env(FLOW_DIR)/libraries.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_3_place_gp"}]
@@ -9,6 +7,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
 puts "stage $stage"
+
+# setup at the slow corner
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -digits 3

@@ -1,4 +1,3 @@
-# DEF of a saved stage, for tools that read no database of this flow
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 write_def $::env(RESULTS_DIR)/$::env(STAGE).def

@@ -1,6 +1,3 @@
-# holds a placed design and the flow's settings to the floorplan and scan plan
-# usage: check_floorplan.tcl, with DESIGN (an .odb or .def) and CONFIG (the
-# flow's config.mk) in the environment
 source flow/libraries.tcl
 source flow/outline.tcl
 set design $::env(DESIGN)

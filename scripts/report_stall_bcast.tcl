@@ -1,6 +1,3 @@
-# worst setup slack at the endpoints fed by the stall enable copies and by
-# the broadcast nets; needs a timed design (constraints and parasitics)
-
 proc worst_endpoint_slack {from_pins} {
   set worst ""
   foreach pin [get_fanout -from $from_pins -endpoints_only] {
