@@ -270,6 +270,7 @@ module noise_mitigation_tb;
   int zc_count = 0;
   int zc_high = 0;
   int zc_gap_cycles = 0;
+  bit steady_crossings = 1'b0;
 
   bit tone_on = 1'b0;
   int tone_percent = 100;
@@ -367,8 +368,8 @@ module noise_mitigation_tb;
         copy.load_shadow(image);
         candidates.push_back(copy);
         candidate_shadow.push_back(image);
-        candidate_name.push_back({candidate_name[i], "+new"});
-        candidate_name[i] = {candidate_name[i], "+old"};
+        candidate_name.push_back("new");
+        candidate_name[i] = "old";
       end
     end
   endfunction
@@ -443,8 +444,10 @@ module noise_mitigation_tb;
         kept_shadow.push_back(candidate_shadow[alive[k]]);
         kept_name.push_back(candidate_name[alive[k]]);
       end
-      $display("INFO %0.1f ns ac %0d: transfer outcome resolved, %0s left (%0s dropped)",
+      $display("INFO %0.1f ns ac %0d: transfer outcome resolved, %0s image in force (other candidate: %0s)",
                $realtime, ac, kept_name[0], first_diff);
+      if (kept.size() == 1)
+        kept_name[0] = "main";
       candidates = kept;
       candidate_shadow = kept_shadow;
       candidate_name = kept_name;
@@ -721,7 +724,7 @@ module noise_mitigation_tb;
       zc_gap_cycles--;
       valid = 1'b0;
     end
-    if (force_valid)
+    if (force_valid || (steady_crossings && (zc_high > 0 || cross_pending)))
       valid = 1'b1;
     afe_valid = valid;
     if (valid) begin
@@ -971,17 +974,30 @@ module noise_mitigation_tb;
       main_reset_now();
     end
     if (reset_after >= 0.0) begin
-      #(reset_after);
-      ring_reset_assert();
+      fork
+        begin
+          @(negedge ring_clk);
+          ring_update = 1'b0;
+        end
+        begin
+          #(reset_after);
+          ring_reset_assert();
+        end
+      join
       @(negedge ring_clk);
-      ring_update = 1'b0;
       repeat (reset_cycles) @(negedge ring_clk);
-      ring_rst_n = 1'b1;
+      ring_reset_release();
       return;
     end
     @(negedge ring_clk);
     ring_update = 1'b0;
     repeat (16) @(negedge ring_clk);
+  endtask
+
+  // the release passes a two-stage synchronizer, so the ring logic leaves reset at the second rising edge
+  task automatic ring_reset_release();
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge ring_clk);
   endtask
 
   // a ring reset leaves the outcome of a transfer in flight open
@@ -1032,8 +1048,9 @@ module noise_mitigation_tb;
     model_main_reset();
     need_reload = 1'b1;
     repeat (3) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    ring_write(build_image());
+    ring_reset_release();
+    ring_shift_in(build_image());
+    ring_update_pulse();
     main_reset_release();
     wait_open();
   endtask
@@ -1110,6 +1127,7 @@ module noise_mitigation_tb;
     start_mains(40, 3000);
 
     // lock after the third crossing
+    steady_crossings = 1'b1;
     wait_crossings(2);
     wait_acs(5);
     if (candidates[0].locked())
@@ -1120,8 +1138,8 @@ module noise_mitigation_tb;
       fail("model not locked after three crossings at a steady period");
     ring_read_status();
     status = candidates[0].status();
-    if (status_period(status) < 2998 || status_period(status) > 3002)
-      fail($sformatf("measured period %0d, expected 3000 +- 2", status_period(status)));
+    if (status_period(status) != 3000)
+      fail($sformatf("measured period %0d, expected 3000", status_period(status)));
 
     // first update trains lane 0 from one window
     wait_updates(0, 1);
@@ -1148,7 +1166,24 @@ module noise_mitigation_tb;
     agent_bad_last = 0;
     expect_status("framing counter after two bad updates", status_framing(candidates[0].status()) == 2);
     ring_read_status();
-    wait_acs(4200);
+
+    // lock held at the tolerance, lost one pair beyond it, and regained
+    wait_crossings(1);
+    zc_period = 3006;
+    zc_next = 3006;
+    wait_crossings(1);
+    wait_acs(5);
+    expect_status("lock kept with the period off by the tolerance",
+                  candidates[0].locked() && status_period(candidates[0].status()) == 3006);
+    zc_period = 3013;
+    zc_next = 3013;
+    wait_crossings(1);
+    wait_acs(5);
+    expect_status("lock lost with the period off by one more than the tolerance", !candidates[0].locked());
+    wait_crossings(1);
+    wait_acs(5);
+    expect_status("lock regained at a steady period", candidates[0].locked());
+    ring_read_status();
     end_run();
   endtask
 
@@ -1188,11 +1223,11 @@ module noise_mitigation_tb;
     configure_lanes_off();
     cfg_enable[0] = 1'b1;
     cfg_phase[0] = 300;
-    cfg_step[0] = 1;
+    cfg_step[0] = 0;
     cfg_enable[1] = 1'b1;
     cfg_phase[1] = 500;
-    cfg_step[1] = 1;
-    pulse_at = {560, 700};
+    cfg_step[1] = 0;
+    pulse_at = {340, 420, 650, 860, 940};
     gap_percent = 5;
     tone_on = 1'b1;
     tone_percent = 50;
@@ -1222,7 +1257,7 @@ module noise_mitigation_tb;
       cfg_phase[l] = 300 + WINDOW_CYCLES * l;
       cfg_step[l] = l;
     end
-    pulse_at = {560, 700, 1100, 1600, 2200};
+    pulse_at = {340, 420, 650, 1000, 1500, 2000};
     for (int l = 0; l < LANES; l++) begin
       gain_before[l] = candidates[0].gain(l);
       template_before[l] = candidates[0].template_sample(l, 300);
@@ -1389,7 +1424,7 @@ module noise_mitigation_tb;
     @(negedge ring_clk);
     ring_shift_in(image_b, 100);
     repeat (3) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    ring_reset_release();
     ring_shift_in(image_a);
 
     // ring reset at several points of a transfer: the shadow takes the new image whole or keeps the old one
