@@ -665,8 +665,8 @@ module noise_mitigation_tb;
         zc_count++;
     end
 
-    drive_samples();
     drive_mains();
+    drive_samples();
   endfunction
 
   // measurements taken from the block's own outputs
