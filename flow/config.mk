@@ -69,6 +69,7 @@ export IO_PLACER_H = Metal3
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # clock tree: leaves within the kit's fanout limit of 8, and skew in the
 # main domain under its 0.6 ns target with 0.1 ns left for routing

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/pin_cells.tcl
+
 # scan chains stitched by location after global placement
 if {$::env(SCAN_INSERT) && [file exists $::env(FLOW_DIR)/scan_stitch.tcl]} {
   source $::env(FLOW_DIR)/scan_stitch.tcl

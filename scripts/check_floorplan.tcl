@@ -124,7 +124,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 check {$hard == 1} "hard placement blockage over the notch and its margin"
-check {$partial >= 2} "partial blockages over the two SRAM pin channels ($partial found)"
+# the channel blockages hold global placement only; later stages drop them
+if {[regexp {(^|/)[23]_[^/]*$} $design]} {
+  check {$partial >= 2} "partial blockages over the two SRAM pin channels ($partial found)"
+} else {
+  puts "note: $partial partial blockages; they are dropped before detailed placement"
+}
 set halo 5.0
 set close_rows 0
 foreach inst [outline_macros] {
