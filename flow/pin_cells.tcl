@@ -31,6 +31,7 @@ foreach macro [outline_macros] {
 }
 
 set moved 0
+set along_edge {}
 set row_height 3.78
 dict for {inst places} $owner {
   set macros [lsort -unique [lmap place $places { lindex $place 0 }]]
@@ -39,14 +40,14 @@ dict for {inst places} $owner {
   set x [outline_um [tcl::mathfunc::min {*}[lmap place $places { lindex $place 1 }]]]
   lassign [outline_inst_box $macro] x0 y0 x1 y1
   set pins_up [expr {[$macro getOrient] eq "MX"}]
-  dict lappend lanes $macro [list $inst $x $pins_up $y0 $y1]
+  dict lappend along_edge $macro [list $inst $x $pins_up $y0 $y1]
 }
 
 # along each SRAM's pin edge, the cells fill rows outward from the edge, in
 # the order of their pins
 set clearance 6.0
 set spacing 6.0
-dict for {macro entries} $lanes {
+dict for {macro entries} $along_edge {
   set next_x {}
   foreach entry [lsort -real -index 1 $entries] {
     lassign $entry inst x pins_up y0 y1
