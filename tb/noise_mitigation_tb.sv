@@ -240,7 +240,6 @@ module noise_mitigation_tb;
   // main domain bookkeeping
   bit opened = 1'b0;
   bit need_reload = 1'b0;
-  bit release_request = 1'b0;
   longint release_cycle = 0;
   int open_delay = -1;
   bit prev_afe_valid = 1'b0;
@@ -270,6 +269,7 @@ module noise_mitigation_tb;
   int zc_count = 0;
   int zc_high = 0;
   int zc_gap_cycles = 0;
+  bit gap_at_pulse = 1'b0;
   bit steady_crossings = 1'b0;
 
   bit tone_on = 1'b0;
@@ -290,7 +290,6 @@ module noise_mitigation_tb;
   int agent_hold_at = -1;
   int agent_bad_last = 0;
   int agent_requests = 0;
-  int agent_frame_errors = 0;
   int agent_wait_events = 0;
   int window_close_ac [LANES];
   bit window_state [LANES];
@@ -763,6 +762,8 @@ module noise_mitigation_tb;
       zc_high = 3;
       zc_count = 0;
       zc_next = zc_period;
+      if (gap_at_pulse)
+        zc_gap_cycles = $urandom_range(12, 1);
     end else begin
       mains_zc = 1'b0;
     end
@@ -854,6 +855,13 @@ module noise_mitigation_tb;
       fail($sformatf("lane %0d did not complete %0d updates in time", lane, count));
   endtask
 
+  // ring_out shows bit 0 of the ring in every cycle, so it is checked between accesses too
+  bit ring_shifting = 1'b0;
+
+  always @(negedge ring_clk)
+    if (!finished && !ring_shifting && cycle > 3 && ring_out !== ring_mirror[0])
+      fail($sformatf("ring_out %b while the ring holds %b in bit 0", ring_out, ring_mirror[0]));
+
   // configuration ring host, every task starts and ends at a falling edge of ring_clk
   task automatic ring_shift_in(logic [CFG_MAX-1:0] image, int abort_at = -1);
     logic [RING_BITS-1:0] vector;
@@ -863,10 +871,12 @@ module noise_mitigation_tb;
       vector[i +: 32] = $urandom;
     vector[CFG_BITS-1:0] = image[CFG_BITS-1:0];
     seen = '0;
+    ring_shifting = 1'b1;
     for (int i = 0; i < RING_BITS; i++) begin
       if (i == abort_at) begin
         ring_shift = 1'b0;
         ring_reset_assert();
+        ring_shifting = 1'b0;
         return;
       end
       seen[i] = ring_out;
@@ -879,6 +889,7 @@ module noise_mitigation_tb;
     check_ring_contents(seen);
     ring_mirror = vector;
     ring_status_kind = 0;
+    ring_shifting = 1'b0;
   endtask
 
   function automatic void check_ring_contents(logic [RING_BITS-1:0] seen);
@@ -1200,6 +1211,7 @@ module noise_mitigation_tb;
     burst_gaps = 1'b1;
     junk_when_idle = 1'b1;
     edge_gap_phase = {300, 303, 816, 818, 1200, 1203, 1716, 1718};
+    gap_at_pulse = 1'b1;
     tone_on = 1'b1;
     tone_percent = 70;
     rmd_percent = 60;
@@ -1218,6 +1230,7 @@ module noise_mitigation_tb;
     int gain_before [LANES];
     int template_before [LANES];
     int updates_before [LANES];
+    int missed_before;
     logic [STS_MAX-1:0] status;
     real ratio;
     configure_lanes_off();
@@ -1282,6 +1295,21 @@ module noise_mitigation_tb;
     end
     expect_status("a window found no buffer", status_missed(status, 0) + status_missed(status, 1)
                   + status_missed(status, 2) + status_missed(status, 3) > 0);
+    ring_read_status();
+
+    // lanes 2 and 3 due in one cycle, then lane 3 disabled while it waits for a buffer
+    cfg_phase[2] = 1500;
+    cfg_phase[3] = 1500;
+    ring_write(build_image());
+    wait_crossings(1);
+    missed_before = status_missed(candidates[0].status(), 3);
+    wait_crossings(2);
+    wait_acs(1600);
+    expect_status("lane 3 missed a window due with lane 2's", status_missed(candidates[0].status(), 3) > missed_before);
+    cfg_enable[3] = 1'b0;
+    ring_write(build_image());
+    wait_crossings(2);
+    wait_acs(1000);
     ring_read_status();
     end_run();
   endtask
@@ -1494,6 +1522,13 @@ module noise_mitigation_tb;
       end
     join
     ring_update_pulse();
+
+    // a second update while the first transfer waits for the main domain is held, and its image wins
+    cfg_power_init = 5000;
+    cfg_phase[1] = 1700;
+    image_new = build_image();
+    ring_shift_in(image_new);
+    ring_update_pulse();
     main_reset_release();
     wait_open();
     start_mains(20, 3000);
@@ -1569,7 +1604,7 @@ module noise_mitigation_tb;
     case (test_name)
       "directed": begin cycle_limit = 40000; test_directed(); end
       "gaps": begin cycle_limit = 60000; test_gaps(); end
-      "overlap": begin cycle_limit = 60000; test_overlap(); end
+      "overlap": begin cycle_limit = 90000; test_overlap(); end
       "overrun": begin cycle_limit = 40000; test_overrun(); end
       "restart": begin cycle_limit = 40000; test_restart(); end
       "config": begin cycle_limit = 40000; test_config(); end
