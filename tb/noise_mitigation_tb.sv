@@ -628,7 +628,7 @@ module noise_mitigation_tb;
         foreach (candidates[i])
           add_status(pending_status, candidates[i].status());
 
-      measure(crossing);
+      measure();
 
       foreach (candidates[i])
         candidates[i].advance(stimulus);
@@ -669,7 +669,7 @@ module noise_mitigation_tb;
   endfunction
 
   // measurements taken from the block's own outputs
-  function automatic void measure(bit crossing);
+  function automatic void measure();
     int pair;
     if (wht_valid === 1'b1 && wht_first === 1'b1) begin
       if (last_wht_first_ac >= 0) begin
