@@ -1005,10 +1005,17 @@ module noise_mitigation_tb;
     repeat (16) @(negedge ring_clk);
   endtask
 
-  // the release passes a two-stage synchronizer, so the ring logic leaves reset at the second rising edge
+  // the ring ignores its inputs at the first two edges after the release, so a shift and an update sent there must
+  // leave no trace
   task automatic ring_reset_release();
     ring_rst_n = 1'b1;
+    ring_shift = 1'b1;
+    ring_in = 1'b1;
+    ring_update = 1'b1;
     repeat (2) @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    ring_update = 1'b0;
   endtask
 
   // a ring reset leaves the outcome of a transfer in flight open
