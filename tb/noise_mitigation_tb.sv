@@ -1251,6 +1251,7 @@ module noise_mitigation_tb;
     gap_percent = 5;
     tone_on = 1'b1;
     tone_percent = 50;
+    cfg_power_step = 7;
     start_up();
     start_mains(30, 3000);
 
@@ -1275,7 +1276,7 @@ module noise_mitigation_tb;
     for (int l = 0; l < LANES; l++) begin
       cfg_enable[l] = 1'b1;
       cfg_phase[l] = 300 + WINDOW_CYCLES * l;
-      cfg_step[l] = l;
+      cfg_step[l] = 4 + l;
     end
     pulse_at = {340, 420, 650, 1000, 1500, 2000};
     for (int l = 0; l < LANES; l++) begin
