@@ -45,12 +45,9 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out]
 source constraints/crossings.sdc
 
 # scan ports in functional operation: scan_en is low, so no shift data is
-# captured and only the wire delay is bounded
+# captured and only the wire delay is bounded; hold stays checked, so that
+# the flow's repair also serves the shift mode
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # scan ports in functional operation: the chain ends drive scan_out, whose
 # wire delay alone is bounded
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# scan ports in functional operation carry no data, so they have no hold relation
-set_false_path -hold -from [get_ports {scan_in[*]}]
-# scan ports in functional operation carry no data, so they have no hold relation
-set_false_path -hold -to [get_ports {scan_out[*]}]
