@@ -4,3 +4,5 @@ source $::env(FLOW_DIR)/pin_cells.tcl
 if {$::env(SCAN_INSERT) && [file exists $::env(FLOW_DIR)/scan_stitch.tcl]} {
   source $::env(FLOW_DIR)/scan_stitch.tcl
 }
+
+source $::env(FLOW_DIR)/port_buffers.tcl

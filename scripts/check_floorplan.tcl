@@ -210,7 +210,19 @@ foreach net [$block getNets] {
 check {$top_shapes == 0} "no grid shape on TopMetal2 ($top_shapes found)"
 check {$high_signal == 0} "no signal wire above Metal5 ($high_signal found)"
 
-# scan: eight chains from scan_in to scan_out once they are stitched
+# scan: eight chains from scan_in to scan_out once they are stitched; a
+# scan_in reaches its first flop through buffers only
+proc reaches_scan_data {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+    set inst [$iterm getInst]
+    if {$depth < 8 && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      if {[reaches_scan_data [[$inst findITerm X] getNet] [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
 set scan_flops 0
 set stitched 0
 foreach inst [$block getInsts] {
@@ -232,10 +244,7 @@ if {$scan_flops == 0 || $stitched == 0} {
   for {set index 0} {$index < 8} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} { incr chains; break }
-    }
+    if {$net ne "NULL" && [reaches_scan_data $net]} { incr chains }
   }
   check {$chains == 8} "eight scan chains start at scan_in ($chains found, $stitched of $scan_flops flops stitched)"
 }
