@@ -201,6 +201,7 @@ module noise_mitigation_tb;
   int pulse_table [128];
   int pulse_at [$];
   int noise_amplitude = 3;
+  int pulse_scale = 1;
 
   initial begin
     for (int t = 0; t < 8192; t++)
@@ -220,7 +221,7 @@ module noise_mitigation_tb;
     foreach (pulse_at[j])
       if (phase >= pulse_at[j] && phase < pulse_at[j] + 64)
         value += pulse_table[2 * (phase - pulse_at[j]) + index];
-    return value;
+    return value * pulse_scale;
   endfunction
 
   function automatic int clip12(int value);
@@ -280,6 +281,7 @@ module noise_mitigation_tb;
   int symbol_length_queue [$];
   bit symbol_first_queue [$];
   real tone_hold_until = 0.0;
+  bit quiet_errors = 1'b0;
   int tone_first_ac = -1;
 
   int rmd_percent = 100;
@@ -480,8 +482,8 @@ module noise_mitigation_tb;
       tone_position++;
       tone_i = 16'($urandom);
       tone_q = 16'($urandom);
-      eqe_i = 10'($urandom);
-      eqe_q = 10'($urandom);
+      eqe_i = quiet_errors ? 10'sd0 : 10'($urandom);
+      eqe_q = quiet_errors ? 10'sd0 : 10'($urandom);
     end else if (!advancing && (junk_when_idle || (force_valid && !opened))) begin
       tone_valid = force_valid ? 1'b1 : 1'($urandom);
       tone_first = force_valid ? 1'b1 : 1'($urandom);
@@ -528,9 +530,9 @@ module noise_mitigation_tb;
       rmd_sample_0 = 12'(clean_sample(agent_start + agent_count, 0));
       rmd_sample_1 = 12'(clean_sample(agent_start + agent_count, 1));
       rmd_last = (agent_count == 511);
-      if (agent_bad_last == 1 && agent_count == 511)
+      if (agent_bad_last == 1 && agent_lane == 0 && agent_count == 511)
         rmd_last = 1'b0;
-      if (agent_bad_last == 2 && agent_count == 200)
+      if (agent_bad_last == 2 && agent_lane == 0 && agent_count == 200)
         rmd_last = 1'b1;
       if (!advancing && !junk_when_idle)
         rmd_valid = 1'b0;
@@ -1135,7 +1137,11 @@ module noise_mitigation_tb;
     cfg_enable[0] = 1'b1;
     cfg_step[0] = 1;
     cfg_phase[0] = 400;
+    cfg_enable[1] = 1'b1;
+    cfg_step[1] = 3;
+    cfg_phase[1] = 1800;
     cfg_tolerance = 6;
+    noise_amplitude = 0;
     pulse_at = {480, 700};
     gap_percent = 5;
     tone_on = 1'b1;
@@ -1183,7 +1189,18 @@ module noise_mitigation_tb;
     wait_updates(0, 1);
     agent_bad_last = 0;
     expect_status("framing counter after two bad updates", status_framing(candidates[0].status()) == 2);
+    if (!candidates[0].trained(1) || candidates[0].gain(1) != 0)
+      fail($sformatf("lane 1 saw no noise, so its gain should be 0 (trained %0d gain %0d)",
+                     candidates[0].trained(1), candidates[0].gain(1)));
     ring_read_status();
+
+    // the impulse reverses at twice its size, and lane 0's gain goes to the bottom of its range
+    wait_crossings(1);
+    pulse_scale = -2;
+    wait_updates(0, 1);
+    pulse_scale = 1;
+    if (candidates[0].gain(0) != -512)
+      fail($sformatf("lane 0 gain %0d after a reversed impulse, expected the clamp at -512", candidates[0].gain(0)));
 
     // lock held at the tolerance, lost one pair beyond it, and regained
     wait_crossings(1);
@@ -1319,6 +1336,32 @@ module noise_mitigation_tb;
     wait_crossings(2);
     wait_acs(1000);
     ring_read_status();
+
+    // lanes 0 to 2 due together: lane 2 misses and gets the first released buffer, then a crossing disables it
+    for (int l = 0; l < 3; l++) begin
+      cfg_enable[l] = 1'b1;
+      cfg_phase[l] = 200;
+    end
+    ring_write(build_image());
+    wait_crossings(2);
+    missed_before = status_missed(candidates[0].status(), 2);
+    for (int l = 0; l < LANES; l++)
+      updates_before[l] = status_updates(candidates[0].status(), l);
+    wait_phase(2000);
+    expect_status("lane 2 missed the window it shares with lanes 0 and 1",
+                  status_missed(candidates[0].status(), 2) > missed_before);
+    cfg_enable[2] = 1'b0;
+    ring_write(build_image());
+    wait_crossings(2);
+    wait_acs(100);
+    status = candidates[0].status();
+    $display("INFO lanes 0 to 2: missed %0d %0d %0d, updates %0d %0d %0d over two periods",
+             status_missed(status, 0), status_missed(status, 1), status_missed(status, 2),
+             status_updates(status, 0) - updates_before[0], status_updates(status, 1) - updates_before[1],
+             status_updates(status, 2) - updates_before[2]);
+    expect_status("lanes 0 and 1 both captured after lane 2's reserved buffer was passed on",
+                  status_updates(status, 0) - updates_before[0] >= 2 && status_updates(status, 1) - updates_before[1] >= 2);
+    ring_read_status();
     end_run();
   endtask
 
@@ -1386,6 +1429,21 @@ module noise_mitigation_tb;
     symbol_first_queue.push_back(1'b1);
     while (symbol_length_queue.size() > 0)
       wait_cycles(100);
+
+    // zero decision errors let the powers of tones 0 to 3 decay to the smallest values
+    quiet_errors = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      symbol_length_queue.push_back(1 + i % 4);
+      symbol_first_queue.push_back(1'b1);
+    end
+    while (symbol_length_queue.size() > 0)
+      wait_cycles(100);
+    wait_acs(200);
+    if (candidates[0].power(1) > 2)
+      fail($sformatf("power of tone 1 is %0d after decaying, expected 2 or less", candidates[0].power(1)));
+    quiet_errors = 1'b0;
+    symbol_length_queue.push_back(40);
+    symbol_first_queue.push_back(1'b1);
     wait_acs(700);
     end_run();
   endtask
@@ -1610,9 +1668,9 @@ module noise_mitigation_tb;
     end
     $display("INFO test %0s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "directed": begin cycle_limit = 40000; test_directed(); end
+      "directed": begin cycle_limit = 60000; test_directed(); end
       "gaps": begin cycle_limit = 60000; test_gaps(); end
-      "overlap": begin cycle_limit = 90000; test_overlap(); end
+      "overlap": begin cycle_limit = 120000; test_overlap(); end
       "overrun": begin cycle_limit = 40000; test_overrun(); end
       "restart": begin cycle_limit = 40000; test_restart(); end
       "config": begin cycle_limit = 40000; test_config(); end
