@@ -309,9 +309,16 @@ module whitener (
     end
   end
 
+  // Write each slot through a fixed part-select. A variable base turns into a
+  // part-select with a negative base in the netlist, which the simulator reads
+  // as zero for slots 1 to 3.
   always_comb begin
     updated_word = source_word;
-    updated_word[16 * s2_index[1:0] +: 16] = new_power;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (s2_index[1:0] == 2'(slot)) begin
+        updated_word[16 * slot +: 16] = new_power;
+      end
+    end
   end
 
   always_ff @(posedge gated_clk or negedge main_rst_n) begin
