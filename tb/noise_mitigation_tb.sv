@@ -1255,6 +1255,9 @@ module noise_mitigation_tb;
     int template_before [LANES];
     int updates_before [LANES];
     int missed_before;
+    int missed_start [LANES];
+    int reserved_lane;
+    int mark;
     logic [STS_MAX-1:0] status;
     real ratio;
     configure_lanes_off();
@@ -1337,30 +1340,49 @@ module noise_mitigation_tb;
     wait_acs(1000);
     ring_read_status();
 
-    // lanes 0 to 2 due together: lane 2 misses and gets the first released buffer, then a crossing disables it
+    // lanes 0 to 2 due together: lane 0 takes the free buffer, and lanes 1 and 2 take turns to miss and to hold the
+    // next released buffer, so the lane that did not miss this period is disabled at the end of the next one
     for (int l = 0; l < 3; l++) begin
       cfg_enable[l] = 1'b1;
       cfg_phase[l] = 200;
     end
     ring_write(build_image());
     wait_crossings(2);
-    missed_before = status_missed(candidates[0].status(), 2);
-    for (int l = 0; l < LANES; l++)
-      updates_before[l] = status_updates(candidates[0].status(), l);
-    wait_phase(2000);
-    expect_status("lane 2 missed the window it shares with lanes 0 and 1",
-                  status_missed(candidates[0].status(), 2) > missed_before);
-    cfg_enable[2] = 1'b0;
-    ring_write(build_image());
-    wait_crossings(2);
-    wait_acs(100);
     status = candidates[0].status();
-    $display("INFO lanes 0 to 2: missed %0d %0d %0d, updates %0d %0d %0d over two periods",
-             status_missed(status, 0), status_missed(status, 1), status_missed(status, 2),
-             status_updates(status, 0) - updates_before[0], status_updates(status, 1) - updates_before[1],
-             status_updates(status, 2) - updates_before[2]);
-    expect_status("lanes 0 and 1 both captured after lane 2's reserved buffer was passed on",
-                  status_updates(status, 0) - updates_before[0] >= 2 && status_updates(status, 1) - updates_before[1] >= 2);
+    for (int l = 0; l < LANES; l++)
+      missed_start[l] = status_missed(status, l);
+    wait_phase(2000);
+    reserved_lane = -1;
+    for (int l = 1; l < 3; l++)
+      if (status_missed(candidates[0].status(), l) == missed_start[l])
+        reserved_lane = l;
+    if (reserved_lane < 0) begin
+      fail("stimulus: lanes 1 and 2 did not take turns to miss");
+    end else begin
+      cfg_enable[reserved_lane] = 1'b0;
+      mark = crossings;
+      @(negedge ring_clk);
+      ring_shift_in(build_image());
+      while (crossings == mark)
+        @(negedge clk);
+      status = candidates[0].status();
+      for (int l = 0; l < LANES; l++) begin
+        missed_start[l] = status_missed(status, l);
+        updates_before[l] = status_updates(status, l);
+      end
+      @(negedge ring_clk);
+      ring_update_pulse();
+      wait_phase(2000);
+      if (status_missed(candidates[0].status(), reserved_lane) == missed_start[reserved_lane])
+        fail($sformatf("stimulus: lane %0d did not miss before it was disabled", reserved_lane));
+      wait_crossings(2);
+      wait_acs(100);
+      status = candidates[0].status();
+      for (int l = 0; l < 3; l++)
+        if (l != reserved_lane && status_updates(status, l) - updates_before[l] < 2)
+          fail($sformatf("lane %0d not captured after lane %0d's reserved buffer was passed on (model status: %0s)",
+                         l, reserved_lane, status_text(status)));
+    end
     ring_read_status();
     end_run();
   endtask
