@@ -39,6 +39,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-stage synchronizer in each domain"
 
+# scan outputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["u_config_ring.*"]
+to = ["scan_out*"]
+reason = "the ring chain ends on scan_out[7], which the tester reads in shift mode only, where both clocks are one"
+
 # configuration handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -54,10 +61,3 @@ reason = "held from the request until the acknowledge is seen, copied once the s
 scheme = "qualified"
 from = ["u_config_regs.snapshot"]
 reason = "written only while the request is high, read by an update when no transfer is in flight"
-
-# scan outputs in functional mode
-[[crossing]]
-scheme = "other"
-from = ["u_config_ring.*"]
-to = ["scan_out*"]
-reason = "the ring chain ends on scan_out[7], which the tester reads in shift mode only, where both clocks are one"
