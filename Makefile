@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include tools/equiv.mk
+include scripts/checks.mk
 
 .PHONY: all bench mutants coverage ci signoff handoff clean
 

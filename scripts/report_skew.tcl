@@ -1,0 +1,51 @@
+set corner $::env(CORNER)
+set library_corners $corner
+source $::env(FLOW_DIR)/libraries.tcl
+
+set design $::env(SKEW_DESIGN)
+if {[file extension $design] eq ".def"} {
+  read_def $design
+} else {
+  read_db $design
+}
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(SKEW_SPEF)
+
+# The arrival of each clock pin is taken midway between its early and late
+# values, so that the equal OCV derates of func.sdc cancel and only the tree
+# itself is measured.
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach {option edge} {-rise_clock rise -fall_clock fall} {
+    foreach pin [all_registers $option $clock -clock_pins] {
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {$early eq "" || $late eq "" || abs($late) > 1e20} continue
+      lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+    }
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+set status 0
+foreach clock {clk ring_clk} {
+  set arrivals [clock_arrivals $clock]
+  if {![llength $arrivals]} {
+    puts "$clock has no clocked register or SRAM"
+    set status 1
+    continue
+  }
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  puts [format "%s sinks %s %d" $clock $corner [llength $arrivals]]
+  puts [format "%s earliest %s %.3f ns %s" $clock $corner $earliest $earliest_pin]
+  puts [format "%s latest %s %.3f ns %s" $clock $corner $latest $latest_pin]
+  puts [format "%s skew %s %.3f ns" $clock $corner $skew]
+  if {$clock eq "clk" && $skew > $::env(SKEW_LIMIT_NS)} {
+    puts [format "clk skew %s exceeds %.3f ns" $corner $::env(SKEW_LIMIT_NS)]
+    set status 1
+  }
+}
+exit $status
