@@ -1,4 +1,4 @@
-include = "signoff/noise_mitigation.limits.toml"
+include = ["signoff/noise_mitigation.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
