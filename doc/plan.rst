@@ -413,3 +413,122 @@ bypasses the reset synchronizers. Scan replaces every flip-flop, with seven
 chains in ``clk`` and one in ``ring_clk``. The ``shift`` mode runs both
 clocks at 40 ns with ``scan_en`` and ``scan_mode`` held at 1. Until the
 chains are stitched, ``scan_out`` is tied low.
+
+Size
+----
+
+The sizing parameter ``LANES`` was chosen from the first synthesis of the
+full RTL at four lanes, which gave 24,503 cells (20,057 without buffers,
+inverters and ties, 3,000 registers) and about 30,000 cells once placed with
+scan, port buffers, the clock tree and repair. A fifth lane would add about
+1,700 cells of its own and an eighth SRAM, which the floorplan has no room
+for, and three lanes would leave the block near 28,000 cells. ``LANES`` is
+therefore 4. The synthesized cells by unit (each SRAM counted as one cell):
+
+===================  =======
+unit                 cells
+===================  =======
+``update_engine``    6,790
+``whitener``         4,720
+``template_lane``    1,712 each, 6,848 for four
+``config_ring``      1,494
+``cancel_sum``       1,474
+``capture_buffer``   1,434
+``mains_tracker``    944
+``config_regs``      885
+``sample_input``     165
+===================  =======
+
+Floorplan
+---------
+
+The outline is an L inside a box of width W = 1.5 H. The FFT block owns the
+northeast notch, 0.4 W wide and 0.5 H high, and nothing of this block
+(cells, rows, wires, grid or pins) enters it. The core is inset 10.08 um
+(x) and 7.56 um (y) from the die edges and from the notch. The L core area
+is sized for 52% utilization of cells and SRAMs at placement:
+
+``A_L = (cell area + 742,266 um2 of SRAM) / 0.52``
+
+With 417,838 um2 of placed cells (after the scan swap and the port buffers)
+this is 2,231,000 um2, which gives a die of 2,076.00 um by 1,383.48 um
+(2.872 mm2 box, 2.298 mm2 L). The notch starts at x = 1,245.60 um and
+y = 691.74 um. Global placement then reads 51.8% over the L.
+
+=============  ==================  ======  ================================
+SRAM           lower left (um)     orient  reason
+=============  ==================  ======  ================================
+T0             (10.08, 1,184.58)   R0      north edge, pins face south
+T1             (446.88, 1,184.58)  R0      north edge, pins face south
+C_A            (10.08, 913.24)     MX      faces T0 across an 80 um channel
+C_B            (10.08, 278.90)     R0      faces T2 across an 80 um channel
+T2             (10.08, 7.56)       MX      south edge, pins face north
+T3             (446.88, 7.56)      MX      south edge, pins face north
+noise power    (1,281.44, 7.56)    MX      under the notch, pins face north
+=============  ==================  ======  ================================
+
+The templates and capture buffers stack along the west and fill the two
+outer corners of the west arm, so their pins face the centre of the arm,
+where ``update_engine``, ``cancel_sum`` and the tracker are placed. The
+two west stacks take 4 x 191.34 + 2 x 80 = 925 um of the west edge and leave
+the middle for the AFE pins, ``sample_input`` and ``mains_tracker``. The
+noise power SRAM sits in the south arm under the notch with the whitener
+between its pins and the notch's horizontal edge, where the tones enter.
+The cells that meet SRAM pins are placed in front of those pins after
+global placement, because the detailed placer otherwise empties the
+channels and leaves the SRAM outputs driving long wires.
+
+======================================  =====================================
+pins                                    edge
+======================================  =====================================
+``clk``, ``rst_n``, ``afe_*``,          west, middle
+``mains_zc``
+``cln_*``                               notch vertical edge, y from H/2 +
+                                        20 um to 3H/4
+``tone_*``                              notch horizontal edge
+``eqe_*``, ``rmd_*``, ``wht_*``,        south, between T3 and the noise
+``ring_*``, ``scan_*``                  power SRAM
+======================================  =====================================
+
+Signals route on Metal2 to Metal5 (Metal1 is left to the cells' own
+wiring and the rails). TopMetal2 is left to the chip.
+
+Power grid
+----------
+
+The grid has Metal1 rails, vertical TopMetal1 straps (4.0 um wide, 75.6 um
+pitch) that are the block's ``VDD`` and ``VSS`` pins, and Metal5 straps at a
+20 um pitch over each SRAM that cross its upright Metal4 supply pins twice.
+The rails connect to TopMetal1 through a via stack. Metal5 straps over the
+whole core, as first planned, left rails under them unconnected in the grid
+generator, so Metal5 carries supply over the SRAMs only. The grid is built
+over the L alone.
+
+Static IR drop is computed at the feed points where the chip's horizontal
+TopMetal2 straps, every 100 um with ``VSS`` half a period above ``VDD``,
+cross the block's TopMetal1 pins inside the L (301 ``VDD`` and 315 ``VSS``
+points). The block's share of the chip's supply drop is the 2% of the
+requirements.
+
+Clock tree
+----------
+
+Both clock trees are rooted at their pins (``clk`` on the west edge,
+``ring_clk`` on the south edge). Leaves are clustered by eight, the kit's
+fanout limit, with buffers at most 100 um apart, and the tree builder is
+bounded to 0.5 ns of skew, which leaves 0.1 ns of the 0.6 ns target for
+routing. The SRAM clock pins are sinks of the ``clk`` tree like the
+registers. The constraints are read again after the tree, so port budgets
+count from the mean clock arrival before timing repair. Clock gates sit at
+the head of each lane, the update engine and the whitener, and are balanced
+as ordinary branches.
+
+Verification
+------------
+
+The top-level testbench (tb/noise_mitigation_tb.sv) checks every output in
+every cycle against the reference model (model/nm_model_pkg.sv), which is
+stepped in advancing cycles. Its runs are listed in design.json. The
+``workload`` run is the sustained run of the requirements (at most 50,000
+cycles, a shortened mains period, ``afe_valid`` low on a random 10% of
+cycles) and gives the activity for power.
