@@ -1,6 +1,6 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew
+.PHONY: skew handoff
 
 # clock skew of the routed block with its extracted parasitics, one session
 # a corner; a skew of clk over the limit at any corner fails the target
@@ -19,5 +19,30 @@ skew:
 	  grep -E '^(clk|ring_clk) ' $(REPORTS)/6_skew_$$corner.log; \
 	done; \
 	exit $$status
+
+# views for chip integration, from the final layout; the SPEF is the flow's
+# one extraction, with the platform's single set of rules, for both corners
+HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(REPORTS)/handoff_views.sdc
+
+handoff:
+	test -f $(RESULTS)/6_final.odb && test -f $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR) $(REPORTS)
+	rm -f $(addprefix $(HANDOFF_DIR)/noise_mitigation,.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef .sdc)
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/noise_mitigation.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/noise_mitigation.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/noise_mitigation.spef
+
+	cd $(PROJECT_DIR) && env $(HANDOFF_ENV) $(PNR) -exit scripts/write_abstract.tcl > $(REPORTS)/handoff_abstract.log 2>&1 \
+	  || { tail -20 $(REPORTS)/handoff_abstract.log; exit 1; }
+	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/noise_mitigation.sdc > $(REPORTS)/handoff_views.sdc
+	! grep -q set_driving_cell $(REPORTS)/handoff_views.sdc
+	cd $(PROJECT_DIR) && for corner in $(HANDOFF_CORNERS); do \
+	  env $(HANDOFF_ENV) CORNER=$$corner $(PNR) -exit scripts/write_timing_model.tcl > $(REPORTS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORTS)/handoff_$$corner.log; exit 1; }; \
+	done
+
+	cd $(PROJECT_DIR) && python3 scripts/check_handoff.py $(HANDOFF_DIR)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
