@@ -990,7 +990,8 @@ module noise_mitigation_tb;
       fork
         begin
           @(negedge ring_clk);
-          ring_update = 1'b0;
+          if (ring_rst_n)
+            ring_update = 1'b0;
         end
         begin
           #(reset_after);
@@ -1020,11 +1021,13 @@ module noise_mitigation_tb;
     ring_update = 1'b0;
   endtask
 
-  // a ring reset leaves the outcome of a transfer in flight open
+  // a ring reset leaves the outcome of a transfer in flight open, and the ring inputs are held active throughout
+  // because the ring must ignore them
   function automatic void ring_reset_assert();
     ring_rst_n = 1'b0;
-    ring_shift = 1'b0;
-    ring_update = 1'b0;
+    ring_shift = 1'b1;
+    ring_in = 1'b1;
+    ring_update = 1'b1;
     ring_mirror = '0;
     ring_status_kind = 0;
     image_mirror = '0;
@@ -1388,34 +1391,75 @@ module noise_mitigation_tb;
   endtask
 
   task automatic test_overrun();
+    int held [4];
+    int waiting [4];
     int skipped_before;
+    int waits_before;
+    int missed_start [LANES];
+    logic [STS_MAX-1:0] status;
+    held = '{1, 0, 2, 3};
+    waiting = '{0, 1, 3, 2};
     configure_lanes_off();
-    cfg_enable[1] = 1'b1;
-    cfg_phase[1] = 100;
-    cfg_enable[0] = 1'b1;
-    cfg_phase[0] = 800;
+    cfg_enable[held[0]] = 1'b1;
+    cfg_phase[held[0]] = 100;
+    cfg_enable[waiting[0]] = 1'b1;
+    cfg_phase[waiting[0]] = 800;
     pulse_at = {200, 900};
     gap_percent = 3;
     tone_on = 1'b1;
     tone_percent = 30;
     start_up();
     start_mains(30, 3000);
-
-    // lane 1 holds the engine over its next window, lane 0 waits for its own window to close
     wait_crossings(3);
-    agent_hold_at = 500;
+
+    // each lane in turn holds the engine over its next window, and another lane then waits for its own window
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        configure_lanes_off();
+        cfg_enable[held[round]] = 1'b1;
+        cfg_phase[held[round]] = 100;
+        cfg_enable[waiting[round]] = 1'b1;
+        cfg_phase[waiting[round]] = 800;
+        ring_write(build_image());
+        wait_crossings(1);
+      end
+      agent_hold_at = 500;
+      wait_crossings(1);
+      wait_phase(800 + 20);
+      skipped_before = status_skipped(candidates[0].status(), held[round]);
+      waits_before = agent_wait_events;
+      agent_hold_at = -1;
+      wait_phase(800 + 600);
+      if (status_skipped(candidates[0].status(), held[round]) < 1)
+        fail($sformatf("lane %0d window not skipped while claimed", held[round]));
+      if (agent_wait_events == waits_before)
+        fail($sformatf("the update of lane %0d did not wait for its window to close", waiting[round]));
+      $display("INFO overrun round %0d: lane %0d skipped %0d, lane %0d waited", round, held[round],
+               status_skipped(candidates[0].status(), held[round]), waiting[round]);
+    end
+    ring_read_status();
+
+    // a slow re-modulator releases one buffer a period: lane 3 misses before lane 2 and must get it first
+    configure_lanes_off();
+    for (int l = 0; l < LANES; l++)
+      cfg_enable[l] = 1'b1;
+    cfg_phase[0] = 200;
+    cfg_phase[1] = 200;
+    cfg_phase[3] = 250;
+    cfg_phase[2] = 400;
+    pulse_at = {300, 500};
+    rmd_percent = 35;
+    ring_write(build_image());
     wait_crossings(1);
-    wait_phase(800 + 20);
-    skipped_before = status_skipped(candidates[0].status(), 1);
-    agent_hold_at = -1;
-    wait_phase(800 + 600);
-    expect_status("lane 1 window skipped while claimed", status_skipped(candidates[0].status(), 1) >= 1);
-    if (agent_wait_events == 0)
-      fail("no update waited for its lane's window to close");
-    $display("INFO overrun: %0d waiting claims, lane 1 skipped %0d", agent_wait_events,
-             status_skipped(candidates[0].status(), 1));
+    status = candidates[0].status();
+    for (int l = 0; l < LANES; l++)
+      missed_start[l] = status_missed(status, l);
     wait_crossings(1);
-    wait_acs(1800);
+    wait_phase(450);
+    status = candidates[0].status();
+    if (status_missed(status, 3) == missed_start[3] || status_missed(status, 2) == missed_start[2])
+      fail("stimulus: lanes 2 and 3 were meant to miss one after the other");
+    wait_crossings(2);
     ring_read_status();
     end_run();
   endtask
@@ -1471,11 +1515,13 @@ module noise_mitigation_tb;
   endtask
 
   task automatic test_config();
-    logic [STS_MAX-1:0] status;
+    bit all_trained;
     configure_lanes_off();
-    cfg_enable[0] = 1'b1;
-    cfg_phase[0] = 400;
-    cfg_step[0] = 0;
+    for (int l = 0; l < LANES; l++) begin
+      cfg_enable[l] = 1'b1;
+      cfg_phase[l] = 400 + 30 * l;
+      cfg_step[l] = l;
+    end
     pulse_at = {480, 1300};
     gap_percent = 5;
     tone_on = 1'b1;
@@ -1483,22 +1529,32 @@ module noise_mitigation_tb;
     cfg_power_step = 1;
     start_up();
     start_mains(30, 3000);
-    wait_updates(0, 1);
+
+    // train every lane once, so that the template step of each later update shows in the output
+    all_trained = 1'b0;
+    while (!all_trained) begin
+      wait_cycles(100);
+      all_trained = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        all_trained &= candidates[0].trained(l);
+    end
 
     // mid-window and mid-symbol: new steps, and lane 0 moves to phase 1200 from the next crossing
     wait_crossings(1);
-    cfg_step[0] = 5;
+    for (int l = 0; l < LANES; l++)
+      cfg_step[l] = 4 + (l + 1) % 4;
     cfg_phase[0] = 1200;
     cfg_power_step = 6;
     cfg_tolerance = 20;
-    cfg_enable[2] = 1'b1;
-    cfg_phase[2] = 2200;
     @(negedge ring_clk);
     ring_shift_in(build_image());
-    wait_phase(400 + 150);
+    wait_phase(600);
     @(negedge ring_clk);
-    if (!candidates[0].lane_in_window(0) || tone_position < 100 || tone_position > 3900)
-      fail("stimulus: the update was meant to land inside lane 0's window and inside a symbol");
+    for (int l = 0; l < LANES; l++)
+      if (!candidates[0].lane_in_window(l))
+        fail($sformatf("stimulus: the update was meant to land inside lane %0d's window", l));
+    if (tone_position < 100 || tone_position > 3900)
+      fail("stimulus: the update was meant to land inside a symbol");
     ring_update_pulse();
     wait_crossings(1);
     wait_phase(405);
@@ -1507,11 +1563,8 @@ module noise_mitigation_tb;
     wait_phase(1210);
     if (!candidates[0].lane_in_window(0))
       fail("lane 0 window not open at its new phase");
-    wait_updates(0, 1);
-    wait_crossings(1);
-    wait_acs(2400);
-    status = candidates[0].status();
-    expect_status("lane 2 updated after being enabled", status_updates(status, 2) >= 1);
+    wait_crossings(2);
+    wait_acs(600);
     ring_read_status();
     end_run();
   endtask
@@ -1693,9 +1746,9 @@ module noise_mitigation_tb;
       "directed": begin cycle_limit = 60000; test_directed(); end
       "gaps": begin cycle_limit = 60000; test_gaps(); end
       "overlap": begin cycle_limit = 120000; test_overlap(); end
-      "overrun": begin cycle_limit = 40000; test_overrun(); end
+      "overrun": begin cycle_limit = 90000; test_overrun(); end
       "restart": begin cycle_limit = 40000; test_restart(); end
-      "config": begin cycle_limit = 40000; test_config(); end
+      "config": begin cycle_limit = 60000; test_config(); end
       "ring_reset": begin cycle_limit = 60000; test_ring_reset(); end
       "main_reset": begin cycle_limit = 60000; test_main_reset(); end
       "workload": begin cycle_limit = 50000; test_workload(); end
