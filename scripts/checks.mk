@@ -1,6 +1,6 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew handoff
+.PHONY: skew handoff layout-picture
 
 # clock skew of the routed block with its extracted parasitics, one session
 # a corner; a skew of clk over the limit at any corner fails the target
@@ -44,5 +44,16 @@ handoff:
 	done
 
 	cd $(PROJECT_DIR) && python3 scripts/check_handoff.py $(HANDOFF_DIR)
+
+# picture of the routed block for the README; the layout viewer reads the
+# DEF, since it cannot read the router's database
+layout-picture:
+	test -f $(RESULTS)/6_final.def
+	mkdir -p $(REPORTS)
+	cd $(PROJECT_DIR) && env QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def PICTURE=$(REPORTS)/layout.ppm \
+	  openroad -no_splash -threads 4 -exit scripts/layout_picture.tcl > $(REPORTS)/layout_picture.log 2>&1 \
+	  || { tail -20 $(REPORTS)/layout_picture.log; exit 1; }
+	cd $(PROJECT_DIR) && python3 scripts/layout_picture.py $(REPORTS)/layout.ppm doc/layout.png
+	ls -l $(PROJECT_DIR)/doc/layout.png
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -1,0 +1,11 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
+  read_lef $sram_dir/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+# a PPM, which the picture step turns into an indexed PNG
+save_image -width 900 $::env(PICTURE)
