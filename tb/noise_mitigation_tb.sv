@@ -1618,12 +1618,16 @@ module noise_mitigation_tb;
 
   task automatic test_main_reset();
     logic [CFG_MAX-1:0] image_new;
+    logic [STS_MAX-1:0] status;
+    real points [$];
     configure_lanes_off();
-    cfg_enable[0] = 1'b1;
-    cfg_phase[0] = 300;
-    cfg_enable[1] = 1'b1;
-    cfg_phase[1] = 1100;
-    pulse_at = {350, 1200};
+    for (int l = 0; l < LANES; l++)
+      cfg_enable[l] = 1'b1;
+    cfg_phase[0] = 200;
+    cfg_phase[1] = 200;
+    cfg_phase[3] = 250;
+    cfg_phase[2] = 400;
+    pulse_at = {300, 500};
     gap_percent = 10;
     tone_on = 1'b1;
     tone_percent = 90;
@@ -1632,9 +1636,9 @@ module noise_mitigation_tb;
     start_up();
     start_mains(30, 3000);
 
-    // main reset alone, in mid-transfer of an update and mid-symbol
+    // main reset alone, in mid-transfer of an update and mid-symbol, after lane 3 missed before lane 2
     wait_crossings(3);
-    while (!(rmd_req === 1'b1 && agent_count > 100))
+    while (!(rmd_req === 1'b1 && agent_count > 100 && phase_next > 450))
       @(negedge clk);
     main_reset_assert();
     wait_cycles(7);
@@ -1646,13 +1650,12 @@ module noise_mitigation_tb;
     wait_open();
     ring_read_status();
     start_mains(20, 3000);
-    wait_crossings(3);
-    wait_updates(0, 1);
+    wait_crossings(4);
 
     // main reset during a ring update: the reload copies the image that is stable after release
     cfg_power_init = 7000;
     cfg_power_step = 5;
-    cfg_phase[1] = 1600;
+    cfg_phase[2] = 1600;
     image_new = build_image();
     @(negedge ring_clk);
     fork
@@ -1664,9 +1667,11 @@ module noise_mitigation_tb;
     join
     ring_update_pulse();
 
-    // a second update while the first transfer waits for the main domain is held, and its image wins
+    // a second update while the first transfer waits for the main domain is held, and its image wins; in it lanes 2
+    // and 3 miss in the same cycle, and the lower index must get the first buffer whatever order they had before
     cfg_power_init = 5000;
-    cfg_phase[1] = 1700;
+    for (int l = 0; l < LANES; l++)
+      cfg_phase[l] = 200;
     image_new = build_image();
     ring_shift_in(image_new);
     ring_update_pulse();
@@ -1674,20 +1679,42 @@ module noise_mitigation_tb;
     wait_open();
     start_mains(20, 3000);
     wait_crossings(3);
-    wait_updates(1, 1);
+    status = candidates[0].status();
+    wait_phase(300);
+    if (status_missed(candidates[0].status(), 2) == status_missed(status, 2)
+        || status_missed(candidates[0].status(), 3) == status_missed(status, 3))
+      fail("stimulus: lanes 2 and 3 were meant to miss together");
+    wait_crossings(2);
     ring_read_status();
 
-    // main reset with a transfer in flight
-    cfg_phase[1] = 1000;
-    image_new = build_image();
-    @(negedge ring_clk);
-    ring_shift_in(image_new);
-    ring_update_pulse(1'b1, -1.0, 3, period_ns * 1.5);
+    // main reset during the reload, and again during the power fill
+    main_reset_assert();
+    wait_cycles(5);
+    main_reset_release();
+    wait_cycles(3);
+    main_reset_assert();
+    wait_cycles(5);
+    main_reset_release();
+    wait_cycles(400);
+    main_reset_assert();
+    wait_cycles(5);
     main_reset_release();
     wait_open();
-    start_mains(20, 3000);
-    wait_crossings(3);
-    wait_acs(1600);
+    wait_acs(1500);
+
+    // main reset at several points of a transfer, each with its own initial power
+    points = {15.0, 45.0, 95.0, 210.0, 630.0};
+    foreach (points[i]) begin
+      cfg_power_init = 800 + 1900 * i;
+      cfg_phase[1] = 1000 + 100 * i;
+      image_new = build_image();
+      @(negedge ring_clk);
+      ring_shift_in(image_new);
+      ring_update_pulse(1'b1, -1.0, 3, points[i]);
+      main_reset_release();
+      wait_open();
+      wait_acs(1500);
+    end
     ring_read_status();
     end_run();
   endtask
@@ -1750,7 +1777,7 @@ module noise_mitigation_tb;
       "restart": begin cycle_limit = 40000; test_restart(); end
       "config": begin cycle_limit = 60000; test_config(); end
       "ring_reset": begin cycle_limit = 60000; test_ring_reset(); end
-      "main_reset": begin cycle_limit = 60000; test_main_reset(); end
+      "main_reset": begin cycle_limit = 120000; test_main_reset(); end
       "workload": begin cycle_limit = 50000; test_workload(); end
       default: begin
         fail($sformatf("unknown test %0s", test_name));
