@@ -30,15 +30,20 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in $clock_ports} continue
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[regsub -all {[\[\]]} $name _]"]
-  set port_net [odb::dbNet_create $block "port_net_[regsub -all {[\[\]]} $name _]"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set logic_net [odb::dbNet_create $block "port_net_[regsub -all {[\[\]]} $name _]"]
+
+  # the port keeps its own net, because a netlist writer names that net
+  # after the port; the logic moves to the new net behind the buffer
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm X] connect $logic_net
+  } else {
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm X] connect $net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max([outline_um [$box xMin]], $core_x0 + 2.0), $core_x1 - 6.0)}]
