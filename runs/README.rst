@@ -1,0 +1,42 @@
+Runs
+====
+
+Every run that decided something is listed here, with a record of its own.
+Slack is in ns at the slow corner (setup) and fast corner (hold), with 5%
+OCV and the clock uncertainty of the specification. Overflow is the global
+router's count of overflowing tracks. Area is the placed standard-cell area
+without fill. The commit is the one the run was made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - placement of the first full RTL
+     - 1a904a4
+     - global placement
+     - 0.000 (worst +0.886)
+     - 0.000
+     - not timed
+     - not routed
+     - not routed
+     - 417,838
+     - placement.rst
+   * - first full pass
+     - 771dea5
+     - GDS, full sign-off run
+     - 0.000 (worst +1.387)
+     - 0.000
+     - +0.093
+     - 1 track after repair
+     - 0
+     - 433,005
+     - first_pass.rst
