@@ -1354,7 +1354,7 @@ module noise_mitigation_tb;
     status = candidates[0].status();
     for (int l = 0; l < LANES; l++)
       missed_start[l] = status_missed(status, l);
-    wait_phase(2000);
+    wait_phase(600);
     reserved_lane = -1;
     for (int l = 1; l < 3; l++)
       if (status_missed(candidates[0].status(), l) == missed_start[l])
