@@ -1390,6 +1390,23 @@ module noise_mitigation_tb;
     end_run();
   endtask
 
+  // the engine is held so that the first release comes a period after the windows that missed, and the second
+  // release comes only after the next windows, which makes the choice of the first one visible
+  task automatic stagger_releases();
+    agent_hold_at = 0;
+    wait_crossings(1);
+    wait_phase(450);
+    agent_hold_at = -1;
+    while (rmd_req !== 1'b1)
+      @(negedge clk);
+    while (rmd_req === 1'b1)
+      @(negedge clk);
+    agent_hold_at = 0;
+    wait_crossings(1);
+    wait_phase(450);
+    agent_hold_at = -1;
+  endtask
+
   task automatic test_overrun();
     int held [4];
     int waiting [4];
@@ -1399,47 +1416,8 @@ module noise_mitigation_tb;
     logic [STS_MAX-1:0] status;
     held = '{1, 0, 2, 3};
     waiting = '{0, 1, 3, 2};
-    configure_lanes_off();
-    cfg_enable[held[0]] = 1'b1;
-    cfg_phase[held[0]] = 100;
-    cfg_enable[waiting[0]] = 1'b1;
-    cfg_phase[waiting[0]] = 800;
-    pulse_at = {200, 900};
-    gap_percent = 3;
-    tone_on = 1'b1;
-    tone_percent = 30;
-    start_up();
-    start_mains(30, 3000);
-    wait_crossings(3);
 
-    // each lane in turn holds the engine over its next window, and another lane then waits for its own window
-    for (int round = 0; round < 4; round++) begin
-      if (round > 0) begin
-        configure_lanes_off();
-        cfg_enable[held[round]] = 1'b1;
-        cfg_phase[held[round]] = 100;
-        cfg_enable[waiting[round]] = 1'b1;
-        cfg_phase[waiting[round]] = 800;
-        ring_write(build_image());
-        wait_crossings(1);
-      end
-      agent_hold_at = 500;
-      wait_crossings(1);
-      wait_phase(800 + 20);
-      skipped_before = status_skipped(candidates[0].status(), held[round]);
-      waits_before = agent_wait_events;
-      agent_hold_at = -1;
-      wait_phase(800 + 600);
-      if (status_skipped(candidates[0].status(), held[round]) < 1)
-        fail($sformatf("lane %0d window not skipped while claimed", held[round]));
-      if (agent_wait_events == waits_before)
-        fail($sformatf("the update of lane %0d did not wait for its window to close", waiting[round]));
-      $display("INFO overrun round %0d: lane %0d skipped %0d, lane %0d waited", round, held[round],
-               status_skipped(candidates[0].status(), held[round]), waiting[round]);
-    end
-    ring_read_status();
-
-    // a slow re-modulator releases one buffer a period: lane 3 misses before lane 2 and must get it first
+    // lanes 0 and 1 take both buffers, lane 3 misses before lane 2, and lane 3 must get the first release
     configure_lanes_off();
     for (int l = 0; l < LANES; l++)
       cfg_enable[l] = 1'b1;
@@ -1447,19 +1425,46 @@ module noise_mitigation_tb;
     cfg_phase[1] = 200;
     cfg_phase[3] = 250;
     cfg_phase[2] = 400;
-    pulse_at = {300, 500};
-    rmd_percent = 35;
-    ring_write(build_image());
-    wait_crossings(1);
+    pulse_at = {300, 500, 900};
+    gap_percent = 3;
+    tone_on = 1'b1;
+    tone_percent = 30;
+    start_up();
+    start_mains(30, 3000);
+    wait_crossings(3);
     status = candidates[0].status();
     for (int l = 0; l < LANES; l++)
       missed_start[l] = status_missed(status, l);
-    wait_crossings(1);
-    wait_phase(450);
+    stagger_releases();
     status = candidates[0].status();
     if (status_missed(status, 3) == missed_start[3] || status_missed(status, 2) == missed_start[2])
       fail("stimulus: lanes 2 and 3 were meant to miss one after the other");
     wait_crossings(2);
+    ring_read_status();
+
+    // each lane in turn holds the engine over its next window, and another lane then waits for its own window
+    for (int round = 0; round < 4; round++) begin
+      configure_lanes_off();
+      cfg_enable[held[round]] = 1'b1;
+      cfg_phase[held[round]] = 100;
+      cfg_enable[waiting[round]] = 1'b1;
+      cfg_phase[waiting[round]] = 800;
+      ring_write(build_image());
+      wait_crossings(round == 0 ? 2 : 1);
+      skipped_before = status_skipped(candidates[0].status(), held[round]);
+      agent_hold_at = 500;
+      wait_crossings(1);
+      wait_phase(800 + 20);
+      waits_before = agent_wait_events;
+      agent_hold_at = -1;
+      wait_phase(800 + 600);
+      if (status_skipped(candidates[0].status(), held[round]) == skipped_before)
+        fail($sformatf("lane %0d window not skipped while claimed", held[round]));
+      if (agent_wait_events == waits_before)
+        fail($sformatf("the update of lane %0d did not wait for its window to close", waiting[round]));
+      $display("INFO overrun round %0d: lane %0d skipped %0d, lane %0d waited", round, held[round],
+               status_skipped(candidates[0].status(), held[round]), waiting[round]);
+    end
     ring_read_status();
     end_run();
   endtask
@@ -1678,20 +1683,23 @@ module noise_mitigation_tb;
     main_reset_release();
     wait_open();
     start_mains(20, 3000);
+    rmd_percent = 100;
     wait_crossings(3);
     status = candidates[0].status();
-    wait_phase(300);
+    stagger_releases();
     if (status_missed(candidates[0].status(), 2) == status_missed(status, 2)
         || status_missed(candidates[0].status(), 3) == status_missed(status, 3))
       fail("stimulus: lanes 2 and 3 were meant to miss together");
     wait_crossings(2);
     ring_read_status();
 
-    // main reset during the reload, and again during the power fill
-    main_reset_assert();
-    wait_cycles(5);
-    main_reset_release();
-    wait_cycles(3);
+    // main reset at every cycle of the reload, and again during the power fill
+    for (int delay = 0; delay < 20; delay++) begin
+      main_reset_assert();
+      wait_cycles(3);
+      main_reset_release();
+      wait_cycles(delay);
+    end
     main_reset_assert();
     wait_cycles(5);
     main_reset_release();
