@@ -34,9 +34,14 @@ foreach bterm [$block getBTerms] {
 
   # the port keeps its own net, because a netlist writer names that net
   # after the port; the logic moves to the new net behind the buffer
+  # the scan_en tree is dont_touch, so its first buffers are freed for the move
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $logic_net
+    $inst setDoNotTouch $held
   }
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $net
