@@ -22,19 +22,30 @@ step() {
 }
 
 verdict_ok() {
+  # Every check that the run was asked for must have run and passed, or be
+  # open under a row of signoff/pending; anything else fails the step.
   local report=$1
-  python3 - "$report" <<'PY'
+  shift
+  python3 - "$report" "$@" <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
-verdict = report.get("verdict", "")
-print("verdict:", verdict)
-sys.exit(0 if verdict in ("SIGNOFF PARTIAL", "SIGNOFF PASS", "SIGNOFF OPEN") else 1)
+wanted = sys.argv[2:]
+print("verdict:", report.get("verdict", "(none)"))
+checks = report.get("checks", {})
+bad = []
+for name in wanted:
+    status = checks.get(name, {}).get("status", "not run")
+    print(f"  {name}: {status}")
+    if status not in ("pass", "open"):
+        bad.append(name)
+sys.exit(1 if bad else 0)
 PY
 }
 
 bench() {
   signoff run signoff/noise_mitigation.toml --only lock,design,bench,mutants \
-    --out build/signoff/ci_bench && verdict_ok build/signoff/ci_bench/report.json
+    --out build/signoff/ci_bench
+  verdict_ok build/signoff/ci_bench/report.json lock design bench mutants
 }
 
 step "lock, design, bench and mutants" bench
