@@ -27,15 +27,15 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # outline
 # The L core holds cells and SRAMs at 52% utilization at the first global
 # placement: OUTLINE_L_CORE_AREA = (cell area + 742,266 um2 of SRAM) / 0.52.
-# The plan's estimate of 500,000 um2 of cells gave 2,388,000 um2. The RTL
-# with LANES = 4, after scan flop swap and port buffers, placed 417,838 um2
-# of cells, which gives 2,231,000 um2 (a die of 2,076.00 by 1,383.48 um);
-# re-derive it the same way when the RTL changes, until the outline is frozen.
+# The plan's estimate of 500,000 um2 of cells gave 2,388,000 um2. At RTL
+# freeze (LANES = 4, scan flops swapped, port buffers in) global placement
+# placed 418,352 um2 of cells, which gives 2,232,000 um2, a die of 2,076.00
+# by 1,383.48 um. The outline is frozen at that figure.
 # The box is W = 1.5 H, the notch 0.4 W by 0.5 H, and the core is inset by
 # OUTLINE_MARGIN_X/Y from the die and from the notch, so the L core area is
 # (0.6 W - 2 mx) (H - 2 my) + 0.4 W (0.5 H - 2 my). H is solved for the target
 # and rounded up to whole pairs of rows, W to whole site groups.
-export OUTLINE_L_CORE_AREA ?= 2231000
+export OUTLINE_L_CORE_AREA ?= 2232000
 export OUTLINE_MARGIN_X = 10.08
 export OUTLINE_MARGIN_Y = 7.56
 OUTLINE_HEIGHT := $(shell awk -v area=$(OUTLINE_L_CORE_AREA) -v mx=$(OUTLINE_MARGIN_X) -v my=$(OUTLINE_MARGIN_Y) 'BEGIN { \
