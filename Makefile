@@ -21,7 +21,7 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
-# every landing: bench and mutants, the flow through global placement with its
+# every landing: bench, mutants and coverage, the flow through global placement with its
 # checks, equivalence of the placed netlist, the early sign-off run
 ci:
 	scripts/ci.sh

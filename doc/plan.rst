@@ -439,6 +439,13 @@ unit                 cells
 ``sample_input``     165
 ===================  =======
 
+RTL freeze
+----------
+
+The RTL is frozen at the content of commit b92cefc. A later change to
+``rtl/`` needs a reason from a sign-off report, a review row or a failing
+test, and is listed here with that reason. None has been made.
+
 Floorplan
 ---------
 
@@ -450,10 +457,12 @@ is sized for 52% utilization of cells and SRAMs at placement:
 
 ``A_L = (cell area + 742,266 um2 of SRAM) / 0.52``
 
-With 417,838 um2 of placed cells (after the scan swap and the port buffers)
-this is 2,231,000 um2, which gives a die of 2,076.00 um by 1,383.48 um
-(2.872 mm2 box, 2.298 mm2 L). The notch starts at x = 1,245.60 um and
-y = 691.74 um. Global placement then reads 51.8% over the L.
+At RTL freeze, global placement holds 418,352 um2 of cells (after the scan
+swap and the port buffers), so the area is 2,232,000 um2. Heights are whole
+pairs of rows and widths whole groups of sites, which gives a die of
+2,076.00 um by 1,383.48 um (2.872 mm2 box, 2.298 mm2 L) and an L core of
+2,238,708 um2. The notch starts at x = 1,245.60 um and y = 691.74 um.
+Global placement then reads 51.8% over the L. This outline is frozen.
 
 =============  ==================  ======  ================================
 SRAM           lower left (um)     orient  reason

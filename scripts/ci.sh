@@ -43,12 +43,12 @@ PY
 }
 
 bench() {
-  signoff run signoff/noise_mitigation.toml --only lock,design,bench,mutants \
+  signoff run signoff/noise_mitigation.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci_bench
-  verdict_ok build/signoff/ci_bench/report.json lock design bench mutants
+  verdict_ok build/signoff/ci_bench/report.json lock design bench mutants coverage
 }
 
-step "lock, design, bench and mutants" bench
+step "lock, design, bench, mutants and coverage" bench
 step "synthesis and placement with its checks" make place
 step "floorplan and scan targets" make check-floorplan
 step "equivalence of the placed netlist" make equiv
