@@ -82,4 +82,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # hold into the SRAMs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 
+# fill: filler cells alone, since the kit's decap cells can break its Metal1
+# spacing rule (M1.b) once placed after routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 export NUM_CORES ?= 8

@@ -11,6 +11,7 @@ VIEWS = [
     "noise_mitigation_slow.lib",
     "noise_mitigation_fast.lib",
     "noise_mitigation.v",
+    "noise_mitigation_pg.v",
     "noise_mitigation.spef",
     "noise_mitigation.sdc",
 ]
@@ -18,7 +19,6 @@ VIEWS = [
 # the FFT notch is the northeast 40% of the width by 50% of the height
 NOTCH_WIDTH = 0.4
 NOTCH_HEIGHT = 0.5
-LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Pins stand on the track just inside the outline, up to one track pitch
 # (0.42 um on Metal2) from the edge.
@@ -109,10 +109,19 @@ def main(folder):
         notch_y = (1.0 - NOTCH_HEIGHT) * height
         notch = (notch_x, notch_y, width, height)
         print(f"outline {width:g} x {height:g} um, notch x >= {notch_x:g}, y >= {notch_y:g}")
-        for layer in LAYERS:
-            if not covered(obstructions.get(layer, []), notch):
-                failures.append(f"notch not obstructed on {layer}")
-        print("notch obstructed on " + ", ".join(layer for layer in LAYERS if covered(obstructions.get(layer, []), notch)))
+        inside = [
+            (layer, rect) for layer, rects in obstructions.items() if layer != "OVERLAP" for rect in rects
+            if rect[2] > notch_x + EDGE_TOLERANCE and rect[3] > notch_y + EDGE_TOLERANCE
+        ]
+        for layer, rect in inside[:5]:
+            failures.append(f"obstruction on {layer} in the notch at {rect}")
+        print(f"{len(inside)} obstructions in the notch, on layers " + ", ".join(sorted(layer for layer in obstructions if layer != "OVERLAP")))
+        overlap = sorted(obstructions.get("OVERLAP", []))
+        expected_l = sorted([(0.0, 0.0, notch_x, height), (notch_x, 0.0, width, notch_y)])
+        if len(overlap) != 2 or any(abs(a - b) > 0.01 for got, want in zip(overlap, expected_l) for a, b in zip(got, want)):
+            failures.append(f"OVERLAP is {overlap}, not the L {expected_l}")
+        else:
+            print("OVERLAP gives the L")
 
         sides = Counter()
         for pin, shapes in sorted(pins.items()):

@@ -29,13 +29,14 @@ HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(REPORTS)/handof
 handoff:
 	test -f $(RESULTS)/6_final.odb && test -f $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_DIR) $(REPORTS)
-	rm -f $(addprefix $(HANDOFF_DIR)/noise_mitigation,.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef .sdc)
+	rm -f $(addprefix $(HANDOFF_DIR)/noise_mitigation,.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v _pg.v .spef .sdc)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/noise_mitigation.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/noise_mitigation.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/noise_mitigation.spef
 
 	cd $(PROJECT_DIR) && env $(HANDOFF_ENV) $(PNR) -exit scripts/write_abstract.tcl > $(REPORTS)/handoff_abstract.log 2>&1 \
 	  || { tail -20 $(REPORTS)/handoff_abstract.log; exit 1; }
+	cd $(PROJECT_DIR) && python3 scripts/shape_abstract.py $(HANDOFF_DIR)/noise_mitigation.lef
 	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/noise_mitigation.sdc > $(REPORTS)/handoff_views.sdc
 	! grep -q set_driving_cell $(REPORTS)/handoff_views.sdc
 	cd $(PROJECT_DIR) && for corner in $(HANDOFF_CORNERS); do \

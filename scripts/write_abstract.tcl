@@ -4,6 +4,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 write_abstract_lef $::env(HANDOFF_DIR)/noise_mitigation.lef
 
+# netlist with supplies and every physical cell, for the chip's LVS
+write_verilog -include_pwr_gnd $::env(HANDOFF_DIR)/noise_mitigation_pg.v
+
 # func constraints as they apply to the routed block, with port budgets
 # referred to its own clock tree and every sourced file resolved
 read_spef $::env(RESULTS_DIR)/6_final.spef
