@@ -1,0 +1,493 @@
+Noise mitigation block: integration
+===================================
+
+``noise_mitigation`` is the receive impulse-noise canceller and per-tone
+noise whitener of the AV2-band powerline modem. It is delivered as a flat
+hard block in IHP SG13G2 with seven SRAMs, a main clock ``clk`` of 100 MHz
+and a configuration ring clock ``ring_clk`` of 25 MHz. Its outline is an L
+whose northeast notch is left to the FFT block. The chip places it as a
+block, feeds its supply straps from the chip's TopMetal2 grid and balances
+its clocks against the logic around it. What the block does at its ports is
+given in the specification ("Noise mitigation block") and in "Noise
+mitigation block: interface".
+
+The views described here were written from the final layout of commit
+eb04aee. The last full sign-off run was made on commit 771dea5, from the
+same RTL, and gave SIGNOFF FAIL on structure, coverage, mutants and record
+(Runs, First full pass). The flow that made the hand-off layout carries the
+fix for the structure failure (the scan port buffers), and no full sign-off
+run of that layout has been recorded yet. The block is therefore not signed
+off. Each figure below names the run or view it comes from.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+layout. The same target checks that each view is present and not empty,
+that the notch of the abstract is obstructed on all layers, and that each
+pin stands on its planned edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - view
+     - file
+     - content and use
+   * - layout
+     - ``noise_mitigation.gds``
+     - The block as built, with its cells, SRAMs, decap cells and fill. It
+       is merged into the chip's GDS for DRC, LVS and tape-out.
+   * - abstract
+     - ``noise_mitigation.lef``
+     - Size, signal pins with their antenna data, the ``VDD`` and ``VSS``
+       straps as pins, and obstructions, for the chip's placement and
+       routing. The notch needs an edit before use (see Outline and notch).
+   * - timing, slow
+     - ``noise_mitigation_slow.lib``
+     - Timing model of the routed block at 1.08 V and 125 C in the
+       functional mode, built with the SPEF below.
+   * - timing, fast
+     - ``noise_mitigation_fast.lib``
+     - The same at 1.32 V, -40 C for the cells and -55 C for the SRAMs.
+   * - netlist
+     - ``noise_mitigation.v``
+     - Final gate-level netlist of 29,397 instances including the seven
+       SRAMs, for gate-level simulation and flat timing. It has no supply
+       ports, and it leaves out the fill, decap and antenna diode cells.
+   * - parasitics
+     - ``noise_mitigation.spef``
+     - The layout flow's extraction of every net of the block. It is one
+       extraction with the platform's single set of rules, and it is used
+       for both corners.
+   * - constraints
+     - ``noise_mitigation.sdc``
+     - The functional constraints as they apply to the routed block, with
+       all sourced files resolved and the port budgets referred to a
+       register at the mean clock arrival (see Port budgets).
+
+The timing models were written without port drivers, so the chip's
+drivers and loads are timed through their tables. They cover the
+functional mode only, in which ``scan_en`` and ``scan_mode`` are constant
+and have no arcs.
+
+Note that the sign-off run times the block with two separate extractions,
+at maximum RC for the slow corner and at minimum RC for the fast corner.
+The hand-off SPEF, and the fast model made from it, use the single set of
+rules, so the fast view is not a minimum-RC view.
+
+Outline and notch
+-----------------
+
+The outline was derived from 52% utilization of the L (specification,
+Floorplan) and is frozen. Its vertices, counterclockwise from the origin,
+are:
+
+======  ==========  ==========
+vertex  x (um)      y (um)
+======  ==========  ==========
+1       0.00        0.00
+2       2,076.00    0.00
+3       2,076.00    691.74
+4       1,245.60    691.74
+5       1,245.60    1,383.48
+6       0.00        1,383.48
+======  ==========  ==========
+
+The bounding box is 2.872 mm2 and the L 2.298 mm2. The notch is 830.40 um
+wide and 691.74 um high, 0.4 of the width by 0.5 of the height. The block's
+cells and wires keep 10.08 um (x) and 7.56 um (y) away from the die edges
+and the notch edges. Only the pins, their wires and parts of a few supply
+straps lie in that margin.
+
+The GDS contains no shape in the notch except the boundary layer (189/4),
+which is drawn as the whole rectangle. The abstract is also a rectangle of
+2,076.00 by 1,383.48 um, because an abstract cell has a single rectangular
+size, and it covers the notch with obstructions on Metal1 to TopMetal2. To
+use the notch, the top edits its copy of the abstract:
+
+* Every obstruction inside x >= 1,245.60 um and y >= 691.74 um is removed.
+  This frees the notch for the FFT block, its wiring and the chip's
+  TopMetal2 straps. It also opens the approach to the ``cln_*`` and
+  ``tone_*`` pins, which face the notch and can be reached only from it.
+* The FFT block is then admitted to the notch. A placer that reads the
+  OVERLAP layer (defined in the kit's technology LEF) can be given the L as
+  two OVERLAP rectangles, (0, 0) to (1,245.60, 1,383.48) and (1,245.60, 0)
+  to (2,076.00, 691.74). Otherwise the FFT block is placed as a fixed block
+  and its overlap with this block's rectangle is waived.
+
+Fill and density in the notch, and the boundary layer where the two blocks
+overlap, are checked on the merged GDS only.
+
+Over the L, the abstract obstructs Metal1 and TopMetal1 everywhere except
+the edge margin. On Metal2 to Metal5 it obstructs only the block's
+wires, which leaves between a quarter and two fifths of the L open on those
+layers (hand-off LEF). The requirements give Metal1 to TopMetal1 to the
+block and TopMetal2 to the chip, and the block's extraction and timing
+assume no other wire over it. The top must therefore route over the L on
+TopMetal2 only, for example with a routing blockage over the L on Metal1
+to TopMetal1.
+
+Pins
+----
+
+Signal pins are 1.0 um deep and 0.2 um wide, on the routing track just
+inside the outline, 0.42 um from the notch edges (hand-off LEF). Bus bits
+are in ascending order from the lower coordinate. Positions are pin
+centres, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 64
+
+   * - edge
+     - layer
+     - pins
+     - ports and positions (um)
+   * - west, x = 0 to 1.00
+     - Metal3
+     - 28
+     - ``mains_zc`` y = 571.62, ``rst_n`` 579.60, ``afe_sample_0`` 587.58
+       to 675.78, ``afe_valid`` 683.76, ``clk`` 691.74, ``afe_sample_1``
+       699.72 to 787.92
+   * - notch vertical, x = 1,244.18 to 1,245.18
+     - Metal3
+     - 33
+     - ``cln_valid`` y = 711.90, ``cln_sample_0`` 721.98 to 874.86,
+       ``cln_sample_1`` 884.94 to 1,037.82
+   * - notch horizontal, y = 690.32 to 691.32
+     - Metal2
+     - 34
+     - ``tone_valid`` x = 1,265.76, ``tone_first`` 1,289.76, ``tone_i``
+       1,313.28 to 1,672.80, ``tone_q`` 1,696.80 to 2,055.84
+   * - south, y = 0 to 1.00
+     - Metal2
+     - 133
+     - ``eqe_i`` x = 883.68 to 909.12, ``eqe_q`` 912.00 to 937.92,
+       ``rmd_valid`` 940.80, ``rmd_last`` 943.68, ``rmd_sample_0`` 946.56
+       to 978.24, ``rmd_sample_1`` 980.64 to 1,012.32, ``rmd_ready``
+       1,015.20, ``rmd_req`` 1,018.08, ``rmd_req_lane`` 1,020.96 to
+       1,026.72, ``rmd_req_start`` 1,029.60 to 1,095.36, ``wht_valid``
+       1,098.24, ``wht_first`` 1,101.12, ``wht_i`` 1,104.00 to 1,146.72,
+       ``wht_q`` 1,149.60 to 1,192.80, ``ring_clk`` 1,195.68,
+       ``ring_rst_n`` 1,198.56, ``ring_in`` 1,201.44, ``ring_shift``
+       1,204.32, ``ring_update`` 1,207.20, ``ring_out`` 1,210.08,
+       ``scan_en`` 1,212.96, ``scan_mode`` 1,215.84, ``scan_in`` 1,218.72
+       to 1,238.40, ``scan_out`` 1,241.28 to 1,261.44
+
+The north and east edges carry no pins. Each switching port has a buffer
+just inside the edge. The abstract gives each pin's gate, diffusion and
+partial metal areas for the top's antenna check.
+
+Power grid
+----------
+
+The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide, at
+a pitch of 75.6 um for each net (hand-off LEF):
+
+========  =======  ================================  ========================
+net       straps   centres, x (um)                   extent, y (um)
+========  =======  ================================  ========================
+``VDD``   27       61.48 + 75.6 k, k = 0 to 26       7.34 to 1,376.14, and
+                                                     7.34 to 690.10 under
+                                                     the notch
+``VSS``   28       23.68 + 75.6 k, k = 0 to 27       as ``VDD``
+========  =======  ================================  ========================
+
+Below them the grid has Metal1 rails, reached through a via stack, and
+Metal5 straps over the SRAMs only (specification, Power grid). The block
+has no TopVia2 and no TopMetal2.
+
+The chip feeds the block from horizontal TopMetal2 straps with a period of
+100 um, ``VDD`` centred at y = 25 + 100 n um and ``VSS`` at y = 75 + 100 n
+um in the block's coordinates, so ``VSS`` lies half a period above
+``VDD``. The top places a TopVia2 connection wherever a chip strap crosses a
+block strap of the same net inside the L. That gives 301 ``VDD`` and 315
+``VSS`` feed points, which are the sources of the block's IR-drop check
+(the feed point list of the sign-off configuration, generated from the
+final DEF by ``scripts/feed_points.py``). The period was chosen so that
+chip straps up to 10 um wide leave four fifths of TopMetal2 to the chip's
+signals. A chip grid at another period or offset, or the block in another
+orientation, moves the feed points, and the block's IR drop must then be
+computed again with the chip's grid. The generator takes the period as an
+option, while the 25 um offset of ``VDD`` is fixed in it.
+
+The static IR drop at these feed points was 0.055% on ``VDD`` and 0.028%
+on ``VSS`` at the workload's power, from the power and IR run on the
+layout of commit 771dea5 ("noise_mitigation", Targets and results). The
+requirements give the block 2% per rail. The chip's drop from its supply to
+the feed points adds to the block's and is the top's to keep within the
+chip's limit.
+
+Clocks
+------
+
+Both clock trees are rooted at their pins and built inside the block
+(specification, Clock tree). ``clk`` has 2,599 sinks (2,592 flip-flops and
+the seven SRAMs) and ``ring_clk`` 408. The two clocks are asynchronous, and
+each crossing between them is synchronized or qualified inside the block.
+In the shift mode both run at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 16 16 16 18
+
+   * - clock
+     - pin
+     - period
+     - latency, slow (ns)
+     - latency, fast (ns)
+     - mean arrival, slow and fast (ns)
+     - skew, slow and fast (ns)
+   * - ``clk``
+     - west
+     - 10 ns
+     - 1.58 to 2.09
+     - 0.68 to 0.90
+     - 1.97, 0.85
+     - 0.403, 0.169
+   * - ``ring_clk``
+     - south
+     - 40 ns
+     - 0.74 to 0.81
+     - 0.33 to 0.37
+     - 0.78, 0.35
+     - 0.021, 0.011
+
+The latency and the mean arrival are for a rising clock with a sharp edge
+at the pin. The latency range is the minimum and maximum clock tree path of
+the Liberty views, without OCV, and the views give it against the clock's
+transition at the pin. The mean arrival comes from a timing session on the
+hand-off layout with its SPEF and the hand-off constraints, taken midway
+between the early and late arrival at each sink and averaged over the
+sinks. The skew comes from ``make skew`` on the hand-off layout, with the
+pin driven as in the functional constraints, against the 0.6 ns target of
+the requirements.
+
+The port budgets count from the mean arrival, so the top must treat the
+``clk`` pin as a clock sink with an insertion delay of 1.97 ns at the slow
+corner and 0.85 ns at the fast corner. The registers of the AFE, FFT,
+equalizer and re-modulator interfaces then see the clock at the same time
+as the block's registers. In the same way the ``ring_clk`` pin is balanced
+with 0.78 ns and 0.35 ns against the ring host's registers. The block's
+latency shrinks to 0.43 of its slow value at the fast corner. Where the
+top's tree scales differently, the difference comes out of the hold margin
+of the ports, whose minimum budgets are zero, and it must be checked in the
+top's flat timing. The block was timed with 0.3 ns of setup uncertainty and
+0.05 ns of hold uncertainty, and the top's jitter and its residual skew to
+the block must fit within them.
+
+Resets
+------
+
+Each reset acts on its own domain alone. Both are asserted asynchronously
+and released through a two-stage synchronizer in that domain, so the
+release can come at any time, provided the clock of the domain runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - reset
+     - domain
+     - what the top must provide
+   * - ``rst_n``
+     - ``clk``
+     - A glitch-free active-low level. After the release the main domain
+       reloads the configuration from the ring and writes the initial
+       power into all 1,024 words of the noise power SRAM. Until then
+       ``cln_valid`` and ``rmd_ready`` stay low and no pair is accepted, so
+       the top watches ``cln_valid`` rather than counting cycles. The
+       reload needs ``ring_clk`` running and ``ring_rst_n`` released.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - A glitch-free active-low level, held with ``ring_clk`` running for
+       at least two ``ring_clk`` edges, because the image is cleared at the
+       second edge after assertion. ``ring_shift`` and ``ring_update`` are
+       ignored during the reset and at the first two edges after its
+       release.
+
+The ring host must follow the rules of the specification and the
+interface. The wait of 16 ``ring_clk`` cycles after ``ring_update`` and
+the point at which the shadow configuration changes are in the
+specification's section Configuration ring, and the first shift at the
+third ``ring_clk`` edge after a ring reset in its section Resets. The order
+of the bits and the fields of the configuration and status are in the
+interface's section Configuration and status, and the outcome of an update
+or a reset during a transfer in its section Requests that meet.
+
+``mains_zc`` is asynchronous as well. It enters a two-stage synchronizer
+and must stay high and low for at least two ``clk`` cycles each
+(specification, Mains-phase tracker).
+
+Scan
+----
+
+Scan replaces all flip-flops of the block, and the flow stitches them into
+eight chains after global placement. The lengths are from the flow's scan
+chain report on the hand-off layout.
+
+=======  ============  ==============  ===============  ============
+chain    clock         input           output           flip-flops
+=======  ============  ==============  ===============  ============
+0 to 6   ``clk``       ``scan_in[k]``  ``scan_out[k]``  370 or 371
+7        ``ring_clk``  ``scan_in[7]``  ``scan_out[7]``  408
+=======  ============  ==============  ===============  ============
+
+Chains 1 and 5 hold 371 flip-flops and the other ``clk`` chains 370, which
+makes 2,592 in ``clk`` and 3,000 in all. ``scan_en`` selects the scan input
+of each flip-flop and opens the test enable of each clock gate.
+``scan_mode`` bypasses the reset synchronizers, so that ``rst_n`` and
+``ring_rst_n`` reach the registers directly.
+
+============  =================  =======================================
+mode          ``scan_en``,       timing
+              ``scan_mode``
+============  =================  =======================================
+functional    0, 0               as in Port budgets. ``scan_in`` has no
+                                 function and is held to a 10 ns path
+                                 bound with hold checked, and
+                                 ``scan_out`` follows the chain ends.
+shift         1, 1               both clocks at 40 ns, all ports 16 ns
+                                 in and out against the mean arrival of
+                                 its clock, ``clk`` for chains 0 to 6
+                                 and ``ring_clk`` for chain 7 and the
+                                 ring ports
+============  =================  =======================================
+
+``scan_en`` and ``scan_mode`` are static in both modes and must be held
+low in functional operation. The shift mode met setup with +3.764 ns and
+hold with +0.093 ns in the sign-off run of commit 771dea5
+("noise_mitigation", Targets and results). Capture, with ``scan_mode`` high
+and ``scan_en`` low, is not a mode of the block's constraints and was not
+timed. The chip's test clocking and the order of the chains at the top are
+left to the top.
+
+Port budgets
+------------
+
+The budgets come from the block's functional constraints. An input budget
+is the part of the cycle that the top may use before the pin, counted from
+the block's mean clock arrival. An output budget is the part that the top
+needs after the pin, its capturing register's setup included. A minimum of
+0 ns means that the block closed hold on the assumption that an input
+changes no earlier than the mean clock arrival, and that it only ensures an
+output changes no earlier than that. What is left inside the block is the
+period less the budget and the 0.3 ns setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 8 10 10 12
+
+   * - ports
+     - edge
+     - clock
+     - dir
+     - max (ns)
+     - min (ns)
+     - left inside (ns)
+   * - ``afe_valid``, ``afe_sample_0``, ``afe_sample_1``
+     - west
+     - ``clk``
+     - in
+     - 5.0
+     - 0.0
+     - 4.7
+   * - ``cln_valid``, ``cln_sample_0``, ``cln_sample_1``
+     - notch
+     - ``clk``
+     - out
+     - 3.5
+     - 0.0
+     - 6.2
+   * - ``tone_valid``, ``tone_first``, ``tone_i``, ``tone_q``
+     - notch
+     - ``clk``
+     - in
+     - 3.5
+     - 0.0
+     - 6.2
+   * - ``eqe_i``, ``eqe_q``, ``rmd_valid``, ``rmd_last``,
+       ``rmd_sample_0``, ``rmd_sample_1``
+     - south
+     - ``clk``
+     - in
+     - 4.5
+     - 0.0
+     - 5.2
+   * - ``rmd_ready``, ``rmd_req``, ``rmd_req_lane``, ``rmd_req_start``,
+       ``wht_valid``, ``wht_first``, ``wht_i``, ``wht_q``
+     - south
+     - ``clk``
+     - out
+     - 4.5
+     - 0.0
+     - 5.2
+   * - ``ring_in``, ``ring_shift``, ``ring_update``
+     - south
+     - ``ring_clk``
+     - in
+     - 16.0
+     - 0.0
+     - 23.7
+   * - ``ring_out``
+     - south
+     - ``ring_clk``
+     - out
+     - 16.0
+     - 0.0
+     - 23.7
+   * - ``mains_zc``, ``rst_n``, ``ring_rst_n``
+     - west, south
+     - none
+     - in
+     - 10.0 to the first register
+     - no hold
+     -
+
+Inputs are timed as driven by an ``sg13g2_buf_4`` and outputs as loaded
+with 10 fF, with 5% OCV on cells and nets. A weaker driver or a heavier
+load is timed at the top through the Liberty views, which also give each
+pin's capacitance and limits. In the sign-off run of commit 771dea5
+the block met setup with +1.387 ns at the slow corner and hold with
++0.093 ns at the fast corner in the functional mode (Runs, First full
+pass).
+
+Power
+-----
+
+The block drew 21.6 mW in the functional mode on the testbench's sustained
+workload at the 10 ns period, at the typical corner that the sign-off
+command takes by default (power check of the full sign-off run on commit
+771dea5, Runs, First full pass). The workload drops ``afe_valid`` on a
+random 10% of cycles and shortens the mains period, so windows and updates
+come more often than at the real mains period. No split of that figure by
+group was recorded, and the hand-off layout has not had a power run yet.
+
+Left to the top
+---------------
+
+The following was not checked at the block level:
+
+* Antennas on the top's wires that meet the block's pins across the edge of
+  the abstract. The block's check saw only the block's wires, and the
+  abstract carries the pin data for the top's check.
+* Flat timing across the hierarchy, with the top's clock tree, its real
+  drivers and loads, and minimum RC at the fast corner. No crosstalk
+  analysis was made at the block level.
+* Timing of the shift mode through the Liberty views, which model the
+  functional mode only, and timing of capture. At the top both are timed
+  on the netlist and the SPEF, the shift with the block's shift-mode
+  constraints.
+* DRC and LVS of the merged chip. The block's own DRC and LVS are clean
+  (sign-off run of commit 771dea5), but the spacing to the FFT block and to
+  the top's wires at the block's edges and in the notch is seen only on the
+  merged GDS. The hand-off netlist lacks the supply ports and the physical
+  cells, so the top's LVS uses the block's layout, or treats the block as
+  a black box, and does not compare against that netlist.
+* IR drop of the chip's grid up to the feed points, and current density in
+  the block's straps and in the feed vias, which the block's check does not
+  judge.
+* Routing over the L on Metal2 to Metal5, which the abstract does not
+  block.
+* Power on any workload other than the testbench's.
