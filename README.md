@@ -53,4 +53,6 @@ link to a cache folder before the first run.
 ## Documents
 
 doc/plan.rst (specification, floorplan, clocking), doc/interface.rst
-(ports, registers, requests that meet), doc/design_review.rst, runs/.
+(ports, registers, requests that meet), doc/integration.rst (hand-off
+views, outline, power feed, clocks and port budgets for chip integration),
+doc/design_review.rst, runs/.
