@@ -32,6 +32,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
+      "+test=gaps +seed=2",
+      "+test=overlap +seed=3",
+      "+test=overrun +seed=4",
+      "+test=restart +seed=5",
+      "+test=config +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=main_reset +seed=8",
       "+test=workload +seed=1"
     ]
   },
