@@ -242,6 +242,7 @@ module noise_mitigation_tb;
   bit opened = 1'b0;
   bit need_reload = 1'b0;
   longint release_cycle = 0;
+  real release_time = 0.0;
   int open_delay = -1;
   bit prev_afe_valid = 1'b0;
   logic signed [11:0] port_sample_0 = '0;
@@ -781,7 +782,12 @@ module noise_mitigation_tb;
     main_reset_now();
   endtask
 
+  // the main domain copies a request by the third clk edge after the ring edge that raised it, and a reset after that
+  // leaves the snapshot in place for the next update to read out
   function automatic void main_reset_now();
+    if (pending_active && pending_sure && pending_status_valid && rst_n && release_time < pending_start - 2.0 * period_ns
+        && $realtime > pending_start + 4.0 * period_ns)
+      finish_pending();
     rst_n = 1'b0;
     model_main_reset();
     opened = 1'b0;
@@ -812,6 +818,7 @@ module noise_mitigation_tb;
     #0.1;
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_time = $realtime;
     last_snapshot.delete();
     last_snapshot.push_back(candidates[0].status());
     last_snapshot_known = 1'b1;
@@ -982,10 +989,13 @@ module noise_mitigation_tb;
     pending_start = $realtime - period_ns;
     pending_end = $realtime + 12.0 * RING_PERIOD + 2.0 * period_ns;
     pending_active = 1'b1;
-    if (main_reset_after >= 0.0) begin
-      #(main_reset_after);
-      main_reset_now();
-    end
+    if (main_reset_after >= 0.0)
+      fork
+        begin
+          #(main_reset_after);
+          main_reset_now();
+        end
+      join_none
     if (reset_after >= 0.0) begin
       fork
         begin
@@ -1616,6 +1626,7 @@ module noise_mitigation_tb;
         $display("INFO ring reset at %0.1f ns: outcome not yet visible, %0d candidates", points[i], candidates.size());
       @(negedge ring_clk);
     end
+
     ring_update_pulse();
     ring_read_status();
     end_run();
@@ -1692,6 +1703,19 @@ module noise_mitigation_tb;
       fail("stimulus: lanes 2 and 3 were meant to miss together");
     wait_crossings(2);
     ring_read_status();
+
+    // main reset while the acknowledge of a copied transfer is still up, then an update read out in reset
+    image_new = '0;
+    image_new[CFG_BITS-1:0] = ring_mirror[CFG_BITS-1:0];
+    @(negedge ring_clk);
+    ring_update_pulse(1'b1, -1.0, 3, 7.0 * period_ns);
+    if (!last_snapshot_known)
+      fail("stimulus: the transfer was meant to be copied before the main reset");
+    ring_update_pulse();
+    ring_shift_in(image_new);
+    main_reset_release();
+    wait_open();
+    wait_acs(200);
 
     // main reset at every cycle of the reload, and again during the power fill
     for (int delay = 0; delay < 20; delay++) begin
