@@ -1585,7 +1585,7 @@ module noise_mitigation_tb;
   endtask
 
   task automatic test_ring_reset();
-    logic [CFG_MAX-1:0] image_a, image_b;
+    logic [CFG_MAX-1:0] image_a, image_b, image_reload;
     real points [$];
     configure_lanes_off();
     cfg_enable[0] = 1'b1;
@@ -1627,10 +1627,45 @@ module noise_mitigation_tb;
       @(negedge ring_clk);
     end
 
+    // ring reset after the main domain has taken the reload request in its first stage, and a ring edge before the
+    // copy with the ring inputs active: the main domain must still copy the whole image
+    cfg_power_init = 4000;
+    cfg_power_step = 5;
+    image_reload = build_image();
+    main_reset_assert();
+    @(negedge ring_clk);
+    ring_shift_in(image_reload);
+    ring_update_pulse();
+    @(negedge clk);
+    while (!ring_edge_before_copy($realtime + period_ns))
+      @(negedge clk);
+    main_reset_release();
+    #(2.5 * period_ns + 0.9);
+    ring_reset_assert();
+    image_mirror = image_reload;
+    repeat (3) @(negedge ring_clk);
+    ring_reset_release();
+    wait_open();
+    image_mirror = '0;
+    start_mains(30, 3000);
+    wait_crossings(2);
+    wait_acs(600);
+
+    @(negedge ring_clk);
     ring_update_pulse();
     ring_read_status();
     end_run();
   endtask
+
+  // with the main reset released just after the falling clk edge at edge_time, the request's first stage samples at
+  // the third rising edge and the copy follows two edges later
+  function automatic bit ring_edge_before_copy(real edge_time);
+    real ring_edge;
+    ring_edge = RING_OFFSET + RING_PERIOD / 2.0;
+    while (ring_edge <= edge_time + 2.5 * period_ns + 1.0)
+      ring_edge += RING_PERIOD;
+    return ring_edge < edge_time + 4.5 * period_ns - 1.0;
+  endfunction
 
   task automatic test_main_reset();
     logic [CFG_MAX-1:0] image_new;
@@ -1808,7 +1843,7 @@ module noise_mitigation_tb;
       "overrun": begin cycle_limit = 90000; test_overrun(); end
       "restart": begin cycle_limit = 40000; test_restart(); end
       "config": begin cycle_limit = 60000; test_config(); end
-      "ring_reset": begin cycle_limit = 60000; test_ring_reset(); end
+      "ring_reset": begin cycle_limit = 80000; test_ring_reset(); end
       "main_reset": begin cycle_limit = 120000; test_main_reset(); end
       "workload": begin cycle_limit = 50000; test_workload(); end
       default: begin
