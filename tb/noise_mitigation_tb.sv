@@ -1452,6 +1452,27 @@ module noise_mitigation_tb;
     wait_crossings(2);
     ring_read_status();
 
+    // the same from a main reset with the lanes swapped: lane 1 misses before lane 0 and must get the first release
+    main_reset_assert();
+    cfg_phase[2] = 200;
+    cfg_phase[3] = 200;
+    cfg_phase[1] = 250;
+    cfg_phase[0] = 400;
+    ring_write(build_image());
+    main_reset_release();
+    wait_open();
+    start_mains(30, 3000);
+    wait_crossings(3);
+    status = candidates[0].status();
+    for (int l = 0; l < LANES; l++)
+      missed_start[l] = status_missed(status, l);
+    stagger_releases();
+    status = candidates[0].status();
+    if (status_missed(status, 1) == missed_start[1] || status_missed(status, 0) == missed_start[0])
+      fail("stimulus: lanes 1 and 0 were meant to miss one after the other");
+    wait_crossings(2);
+    ring_read_status();
+
     // each lane in turn holds the engine over its next window, and another lane then waits for its own window
     for (int round = 0; round < 4; round++) begin
       configure_lanes_off();
@@ -1840,7 +1861,7 @@ module noise_mitigation_tb;
       "directed": begin cycle_limit = 60000; test_directed(); end
       "gaps": begin cycle_limit = 60000; test_gaps(); end
       "overlap": begin cycle_limit = 120000; test_overlap(); end
-      "overrun": begin cycle_limit = 90000; test_overrun(); end
+      "overrun": begin cycle_limit = 120000; test_overrun(); end
       "restart": begin cycle_limit = 40000; test_restart(); end
       "config": begin cycle_limit = 60000; test_config(); end
       "ring_reset": begin cycle_limit = 80000; test_ring_reset(); end
