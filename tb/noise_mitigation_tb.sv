@@ -242,6 +242,7 @@ module noise_mitigation_tb;
   bit opened = 1'b0;
   bit need_reload = 1'b0;
   longint release_cycle = 0;
+  real release_time = 0.0;
   int open_delay = -1;
   bit prev_afe_valid = 1'b0;
   logic signed [11:0] port_sample_0 = '0;
@@ -781,7 +782,12 @@ module noise_mitigation_tb;
     main_reset_now();
   endtask
 
+  // the main domain copies a request by the third clk edge after the ring edge that raised it, and a reset after that
+  // leaves the snapshot in place for the next update to read out
   function automatic void main_reset_now();
+    if (pending_active && pending_sure && pending_status_valid && rst_n && release_time < pending_start - 2.0 * period_ns
+        && $realtime > pending_start + 4.0 * period_ns)
+      finish_pending();
     rst_n = 1'b0;
     model_main_reset();
     opened = 1'b0;
@@ -812,6 +818,7 @@ module noise_mitigation_tb;
     #0.1;
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_time = $realtime;
     last_snapshot.delete();
     last_snapshot.push_back(candidates[0].status());
     last_snapshot_known = 1'b1;
@@ -982,10 +989,13 @@ module noise_mitigation_tb;
     pending_start = $realtime - period_ns;
     pending_end = $realtime + 12.0 * RING_PERIOD + 2.0 * period_ns;
     pending_active = 1'b1;
-    if (main_reset_after >= 0.0) begin
-      #(main_reset_after);
-      main_reset_now();
-    end
+    if (main_reset_after >= 0.0)
+      fork
+        begin
+          #(main_reset_after);
+          main_reset_now();
+        end
+      join_none
     if (reset_after >= 0.0) begin
       fork
         begin
@@ -1442,6 +1452,27 @@ module noise_mitigation_tb;
     wait_crossings(2);
     ring_read_status();
 
+    // the same from a main reset with the lanes swapped: lane 1 misses before lane 0 and must get the first release
+    main_reset_assert();
+    cfg_phase[2] = 200;
+    cfg_phase[3] = 200;
+    cfg_phase[1] = 250;
+    cfg_phase[0] = 400;
+    ring_write(build_image());
+    main_reset_release();
+    wait_open();
+    start_mains(30, 3000);
+    wait_crossings(3);
+    status = candidates[0].status();
+    for (int l = 0; l < LANES; l++)
+      missed_start[l] = status_missed(status, l);
+    stagger_releases();
+    status = candidates[0].status();
+    if (status_missed(status, 1) == missed_start[1] || status_missed(status, 0) == missed_start[0])
+      fail("stimulus: lanes 1 and 0 were meant to miss one after the other");
+    wait_crossings(2);
+    ring_read_status();
+
     // each lane in turn holds the engine over its next window, and another lane then waits for its own window
     for (int round = 0; round < 4; round++) begin
       configure_lanes_off();
@@ -1575,7 +1606,7 @@ module noise_mitigation_tb;
   endtask
 
   task automatic test_ring_reset();
-    logic [CFG_MAX-1:0] image_a, image_b;
+    logic [CFG_MAX-1:0] image_a, image_b, image_reload;
     real points [$];
     configure_lanes_off();
     cfg_enable[0] = 1'b1;
@@ -1616,10 +1647,46 @@ module noise_mitigation_tb;
         $display("INFO ring reset at %0.1f ns: outcome not yet visible, %0d candidates", points[i], candidates.size());
       @(negedge ring_clk);
     end
+
+    // ring reset after the main domain has taken the reload request in its first stage, and a ring edge before the
+    // copy with the ring inputs active: the main domain must still copy the whole image
+    cfg_power_init = 4000;
+    cfg_power_step = 5;
+    image_reload = build_image();
+    main_reset_assert();
+    @(negedge ring_clk);
+    ring_shift_in(image_reload);
+    ring_update_pulse();
+    @(negedge clk);
+    while (!ring_edge_before_copy($realtime + period_ns))
+      @(negedge clk);
+    main_reset_release();
+    #(2.5 * period_ns + 0.9);
+    ring_reset_assert();
+    image_mirror = image_reload;
+    repeat (3) @(negedge ring_clk);
+    ring_reset_release();
+    wait_open();
+    image_mirror = '0;
+    start_mains(30, 3000);
+    wait_crossings(2);
+    wait_acs(600);
+
+    @(negedge ring_clk);
     ring_update_pulse();
     ring_read_status();
     end_run();
   endtask
+
+  // with the main reset released just after the falling clk edge at edge_time, the request's first stage samples at
+  // the third rising edge and the copy follows two edges later
+  function automatic bit ring_edge_before_copy(real edge_time);
+    real ring_edge;
+    ring_edge = RING_OFFSET + RING_PERIOD / 2.0;
+    while (ring_edge <= edge_time + 2.5 * period_ns + 1.0)
+      ring_edge += RING_PERIOD;
+    return ring_edge < edge_time + 4.5 * period_ns - 1.0;
+  endfunction
 
   task automatic test_main_reset();
     logic [CFG_MAX-1:0] image_new;
@@ -1692,6 +1759,19 @@ module noise_mitigation_tb;
       fail("stimulus: lanes 2 and 3 were meant to miss together");
     wait_crossings(2);
     ring_read_status();
+
+    // main reset while the acknowledge of a copied transfer is still up, then an update read out in reset
+    image_new = '0;
+    image_new[CFG_BITS-1:0] = ring_mirror[CFG_BITS-1:0];
+    @(negedge ring_clk);
+    ring_update_pulse(1'b1, -1.0, 3, 7.0 * period_ns);
+    if (!last_snapshot_known)
+      fail("stimulus: the transfer was meant to be copied before the main reset");
+    ring_update_pulse();
+    ring_shift_in(image_new);
+    main_reset_release();
+    wait_open();
+    wait_acs(200);
 
     // main reset at every cycle of the reload, and again during the power fill
     for (int delay = 0; delay < 20; delay++) begin
@@ -1781,10 +1861,10 @@ module noise_mitigation_tb;
       "directed": begin cycle_limit = 60000; test_directed(); end
       "gaps": begin cycle_limit = 60000; test_gaps(); end
       "overlap": begin cycle_limit = 120000; test_overlap(); end
-      "overrun": begin cycle_limit = 90000; test_overrun(); end
+      "overrun": begin cycle_limit = 120000; test_overrun(); end
       "restart": begin cycle_limit = 40000; test_restart(); end
       "config": begin cycle_limit = 60000; test_config(); end
-      "ring_reset": begin cycle_limit = 60000; test_ring_reset(); end
+      "ring_reset": begin cycle_limit = 80000; test_ring_reset(); end
       "main_reset": begin cycle_limit = 120000; test_main_reset(); end
       "workload": begin cycle_limit = 50000; test_workload(); end
       default: begin
