@@ -24,8 +24,8 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 layout. The same target checks that each view is present and not empty,
-that the notch of the abstract is obstructed on all layers, and that each
-pin stands on its planned edge.
+that the abstract's obstructions leave the notch free and its OVERLAP
+layer gives the L, and that each pin stands on its planned edge.
 
 .. list-table::
    :header-rows: 1
@@ -36,13 +36,14 @@ pin stands on its planned edge.
      - content and use
    * - layout
      - ``noise_mitigation.gds``
-     - The block as built, with its cells, SRAMs, decap cells and fill. It
-       is merged into the chip's GDS for DRC, LVS and tape-out.
+     - The block as built, with its cells, SRAMs and filler cells. It is
+       merged into the chip's GDS for DRC, LVS and tape-out.
    * - abstract
      - ``noise_mitigation.lef``
      - Size, signal pins with their antenna data, the ``VDD`` and ``VSS``
-       straps as pins, and obstructions, for the chip's placement and
-       routing. The notch needs an edit before use (see Outline and notch).
+       straps as pins, obstructions clipped to the L, and the L itself on
+       the OVERLAP layer, for the chip's placement and routing (see Outline
+       and notch).
    * - timing, slow
      - ``noise_mitigation_slow.lib``
      - Timing model of the routed block at 1.08 V and 125 C in the
@@ -54,7 +55,11 @@ pin stands on its planned edge.
      - ``noise_mitigation.v``
      - Final gate-level netlist of 29,397 instances including the seven
        SRAMs, for gate-level simulation and flat timing. It has no supply
-       ports, and it leaves out the fill, decap and antenna diode cells.
+       ports, and it leaves out the filler and antenna diode cells.
+   * - netlist with supplies
+     - ``noise_mitigation_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` ports and every physical
+       cell (filler cells and antenna diodes included), for the chip's LVS.
    * - parasitics
      - ``noise_mitigation.spef``
      - The layout flow's extraction of every net of the block. It is one
@@ -101,20 +106,15 @@ and the notch edges. Only the pins, their wires and parts of a few supply
 straps lie in that margin.
 
 The GDS contains no shape in the notch except the boundary layer (189/4),
-which is drawn as the whole rectangle. The abstract is also a rectangle of
-2,076.00 by 1,383.48 um, because an abstract cell has a single rectangular
-size, and it covers the notch with obstructions on Metal1 to TopMetal2. To
-use the notch, the top edits its copy of the abstract:
-
-* Every obstruction inside x >= 1,245.60 um and y >= 691.74 um is removed.
-  This frees the notch for the FFT block, its wiring and the chip's
-  TopMetal2 straps. It also opens the approach to the ``cln_*`` and
-  ``tone_*`` pins, which face the notch and can be reached only from it.
-* The FFT block is then admitted to the notch. A placer that reads the
-  OVERLAP layer (defined in the kit's technology LEF) can be given the L as
-  two OVERLAP rectangles, (0, 0) to (1,245.60, 1,383.48) and (1,245.60, 0)
-  to (2,076.00, 691.74). Otherwise the FFT block is placed as a fixed block
-  and its overlap with this block's rectangle is waived.
+which is drawn as the whole rectangle. The abstract has the rectangular
+size of 2,076.00 by 1,383.48 um that an abstract cell must have, but its
+obstructions are clipped to the L, so the notch is free on every layer for
+the FFT block, its wiring and the chip's TopMetal2 straps, and the
+``cln_*`` and ``tone_*`` pins, which face the notch, are reached from it.
+The L itself is given as two OVERLAP rectangles, (0, 0) to (1,245.60,
+1,383.48) and (1,245.60, 0) to (2,076.00, 691.74), for a placer that reads
+that layer. Where the chip's placer does not, the FFT block is placed as a
+fixed block and its overlap with this block's rectangle is waived.
 
 Fill and density in the notch, and the boundary layer where the two blocks
 overlap, are checked on the merged GDS only.
@@ -242,17 +242,17 @@ In the shift mode both run at 40 ns.
    * - ``clk``
      - west
      - 10 ns
-     - 1.58 to 2.09
-     - 0.68 to 0.90
-     - 1.97, 0.85
-     - 0.403, 0.169
+     - 1.57 to 2.09
+     - 0.67 to 0.90
+     - 1.96, 0.85
+     - 0.406, 0.170
    * - ``ring_clk``
      - south
      - 40 ns
      - 0.74 to 0.81
      - 0.33 to 0.37
      - 0.78, 0.35
-     - 0.021, 0.011
+     - 0.021, 0.010
 
 The latency and the mean arrival are for a rising clock with a sharp edge
 at the pin. The latency range is the minimum and maximum clock tree path of
@@ -265,7 +265,7 @@ pin driven as in the functional constraints, against the 0.6 ns target of
 the requirements.
 
 The port budgets count from the mean arrival, so the top must treat the
-``clk`` pin as a clock sink with an insertion delay of 1.97 ns at the slow
+``clk`` pin as a clock sink with an insertion delay of 1.96 ns at the slow
 corner and 0.85 ns at the fast corner. The registers of the AFE, FFT,
 equalizer and re-modulator interfaces then see the clock at the same time
 as the block's registers. In the same way the ``ring_clk`` pin is balanced
@@ -482,9 +482,8 @@ The following was not checked at the block level:
 * DRC and LVS of the merged chip. The block's own DRC and LVS are clean
   (sign-off run of commit 771dea5), but the spacing to the FFT block and to
   the top's wires at the block's edges and in the notch is seen only on the
-  merged GDS. The hand-off netlist lacks the supply ports and the physical
-  cells, so the top's LVS uses the block's layout, or treats the block as
-  a black box, and does not compare against that netlist.
+  merged GDS. The top's LVS compares against the netlist with supplies,
+  which holds every physical cell of the block.
 * IR drop of the chip's grid up to the feed points, and current density in
   the block's straps and in the feed vias, which the block's check does not
   judge.

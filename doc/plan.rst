@@ -537,10 +537,10 @@ pin of one clock at one corner, with the extracted parasitics and without the
 OCV derate, since the derate is a margin that the slack of each path already
 carries. The project's skew report (``make skew``) measures it this way at
 the slow and the fast corner and fails above 0.6 ns in the main domain.
-On the layout of commit 72ec066 it reads 0.403 ns at the slow corner
-(arrivals from 1.702 ns to 2.104 ns). With the 5% derate applied late to
+On the layout of commit d76c47a it reads 0.406 ns at the slow corner
+(arrivals from 1.697 ns to 2.103 ns). With the 5% derate applied late to
 the latest arrival and early to the earliest, the same arrivals would lie
-0.59 ns apart.
+0.60 ns apart.
 
 Verification
 ------------
