@@ -72,8 +72,14 @@ def instance(top, ports):
 
 
 def simulate(work, netlist, bench, bench_top):
-    """Writes the file list and runs the simulator; returns its exit status."""
+    """Writes the file list and runs the simulator; returns its exit status.
+
+    The simulator runs inside the work folder, so every path it is given
+    is absolute.
+    """
+    work = Path(work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    bench = Path(bench).resolve()
     files = [cell_models(work), CLOCK_GATE_MODELS, *sram_models(netlist), Path(netlist).resolve(), bench]
     file_list = work / "files.f"
     file_list.write_text("+define+FUNCTIONAL\n" + "".join(f"{path}\n" for path in files))
