@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Resets the synthesized netlist from an unknown state, with every other
-input at 0 and both clocks running, and fails if a control output is
-unknown at any clock edge from the first in reset to the end."""
+"""Resets a gate-level netlist from an unknown state, with every other
+input at 0 and both clocks running, raises the valid inputs after the
+release so that the pipelines advance, and fails if a control output is
+unknown at any clock edge from the first in reset to the end, or if the
+ports never open."""
 
 import argparse
 import sys
@@ -11,6 +13,7 @@ from pathlib import Path
 import gate_sim
 
 CONTROL_OUTPUTS = ["cln_valid", "rmd_ready", "rmd_req", "wht_valid", "wht_first", "ring_out"]
+VALID_INPUTS = ["afe_valid", "tone_valid", "rmd_valid"]
 
 BENCH = """`timescale 1ns/1ps
 module reset_x_tb;
@@ -25,6 +28,7 @@ module reset_x_tb;
   always #20 ring_clk = ~ring_clk;
 
   int errors = 0;
+  int advancing = 0;
   logic checking = 1'b0;
   bit reported [string];
 
@@ -39,6 +43,8 @@ module reset_x_tb;
 
   always @(negedge clk) begin
 {checks}
+    if (cln_valid === 1'b1)
+      advancing++;
   end
 
   initial begin
@@ -52,9 +58,13 @@ module reset_x_tb;
     #3;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    {advance}
     repeat (RUN_CYCLES) @(posedge clk);
-    if (errors == 0)
-      $display("RESET X PASS: {count} control outputs known through reset and %0d cycles after", RUN_CYCLES);
+    if (errors == 0 && advancing > 0)
+      $display("RESET X PASS: {count} control outputs known through reset and %0d cycles after, %0d of them advancing",
+               RUN_CYCLES, advancing);
+    else if (errors == 0)
+      $error("RESET X FAIL: the ports never opened in %0d cycles", RUN_CYCLES);
     else
       $error("RESET X FAIL: %0d unknown samples", errors);
     $finish;
@@ -93,6 +103,7 @@ def main():
         declarations=gate_sim.port_declarations(ports),
         instance=gate_sim.instance(arguments.top, ports),
         checks="\n".join(f'    check("{name}", ^{name});' for name in arguments.outputs),
+        advance=" ".join(f"{name} = 1'b1;" for name in VALID_INPUTS if ports.get(name, ("",))[0] == "input"),
         count=len(arguments.outputs),
     ))
 
