@@ -1,7 +1,11 @@
-proc worst_endpoint_slack {from_pins} {
+# The slack is that of the paths that pass through the group's own pins.
+# The slack at the endpoints that the group reaches would also count every
+# other path into those registers and SRAM pins, so it would show the
+# design's worst path rather than the stall enable's or the broadcast's.
+proc worst_path_slack {pins} {
   set worst ""
-  foreach pin [get_fanout -from $from_pins -endpoints_only] {
-    set slack [get_property $pin slack_max]
+  foreach path [find_timing_paths -through $pins -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
     if {$slack eq "" || abs($slack) > 1e20} continue
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
@@ -24,11 +28,14 @@ proc register_outputs {prefix} {
   return $pins
 }
 
-# drivers of the nets whose own name starts with the prefix
+# drivers of the nets whose own name starts with the prefix; a net that
+# reaches a port is left out, because the netlist writer can give a scan
+# port's net the name of the register behind it
 proc net_drivers {prefix} {
   set pins {}
   foreach net [get_nets -quiet *] {
     if {![regexp "(^|\[./\])${prefix}\[^./\]*\$" [get_full_name $net]]} continue
+    if {[llength [get_ports -quiet -of_objects $net]]} continue
     lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
   }
   return $pins
@@ -39,11 +46,14 @@ proc net_drivers {prefix} {
 set stall_pins [register_outputs stall_en]
 set bcast_pins [lsort -unique [concat [register_outputs bcast_] [net_drivers bcast_]]]
 
-set stall_slack [expr {[llength $stall_pins] ? [worst_endpoint_slack $stall_pins] : ""}]
-set bcast_slack [expr {[llength $bcast_pins] ? [worst_endpoint_slack $bcast_pins] : ""}]
+set stall_slack [expr {[llength $stall_pins] ? [worst_path_slack $stall_pins] : ""}]
+set bcast_slack [expr {[llength $bcast_pins] ? [worst_path_slack $bcast_pins] : ""}]
 puts "stall_en worst setup slack [slack_text $stall_slack] ns"
 puts "bcast worst setup slack [slack_text $bcast_slack] ns"
-if {$stall_slack eq "" || $bcast_slack eq ""} {
-  puts "no stall_en registers or no bcast_ nets found"
+set missing {}
+if {$stall_slack eq ""} { lappend missing "stall_en registers" }
+if {$bcast_slack eq ""} { lappend missing "bcast_ nets" }
+if {[llength $missing]} {
+  puts "no timed path through the [join $missing { or the }]"
   exit 1
 }
