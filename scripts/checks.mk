@@ -1,6 +1,9 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew handoff layout-picture
+.PHONY: skew utilization stall-bcast handoff layout-picture
+
+# logs of the checks below; scripts/own_checks.sh keeps its own
+CHECK_LOGS ?= $(REPORTS)
 
 # clock skew of the routed block with its extracted parasitics, one session
 # a corner; a skew of clk over the limit at any corner fails the target
@@ -12,13 +15,37 @@ SKEW_ENV = $(STAGE_ENV) SKEW_DESIGN=$(SKEW_DESIGN) SKEW_SPEF=$(SKEW_SPEF) SKEW_L
 
 skew:
 	test -f $(SKEW_DESIGN) && test -f $(SKEW_SPEF)
-	mkdir -p $(REPORTS)
+	mkdir -p $(CHECK_LOGS)
 	cd $(PROJECT_DIR) && status=0; \
 	for corner in $(SKEW_CORNERS); do \
-	  env $(SKEW_ENV) CORNER=$$corner $(PNR) -exit scripts/report_skew.tcl > $(REPORTS)/6_skew_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(clk|ring_clk) ' $(REPORTS)/6_skew_$$corner.log; \
+	  env $(SKEW_ENV) CORNER=$$corner $(PNR) -exit scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(clk|ring_clk) ' $(CHECK_LOGS)/6_skew_$$corner.log; \
 	done; \
 	exit $$status
+
+# the floorplan check, utilization over the L included, on any placed
+# database or DEF
+UTILIZATION_DESIGN ?= $(RESULTS)/3_3_place_gp.odb
+
+utilization:
+	test -f $(UTILIZATION_DESIGN)
+	mkdir -p $(CHECK_LOGS)
+	cd $(PROJECT_DIR) && env $(STAGE_ENV) DESIGN=$(UTILIZATION_DESIGN) CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(CHECK_LOGS)/3_utilization.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL): utilization|^floorplan check' $(CHECK_LOGS)/3_utilization.log; exit $$status
+
+# worst setup slack of the paths through the stall enable copies and
+# through the broadcast nets, on the routed block with its parasitics at
+# the slow corner; a missing group or a negative slack fails the target
+STALL_DESIGN ?= $(RESULTS)/6_final.odb
+STALL_SPEF ?= $(RESULTS)/6_final.spef
+
+stall-bcast:
+	test -f $(STALL_DESIGN) && test -f $(STALL_SPEF)
+	mkdir -p $(CHECK_LOGS)
+	cd $(PROJECT_DIR) && env $(STAGE_ENV) STALL_DESIGN=$(STALL_DESIGN) STALL_SPEF=$(STALL_SPEF) \
+	  $(PNR) -exit scripts/report_stall_bcast_routed.tcl > $(CHECK_LOGS)/6_stall_bcast.log 2>&1; \
+	  status=$$?; grep -E '^(stall_en|bcast|no timed|setup violated)' $(CHECK_LOGS)/6_stall_bcast.log; exit $$status
 
 # views for chip integration, from the final layout; the SPEF is the flow's
 # one extraction, with the platform's single set of rules, for both corners
