@@ -61,3 +61,54 @@ reason = "held from the request until the acknowledge is seen, copied once the s
 scheme = "qualified"
 from = ["u_config_regs.snapshot"]
 reason = "written only while the request is high, read by an update when no transfer is in flight"
+
+# the project's own checks (scripts/own_checks.sh), each on a damaged copy
+# of its input
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_scan_chain.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v build/flow/reports/ihp-sg13g2/noise_mitigation/base/scan_chains.txt 3"
+command = "scripts/own_checks.sh scan_shift"
+says = "wrong bits, first at chain 3"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v"]
+
+[[fault]]
+name = "request_reset_dropped"
+build = "python3 tests/faults/drop_reset.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v u_engine.rmd_req"
+command = "scripts/own_checks.sh reset_x"
+says = "unknown: rmd_req"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v"]
+
+[[fault]]
+name = "inverters_upsized"
+build = "sed -i -E 's/^( *- [^ ]+ )sg13g2_inv_1 /\\1sg13g2_inv_16 /' build/flow/results/ihp-sg13g2/noise_mitigation/base/3_3_place_gp.def"
+command = "UTILIZATION_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/3_3_place_gp.def scripts/own_checks.sh utilization"
+says = "FAIL: utilization over the L"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "clock_leaf_late"
+build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'clknet_leaf_*' 10000 --count 1"
+command = "scripts/own_checks.sh skew"
+says = "over the limit of"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
+
+[[fault]]
+name = "stall_wires_slow"
+build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'u_sample_input.stall_en_*' 10000"
+command = "scripts/own_checks.sh stall_bcast"
+says = "setup violated on the stall enable or the broadcast"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
+
+[[fault]]
+name = "tone_latency_wrong"
+build = "sed -i 's/^FIGURE tone_latency 6/FIGURE tone_latency 7/' tests/cases/bench_figures.log"
+command = "BENCH_FIGURES=tests/cases/bench_figures.log scripts/own_checks.sh bench_figures"
+says = "tone_latency: 7, goal 1 to 6, FAIL"
+
+[[fault]]
+name = "broadcast_renamed"
+build = "sed -i 's/bcast_/bcst_/g' build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def"
+command = "STALL_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def scripts/own_checks.sh stall_bcast"
+says = "no timed path through the bcast_ nets"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
