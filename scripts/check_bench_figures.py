@@ -66,24 +66,25 @@ def main():
     values = from_report(source) if source.suffix == ".json" else from_log(source)
     bounds = goals()
 
-    failures = 0
+    failures = []
     shown = []
     for name in NAMES:
         low, high = bounds[name]
         if name not in values:
             print(f"{name}: no figure in {source}")
-            failures += 1
+            failures.append(f"no {name}")
             continue
         seen = sorted(set(values[name]))
         wrong = [value for value in seen if (low is not None and value < low) or (high is not None and value > high)]
         text = f"{seen[0]:g}" if len(seen) == 1 else f"{seen[0]:g} to {seen[-1]:g}"
         print(f"{name}: {text}, goal {low if low is not None else '-'} to {high if high is not None else '-'}"
               + (f", FAIL at {', '.join(f'{value:g}' for value in wrong)}" if wrong else ""))
-        failures += bool(wrong)
+        if wrong:
+            failures.append(f"{name} {text}")
         shown.append(f"{name.replace('_', ' ')} {text}")
 
     if failures:
-        print(f"BENCH FIGURES FAIL: {failures} of {len(NAMES)} figures missing or out of bounds")
+        print(f"BENCH FIGURES FAIL: {', '.join(failures)}")
         sys.exit(1)
     print(f"BENCH FIGURES PASS: {', '.join(shown)}")
 

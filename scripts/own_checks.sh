@@ -18,21 +18,26 @@ run() {
   timeout -k 10 "$seconds" "$@" > "$out/$name.log" 2>&1
   local status=$?
   if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
-    echo "timed out after $seconds s" >> "$out/$name.log"
-    figure="timed out after $seconds s"
+    late="timed out after $seconds s"
+    echo "$late" >> "$out/$name.log"
   fi
   return "$status"
 }
 
-# value of the first line of a file that matches a pattern, by sed
+# first group of the first line that matches
 pick() {
   sed -n -E "s/$1/\\1/p" "$2" 2>/dev/null | head -1
 }
 
 scan_shift() {
   run scan_shift python3 scripts/scan_shift_sim.py "${SCAN_NETLIST:-$results/6_final.v}" \
-    ${SCAN_CHAINS:+--chains "$SCAN_CHAINS"} --work "$out/scan_shift" || return 1
-  local lengths shifts
+    ${SCAN_CHAINS:+--chains "$SCAN_CHAINS"} --work "$out/scan_shift"
+  local status=$? lengths shifts wrong
+  wrong=$(pick '.*SCAN SHIFT FAIL: ([0-9]+ wrong bits).*' "$out/scan_shift.log")
+  if [ -n "$wrong" ]; then
+    figure="$wrong, first at $(grep -m1 -E '^chain [0-9]+, shift' "$out/scan_shift.log")"
+  fi
+  [ "$status" -eq 0 ] || return 1
   lengths=$(pick '^chain lengths (.*)$' "$out/scan_shift.log")
   shifts=$(pick '.*SCAN SHIFT PASS: [0-9]+ chains, ([0-9]+) shifts.*' "$out/scan_shift.log")
   [ -n "$lengths" ] && [ -n "$shifts" ] || return 1
@@ -40,9 +45,11 @@ scan_shift() {
 }
 
 reset_x() {
-  run reset_x python3 scripts/reset_x_check.py "${RESET_NETLIST:-$results/6_final.v}" --work "$out/reset_x" || return 1
-  figure=$(pick '.*RESET X PASS: (.*)$' "$out/reset_x.log")
-  [ -n "$figure" ]
+  run reset_x python3 scripts/reset_x_check.py "${RESET_NETLIST:-$results/6_final.v}" --work "$out/reset_x"
+  local status=$? unknown
+  unknown=$(sed -n -E 's/^.*: ([a-z_]+) is unknown$/\1/p' "$out/reset_x.log" | paste -sd' ')
+  figure=$(sed -n -E 's/.*RESET X (PASS|FAIL): (.*)$/\2/p' "$out/reset_x.log" | head -1)${unknown:+; unknown: $unknown}
+  [ "$status" -eq 0 ] && grep -q 'RESET X PASS: ' "$out/reset_x.log"
 }
 
 utilization() {
@@ -69,9 +76,11 @@ skew() {
 
 bench_figures() {
   local source=${BENCH_FIGURES:-build/signoff/noise_mitigation/report.json}
-  run bench_figures python3 scripts/check_bench_figures.py "$source" || return 1
-  figure=$(pick '^BENCH FIGURES PASS: (.*)$' "$out/bench_figures.log")
+  run bench_figures python3 scripts/check_bench_figures.py "$source"
+  local status=$?
+  figure=$(sed -n -E 's/^BENCH FIGURES (PASS|FAIL): (.*)$/\2/p' "$out/bench_figures.log" | head -1)
   [ -n "$figure" ] && figure="$figure ($source)"
+  [ "$status" -eq 0 ] && grep -q '^BENCH FIGURES PASS: ' "$out/bench_figures.log"
 }
 
 stall_bcast() {
@@ -79,8 +88,10 @@ stall_bcast() {
   local status=$? log=$out/stall_bcast/6_stall_bcast.log stall bcast
   stall=$(pick '^stall_en worst setup slack (.*) ns$' "$log")
   bcast=$(pick '^bcast worst setup slack (.*) ns$' "$log")
-  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none} ns, bcast ${bcast:-none} ns, routed, slow corner"
-  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+$ ]] && [[ $bcast =~ ^[0-9.]+$ ]]
+  [[ $stall =~ ^-?[0-9.]+$ ]] && stall="$stall ns"
+  [[ $bcast =~ ^-?[0-9.]+$ ]] && bcast="$bcast ns"
+  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, routed, slow corner"
+  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]]
 }
 
 mkdir -p "$out"
@@ -88,12 +99,17 @@ passed=0
 failed=0
 for name in "${@:-${all[@]}}"; do
   figure=""
+  late=""
   if [[ " ${all[*]} " != *" $name "* ]]; then
     figure="no such check; the checks are ${all[*]}"
     status=1
   else
     "$name"
     status=$?
+  fi
+  if [ -n "$late" ]; then
+    figure="$late${figure:+; $figure}"
+    status=1
   fi
 
   if [ "$status" -eq 0 ]; then
