@@ -27,10 +27,12 @@ ci:
 	scripts/ci.sh
 
 # the whole block from a clean checkout to GDS, then the sign-off run and
-# the project's own checks
+# the project's own checks; the checks run even when the sign-off run fails
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/noise_mitigation
-	scripts/own_checks.sh
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/noise_mitigation || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
