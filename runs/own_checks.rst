@@ -1,0 +1,208 @@
+Own checks
+==========
+
+``scripts/own_checks.sh`` holds the built block to the targets that the
+sign-off command does not measure, or measures in another way. ``make
+signoff`` runs it after the sign-off run, and runs it even when that run
+fails. It prints one line a check, PASS or FAIL with the check's figure,
+then ``checks: N passed, N failed``, and exits non-zero when any check
+fails. A missing input, a crash, a result line that is not found and a
+time-out (``CHECK_SECONDS``, 300 s) are failures. Checks can be named on
+the command line to run some of them, and each input can be replaced
+through the variable in the table. Logs are written to ``build/checks``
+(``OWN_CHECKS_DIR``).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - runs
+     - reads (variable)
+     - passes when
+   * - ``scan_shift``
+     - ``scripts/scan_shift_sim.py`` in the simulator
+     - final netlist (``SCAN_NETLIST``), the stitch step's
+       ``scan_chains.txt`` (``SCAN_CHAINS``)
+     - every ``scan_out`` repeats its ``scan_in`` one chain length later,
+       on all eight chains, for the longest chain plus 100 shifts
+   * - ``reset_x``
+     - ``scripts/reset_x_check.py`` in the simulator, in four states
+     - final netlist (``RESET_NETLIST``)
+     - ``cln_valid``, ``rmd_ready``, ``rmd_req``, ``wht_valid``,
+       ``wht_first`` and ``ring_out`` are known at every ``clk`` edge from
+       the first in reset to 2,000 cycles after the release, with the
+       valid inputs high after the release, and the ports open
+   * - ``utilization``
+     - ``make utilization``, which runs ``scripts/check_floorplan.tcl``
+     - ``3_3_place_gp.odb`` or a DEF (``UTILIZATION_DESIGN``),
+       ``flow/config.mk``
+     - the utilization line of the floorplan check passes; other failing
+       items of that check are noted on the line
+   * - ``skew``
+     - ``make skew`` (``scripts/report_skew.tcl``), slow and fast corner
+     - ``6_final.odb`` and ``6_final.spef`` (``SKEW_DESIGN``,
+       ``SKEW_SPEF``)
+     - the ``clk`` skew is at most ``SKEW_LIMIT_NS`` at both corners
+   * - ``bench_figures``
+     - ``scripts/check_bench_figures.py``
+     - ``build/signoff/noise_mitigation/report.json`` or a testbench log
+       with ``FIGURE`` lines (``BENCH_FIGURES``)
+     - the bench check of the report passed, and every value of the
+       symbol cycles, sample latency and tone latency lies within its
+       ``[[goal]]`` in the limits file
+   * - ``stall_bcast``
+     - ``make stall-bcast`` (``scripts/report_stall_bcast_routed.tcl``)
+     - ``6_final.odb`` or a DEF and ``6_final.spef`` (``STALL_DESIGN``,
+       ``STALL_SPEF``), ``constraints/func.sdc``
+     - paths are found through both groups, and the worst setup slack of
+       each is not negative at the slow corner
+
+The stall and broadcast slack is that of the paths through the outputs
+of the ``stall_en*`` registers and through the drivers of the ``bcast_*``
+nets. The SPEF is read before the constraints with ``clock_tree_built``
+set, so port budgets count from the tree's mean clock arrival as at
+sign-off.
+
+Result
+------
+
+The checks were run from commit 4286ec8 on the final layout of 14:44 UTC,
+which was built with the flow of commit d76c47a from the frozen RTL. The
+bench figures were read from the report of the CI bench run of 14:29 UTC
+(``build/signoff/ci_bench/report.json``), whose RTL and testbench are the
+same.
+
+==============  ======  ===================================================
+check           result  figure
+==============  ======  ===================================================
+scan_shift      PASS    8 chains of 370 to 408 flops, 508 shifts
+reset_x         PASS    6 control outputs known through reset and 2,000
+                        cycles after, 950 of them advancing
+utilization     PASS    51.8% over the L, target 52% within 3
+skew            PASS    ``clk`` 0.406 ns slow, 0.170 ns fast
+bench_figures   PASS    symbol cycles 4,096, sample latency 4, tone
+                        latency 6
+stall_bcast     PASS    ``stall_en`` +3.235 ns, ``bcast`` +6.757 ns
+==============  ======  ===================================================
+
+The worst stall enable path runs from ``u_sample_input.stall_en_lane[0]``
+to ``u_capture.state[1][0]``, and the worst broadcast path from
+``u_engine.bcast_tpl_write`` to ``A_WEN`` of the lane 1 template SRAM.
+
+Stall enable and broadcast slack
+--------------------------------
+
+The report took the worst slack at every endpoint that a group reaches.
+The stall enable reaches almost every register, so that figure was the
+design's worst slack, set by unrelated paths into the same registers. The
+report now takes the slack of the paths that pass through the group's own
+pins. A net named ``bcast_*`` that reaches a port is left out, because the
+netlist writer gave the ``scan_out[1]`` net the name of the broadcast
+register behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and method
+     - ``stall_en`` (ns)
+     - ``bcast`` (ns)
+     - design WNS (ns)
+   * - placed, endpoints reached
+     - +0.886
+     - +1.492
+     - +0.886
+   * - placed, paths through the group
+     - +3.287
+     - +6.354
+     - +0.886
+   * - routed, endpoints reached
+     - +1.322
+     - +1.375
+     - +1.322
+   * - routed, paths through the group
+     - +3.235
+     - +6.757
+     - +1.322
+
+Placed figures are from ``flow/report_place.tcl`` with estimated
+parasitics. Routed figures use the flow's SPEF at the slow corner.
+
+Other fixes
+-----------
+
+* The gate-level simulation resolves its work folder, since the simulator
+  runs inside it and could not find its file list when ``--work`` was
+  relative.
+* The reset X check watched an idle block with every input at 0. It now
+  raises ``afe_valid``, ``tone_valid`` and ``rmd_valid`` after the release
+  and fails if ``cln_valid`` never rises, so the outputs are watched while
+  the pipelines carry their unknown start values.
+* A failing sign-off run stopped ``make signoff`` before the own checks.
+
+Faults
+------
+
+Each check was seen to fail on a damaged copy of its input. The faults
+are listed in ``signoff/noise_mitigation.toml`` and planted by
+``signoff run signoff/noise_mitigation.toml --only faults``, which runs
+the check on a copy of the project and its build, clean and then damaged.
+The damaging scripts are in ``tests/faults/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - damage
+     - failing line
+   * - ``scan_chain_cut``
+     - scan data of the flop halfway along chain 3 tied low
+     - ``FAIL scan_shift 68 wrong bits, first at chain 3, shift 370``
+   * - ``request_reset_dropped``
+     - reset of ``u_engine.rmd_req`` tied inactive
+     - ``FAIL reset_x 2031 unknown samples; unknown: rmd_req``
+   * - ``inverters_upsized``
+     - every ``sg13g2_inv_1`` of the placed DEF made ``sg13g2_inv_16``
+     - ``FAIL utilization 57.0% over the L, target 52% within 3``
+   * - ``clock_leaf_late``
+     - wire resistance of one clock leaf net times 10,000 in the SPEF
+     - ``FAIL skew clk 1.508 ns slow, 1.249 ns fast, over the limit of 0.600 ns``
+   * - ``stall_wires_slow``
+     - wire resistance of the ``stall_en*`` nets times 10,000 in the SPEF
+     - ``FAIL stall_bcast stall_en -194.439 ns, bcast 6.757 ns``
+   * - ``broadcast_renamed``
+     - ``bcast_`` renamed in the final DEF
+     - ``FAIL stall_bcast stall_en 3.235 ns, bcast none``
+   * - ``tone_latency_wrong``
+     - tone latency 7 in ``tests/cases/bench_figures.log``
+     - ``FAIL bench_figures tone_latency 7``
+
+The run in ``build/signoff/checks_faults`` gave::
+
+  PASS  faults       7 of 7 items passed, 11 s
+
+The layout's database can only be changed by the layout tool, so the
+layout faults damage the SPEF or a DEF in place of the database, and the
+utilization and missing-group faults give the checks the DEF through
+their variables. On the clean DEFs these checks give the same figures as
+on the databases.
+
+Not run and not checked
+-----------------------
+
+* ``make signoff`` itself was not run, so ``bench_figures`` was not run on
+  its default input, the report of that run. No full sign-off report of
+  this layout was written under ``build/signoff/noise_mitigation``.
+* The scan check shifts only. Capture through the scan multiplexers and
+  the shift mode's timing are left to the sign-off run.
+* The reset X check drives zero data and never programs the ring, so no
+  lane window opens and ``rmd_req`` stays low after reset.
+* The skew is the spread of the mean early and late arrival over every
+  register and SRAM clock pin of ``clk``, not the skew between the two
+  ends of each path.
+* The stall and broadcast slack is measured in the functional mode at the
+  slow corner only.
+* The utilization bar of the floorplan check is 52% within 3 points, so
+  49% to 55% passes.
