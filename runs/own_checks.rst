@@ -141,6 +141,7 @@ Other fixes
   and fails if ``cln_valid`` never rises, so the outputs are watched while
   the pipelines carry their unknown start values.
 * A failing sign-off run stopped ``make signoff`` before the own checks.
+  The target now runs both and fails if either fails.
 
 Faults
 ------
@@ -179,7 +180,7 @@ The damaging scripts are in ``tests/faults/``.
      - tone latency 7 in ``tests/cases/bench_figures.log``
      - ``FAIL bench_figures tone_latency 7``
 
-The run in ``build/signoff/checks_faults`` gave::
+The run of commit 4286ec8 in ``build/signoff/checks_faults`` gave::
 
   PASS  faults       7 of 7 items passed, 11 s
 
