@@ -1,0 +1,131 @@
+#!/bin/bash
+# usage: scripts/own_checks.sh [CHECK...]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/ihp-sg13g2/noise_mitigation/base
+out=${OWN_CHECKS_DIR:-build/checks}
+seconds=${CHECK_SECONDS:-300}
+all=(scan_shift reset_x utilization skew bench_figures stall_bcast)
+make_quiet=(make -s --no-print-directory)
+
+# a check's command, with its log and a time limit; a time-out is a failure
+run() {
+  local name=$1
+  shift
+  rm -rf "${out:?}/$name" "$out/$name.log"
+  mkdir -p "$out/$name"
+  timeout -k 10 "$seconds" "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+    late="timed out after $seconds s"
+    echo "$late" >> "$out/$name.log"
+  fi
+  return "$status"
+}
+
+# first group of the first line that matches
+pick() {
+  sed -n -E "s/$1/\\1/p" "$2" 2>/dev/null | head -1
+}
+
+scan_shift() {
+  run scan_shift python3 scripts/scan_shift_sim.py "${SCAN_NETLIST:-$results/6_final.v}" \
+    ${SCAN_CHAINS:+--chains "$SCAN_CHAINS"} --work "$out/scan_shift"
+  local status=$? lengths shifts wrong
+  wrong=$(pick '.*SCAN SHIFT FAIL: ([0-9]+ wrong bits).*' "$out/scan_shift.log")
+  if [ -n "$wrong" ]; then
+    figure="$wrong, first at $(grep -m1 -E '^chain [0-9]+, shift' "$out/scan_shift.log")"
+  fi
+  [ "$status" -eq 0 ] || return 1
+  lengths=$(pick '^chain lengths (.*)$' "$out/scan_shift.log")
+  shifts=$(pick '.*SCAN SHIFT PASS: [0-9]+ chains, ([0-9]+) shifts.*' "$out/scan_shift.log")
+  [ -n "$lengths" ] && [ -n "$shifts" ] || return 1
+  figure="$(wc -w <<< "$lengths") chains of $(tr ' ' '\n' <<< "$lengths" | sort -n | sed -n '1p;$p' | paste -sd-) flops, $shifts shifts"
+}
+
+reset_x() {
+  run reset_x python3 scripts/reset_x_check.py "${RESET_NETLIST:-$results/6_final.v}" --work "$out/reset_x"
+  local status=$? unknown
+  unknown=$(sed -n -E 's/^.*: ([a-z_]+) is unknown$/\1/p' "$out/reset_x.log" | paste -sd' ')
+  figure=$(sed -n -E 's/.*RESET X (PASS|FAIL): (.*)$/\2/p' "$out/reset_x.log" | head -1)${unknown:+; unknown: $unknown}
+  [ "$status" -eq 0 ] && grep -q 'RESET X PASS: ' "$out/reset_x.log"
+}
+
+utilization() {
+  run utilization "${make_quiet[@]}" utilization CHECK_LOGS="$out/utilization"
+  local log=$out/utilization/3_utilization.log
+  figure=$(sed -n -E 's/^(pass|FAIL): utilization over the L ([0-9.]+%).*(target [^)]*)\)$/\2 over the L, \3/p' "$log" | head -1)
+  local others
+  others=$(grep -c '^FAIL: ' "$log" 2>/dev/null)
+  grep -q '^pass: utilization' "$log" && grep -q '^floorplan check:' "$log" || return 1
+  if [ "${others:-0}" -gt 0 ]; then
+    figure="$figure; note: $others other floorplan items failed, see $log"
+  fi
+}
+
+skew() {
+  run skew "${make_quiet[@]}" skew CHECK_LOGS="$out/skew"
+  local status=$? slow fast limit
+  slow=$(pick '^clk skew slow ([0-9.]+) ns$' "$out/skew/6_skew_slow.log")
+  fast=$(pick '^clk skew fast ([0-9.]+) ns$' "$out/skew/6_skew_fast.log")
+  limit=$(cat "$out"/skew/6_skew_*.log 2>/dev/null | sed -n -E 's/^clk skew ([a-z]+) exceeds ([0-9.]+) ns$/\2/p' | head -1)
+  [ -n "$slow" ] && [ -n "$fast" ] && figure="clk $slow ns slow, $fast ns fast${limit:+, over the limit of $limit ns}"
+  [ "$status" -eq 0 ] && [ -n "$slow" ] && [ -n "$fast" ]
+}
+
+bench_figures() {
+  local source=${BENCH_FIGURES:-build/signoff/noise_mitigation/report.json}
+  run bench_figures python3 scripts/check_bench_figures.py "$source"
+  local status=$?
+  figure=$(sed -n -E 's/^BENCH FIGURES (PASS|FAIL): (.*)$/\2/p' "$out/bench_figures.log" | head -1)
+  [ -n "$figure" ] && figure="$figure ($source)"
+  [ "$status" -eq 0 ] && grep -q '^BENCH FIGURES PASS: ' "$out/bench_figures.log"
+}
+
+stall_bcast() {
+  run stall_bcast "${make_quiet[@]}" stall-bcast CHECK_LOGS="$out/stall_bcast"
+  local status=$? log=$out/stall_bcast/6_stall_bcast.log stall bcast
+  stall=$(pick '^stall_en worst setup slack (.*) ns$' "$log")
+  bcast=$(pick '^bcast worst setup slack (.*) ns$' "$log")
+  [[ $stall =~ ^-?[0-9.]+$ ]] && stall="$stall ns"
+  [[ $bcast =~ ^-?[0-9.]+$ ]] && bcast="$bcast ns"
+  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, routed, slow corner"
+  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]]
+}
+
+mkdir -p "$out"
+passed=0
+failed=0
+for name in "${@:-${all[@]}}"; do
+  figure=""
+  late=""
+  if [[ " ${all[*]} " != *" $name "* ]]; then
+    figure="no such check; the checks are ${all[*]}"
+    status=1
+  else
+    "$name"
+    status=$?
+  fi
+  if [ -n "$late" ]; then
+    figure="$late${figure:+; $figure}"
+    status=1
+  fi
+
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    printf 'PASS  %-14s %s\n' "$name" "$figure"
+  else
+    failed=$((failed + 1))
+    if [ -z "$figure" ] && [ -f "$out/$name.log" ]; then
+      figure=$(grep -v -E '^\[INFO|^read |^generated-by|^ *$' "$out/$name.log" | tail -1)
+    fi
+    printf 'FAIL  %-14s %s\n' "$name" "${figure:-no log}"
+    if [ -f "$out/$name.log" ]; then
+      grep -v -E '^\[INFO|^read |^generated-by|^ *$' "$out/$name.log" | tail -8 | sed 's/^/      /'
+    fi
+  fi
+done
+
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
