@@ -12,12 +12,10 @@ given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
 The views described here were written from the final layout of commit
-eb04aee. The last full sign-off run was made on commit 771dea5, from the
-same RTL, and gave SIGNOFF FAIL on structure, coverage, mutants and record
-(Runs, First full pass). The flow that made the hand-off layout carries the
-fix for the structure failure (the scan port buffers), and no full sign-off
-run of that layout has been recorded yet. The block is therefore not signed
-off. Each figure below names the run or view it comes from.
+d76c47a, with the RTL frozen. The whole sign-off run on that layout passed
+every check except the mutant score over all modules, which is open (Runs,
+Second full pass), so the block is not signed off. Each figure below names
+the run or view it comes from.
 
 Hand-off views
 --------------
@@ -212,9 +210,9 @@ orientation, moves the feed points, and the block's IR drop must then be
 computed again with the chip's grid. The generator takes the period as an
 option, while the 25 um offset of ``VDD`` is fixed in it.
 
-The static IR drop at these feed points was 0.055% on ``VDD`` and 0.028%
-on ``VSS`` at the workload's power, from the power and IR run on the
-layout of commit 771dea5 ("noise_mitigation", Targets and results). The
+The static IR drop at these feed points was 0.024% on ``VDD`` and 0.029%
+on ``VSS`` at the workload's power, in the sign-off run of the second full
+pass (Runs, Second full pass). The
 requirements give the block 2% per rail. The chip's drop from its supply to
 the feed points adds to the block's and is the top's to keep within the
 chip's limit.
@@ -356,9 +354,9 @@ shift         1, 1               both clocks at 40 ns, all ports 16 ns
 ============  =================  =======================================
 
 ``scan_en`` and ``scan_mode`` are static in both modes and must be held
-low in functional operation. The shift mode met setup with +3.764 ns and
-hold with +0.093 ns in the sign-off run of commit 771dea5
-("noise_mitigation", Targets and results). Capture, with ``scan_mode`` high
+low in functional operation. The shift mode met setup with +3.805 ns and
+hold with +0.095 ns in the sign-off run of the second full pass (Runs,
+Second full pass). Capture, with ``scan_mode`` high
 and ``scan_en`` low, is not a mode of the block's constraints and was not
 timed. The chip's test clocking and the order of the chains at the top are
 left to the top.
@@ -448,21 +446,22 @@ period less the budget and the 0.3 ns setup uncertainty.
 Inputs are timed as driven by an ``sg13g2_buf_4`` and outputs as loaded
 with 10 fF, with 5% OCV on cells and nets. A weaker driver or a heavier
 load is timed at the top through the Liberty views, which also give each
-pin's capacitance and limits. In the sign-off run of commit 771dea5
-the block met setup with +1.387 ns at the slow corner and hold with
-+0.093 ns at the fast corner in the functional mode (Runs, First full
+pin's capacitance and limits. In the sign-off run of the second full pass
+the block met setup with +1.342 ns at the slow corner and hold with
++0.095 ns at the fast corner in the functional mode (Runs, Second full
 pass).
 
 Power
 -----
 
-The block drew 21.6 mW in the functional mode on the testbench's sustained
+The block drew 21.2 mW in the functional mode on the testbench's sustained
 workload at the 10 ns period, at the typical corner that the sign-off
-command takes by default (power check of the full sign-off run on commit
-771dea5, Runs, First full pass). The workload drops ``afe_valid`` on a
+command takes by default (power check of the second full pass, Runs,
+Second full pass). By kind, 16.6 mW is internal power of the cells,
+4.6 mW switching power of the nets and 7 uW leakage. The clock network
+takes 3.4 mW of the total. The workload drops ``afe_valid`` on a
 random 10% of cycles and shortens the mains period, so windows and updates
-come more often than at the real mains period. No split of that figure by
-group was recorded, and the hand-off layout has not had a power run yet.
+come more often than at the real mains period.
 
 Left to the top
 ---------------
@@ -480,7 +479,7 @@ The following was not checked at the block level:
   on the netlist and the SPEF, the shift with the block's shift-mode
   constraints.
 * DRC and LVS of the merged chip. The block's own DRC and LVS are clean
-  (sign-off run of commit 771dea5), but the spacing to the FFT block and to
+  (second full pass), but the spacing to the FFT block and to
   the top's wires at the block's edges and in the notch is seen only on the
   merged GDS. The top's LVS compares against the netlist with supplies,
   which holds every physical cell of the block.

@@ -372,16 +372,16 @@ before the first transfer after power-up is undefined.
 Memories and fill rules
 -----------------------
 
-========  ===============================  ======  ============================
-memory    macro                            count   fill rule
-========  ===============================  ======  ============================
-template  RM_IHPSG13_1P_512x32_c2_bm_bist  LANES   read only while trained; the
-                                                   first update replaces it
-capture   RM_IHPSG13_1P_512x32_c2_bm_bist  2       a word is read only after a
-                                                   window wrote it
-power     RM_IHPSG13_1P_1024x64_c2_bm_bist 1       filled with the initial
-                                                   power after each main reset
-========  ===============================  ======  ============================
+========  ================================  ======  ============================
+memory    macro                             count   fill rule
+========  ================================  ======  ============================
+template  RM_IHPSG13_1P_512x32_c2_bm_bist   LANES   read only while trained; the
+                                                    first update replaces it
+capture   RM_IHPSG13_1P_512x32_c2_bm_bist   2       a word is read only after a
+                                                    window wrote it
+power     RM_IHPSG13_1P_1024x64_c2_bm_bist  1       filled with the initial
+                                                    power after each main reset
+========  ================================  ======  ============================
 
 At the slow corner the 512x32 gives read data 6.4 ns after its clock and the
 1024x64 7.3 ns. A read is a whole stage: address from registers, read data

@@ -40,3 +40,16 @@ without fill. The commit is the one the run was made from.
      - 0
      - 433,005
      - first_pass.rst
+   * - second full pass
+     - d76c47a (layout), 768a46a (testbench)
+     - GDS, full sign-off run with record
+     - 0.000 (worst +1.342)
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 432,589
+     - second_pass.rst
+
+The project's own checks on the layout of the second pass, and the faults
+that each was seen to fail on, are recorded in own_checks.rst.
