@@ -22,8 +22,9 @@ step() {
 }
 
 verdict_ok() {
-  # Every check that the run was asked for must have run and passed, or be
-  # open under a row of signoff/pending; anything else fails the step.
+  # Every check that the run was asked for must have passed, be open under a
+  # row of signoff/pending, or have had nothing to judge (n/a, as the lock
+  # outside the project's own tree); anything else fails the step.
   local report=$1
   shift
   python3 - "$report" "$@" <<'PY'
@@ -36,7 +37,7 @@ bad = []
 for name in wanted:
     status = checks.get(name, {}).get("status", "not run")
     print(f"  {name}: {status}")
-    if status not in ("pass", "open"):
+    if status not in ("pass", "open", "n/a"):
         bad.append(name)
 sys.exit(1 if bad else 0)
 PY
