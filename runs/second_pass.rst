@@ -12,20 +12,28 @@ testbench (run ``full3``), and once with ``--record`` on the merged testbench
 and own checks (run ``full4``), which wrote ``runs/signoff.csv``.
 
 The block is flat, so there is one level, and flat timing across a
-hierarchy does not apply.
+hierarchy does not apply. The figures of the recorded run are kept in
+``runs/signoff.csv``, which the sign-off command wrote.
 
 Result
 ------
 
-Every check ran. All pass except the mutant score over all modules, which is
-open under its row in ``signoff/pending``::
+Every check ran. The recorded run (``full4``) ended SIGNOFF OPEN: 29 checks
+passed, and the mutant score over all modules is open under its row in
+``signoff/pending``::
 
   PASS  structure    6 of 6 items passed
   PASS  slack        39 of 39 items passed
-  PASS  drc          3 of 3 items passed, 4443 s
   PASS  coverage     3 of 3 items passed
+  PASS  drc          3 of 3 items passed, 4839 s
+  PASS  faults       7 of 7 items passed
   OPEN  mutants      1 of 2 items passed
         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+  SIGNOFF OPEN noise_mitigation (not signed off): 29 passed; open: mutants;
+        not applicable: frozen, rebuilt, levels, record
+
+The DRC, with the kit's extra rules, takes most of the run: its latch-up
+rules alone ran for over an hour on one core.
 
 The run before the testbench merge (``full3``) gave SIGNOFF FAIL on record
 alone, with coverage at 88% of lines and 22 of 30 mutants, both then open.
