@@ -52,4 +52,6 @@ without fill. The commit is the one the run was made from.
      - second_pass.rst
 
 The project's own checks on the layout of the second pass, and the faults
-that each was seen to fail on, are recorded in own_checks.rst.
+that each was seen to fail on, are recorded in own_checks.rst. The figures
+of the last recorded sign-off run are in signoff.csv, which the sign-off
+command writes with ``--record``; the record check holds later runs to them.

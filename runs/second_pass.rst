@@ -15,6 +15,9 @@ The block is flat, so there is one level, and flat timing across a
 hierarchy does not apply. The figures of the recorded run are kept in
 ``runs/signoff.csv``, which the sign-off command wrote.
 
+.. image:: ../doc/layout.png
+   :alt: routed block on its L outline, with the seven SRAMs and the free notch
+
 Result
 ------
 
