@@ -118,6 +118,17 @@ control set, which passes. None changes what the block does at its ports:
 These are left as the open item, since no test can tell them apart at the
 ports and the design is not changed to remove a mutant.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run in a clean clone of commit c1b631f, with an empty
+home folder. It built the block from synthesis to GDS, ran the whole
+sign-off and then the own checks, in 80 minutes. Every recorded figure came
+out the same (setup +1.342 ns, hold +0.0948 ns, 432,589 um2 of cells,
+21.24 mW), and all six own checks passed. That run gave SIGNOFF FAIL on the
+record check alone, because the commit came before ``runs/signoff.csv``; the
+mutant score was open as here.
+
 Not run or left open
 --------------------
 
