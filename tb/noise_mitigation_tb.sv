@@ -1803,6 +1803,21 @@ module noise_mitigation_tb;
       wait_open();
       wait_acs(1500);
     end
+
+    // a second main reset at each cycle from the release of a first one to past the reload's copy, each followed by
+    // the opening of the ports and tones: whatever cycle the second reset meets, the fill after it writes the
+    // initial power of the reloaded configuration, here 8400, and not that of a cleared one
+    for (int delay = 0; delay < 24; delay++) begin
+      main_reset_assert();
+      wait_cycles(3);
+      main_reset_release();
+      wait_cycles(delay);
+      main_reset_assert();
+      wait_cycles(3);
+      main_reset_release();
+      wait_open();
+      wait_acs(40);
+    end
     ring_read_status();
     end_run();
   endtask
