@@ -22,8 +22,12 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 layout. The same target checks that each view is present and not empty,
-that the abstract's obstructions leave the notch free and its OVERLAP
-layer gives the L, and that each pin stands on its planned edge.
+that the abstract's obstructions leave the notch free and cover the L
+inside the edge margin on every layer of the block, that its OVERLAP
+layer gives the L, and that each pin stands on its planned edge. On the
+abstract written before the margin obstructions were added, the check
+failed with "Metal2 not obstructed over the L inside the margin, first at
+(427.58, 10.06)", and so on each of the six layers.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +43,8 @@ layer gives the L, and that each pin stands on its planned edge.
    * - abstract
      - ``noise_mitigation.lef``
      - Size, signal pins with their antenna data, the ``VDD`` and ``VSS``
-       straps as pins, obstructions clipped to the L, and the L itself on
+       straps as pins, obstructions over the L on every layer of the block and
+       none in the notch, and the L itself on
        the OVERLAP layer, for the chip's placement and routing (see Outline
        and notch).
    * - timing, slow
@@ -117,14 +122,13 @@ fixed block and its overlap with this block's rectangle is waived.
 Fill and density in the notch, and the boundary layer where the two blocks
 overlap, are checked on the merged GDS only.
 
-Over the L, the abstract obstructs Metal1 and TopMetal1 everywhere except
-the edge margin. On Metal2 to Metal5 it obstructs only the block's
-wires, which leaves between a quarter and two fifths of the L open on those
-layers (hand-off LEF). The requirements give Metal1 to TopMetal1 to the
-block and TopMetal2 to the chip, and the block's extraction and timing
-assume no other wire over it. The top must therefore route over the L on
-TopMetal2 only, for example with a routing blockage over the L on Metal1
-to TopMetal1.
+The requirements give Metal1 to TopMetal1 to the block and TopMetal2 to the
+chip, and the block's extraction and timing assume no other wire over it.
+The abstract therefore obstructs each of Metal1 to TopMetal1 over the whole
+L inside the edge margin, and in the margin each of the block's own shapes
+there (pin wires and strap ends), so the chip routes over the L on
+TopMetal2 only and reaches the pins from outside the block (hand-off LEF,
+checked by ``make handoff``).
 
 Pins
 ----
@@ -486,6 +490,4 @@ The following was not checked at the block level:
 * IR drop of the chip's grid up to the feed points, and current density in
   the block's straps and in the feed vias, which the block's check does not
   judge.
-* Routing over the L on Metal2 to Metal5, which the abstract does not
-  block.
 * Power on any workload other than the testbench's.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Checks the hand-off views: every file present and non-empty, the L in the abstract, and each pin on its edge."""
+"""Checks the hand-off views: every file present and non-empty, the L in the abstract, every layer of the block
+obstructed over the L inside the edge margin, and each pin on its edge."""
 import fnmatch
 import sys
 from collections import Counter
@@ -19,6 +20,12 @@ VIEWS = [
 # the FFT notch is the northeast 40% of the width by 50% of the height
 NOTCH_WIDTH = 0.4
 NOTCH_HEIGHT = 0.5
+
+# the block's cells and wires keep this far from the die and notch edges
+# (specification, Floorplan), and the layers that the requirements give it
+MARGIN_X = 10.08
+MARGIN_Y = 7.56
+BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 # Pins stand on the track just inside the outline, up to one track pitch
 # (0.42 um on Metal2) from the edge.
@@ -62,18 +69,20 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-def covered(rects, box, step=5.0):
+def uncovered(rects, box, step=5.0):
+    """The first point of a grid over box that no rectangle holds, or None."""
     left, bottom, right, top = box
     near = [r for r in rects if r[0] < right and r[2] > left and r[1] < top and r[3] > bottom]
+    near.sort(key=lambda r: (r[2] - r[0]) * (r[3] - r[1]), reverse=True)
     y = bottom + step / 2
     while y < top:
         x = left + step / 2
         while x < right:
             if not any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in near):
-                return False
+                return (round(x, 2), round(y, 2))
             x += step
         y += step
-    return True
+    return None
 
 
 def side_of(rect, width, height, notch_x, notch_y):
@@ -122,6 +131,17 @@ def main(folder):
             failures.append(f"OVERLAP is {overlap}, not the L {expected_l}")
         else:
             print("OVERLAP gives the L")
+
+        interior = [
+            (MARGIN_X, MARGIN_Y, notch_x - MARGIN_X, height - MARGIN_Y),
+            (notch_x - MARGIN_X, MARGIN_Y, width - MARGIN_X, notch_y - MARGIN_Y),
+        ]
+        for layer in BLOCK_LAYERS:
+            holes = [point for box in interior for point in [uncovered(obstructions.get(layer, []), box)] if point]
+            if holes:
+                failures.append(f"{layer} not obstructed over the L inside the margin, first at {holes[0]}")
+            else:
+                print(f"{layer} obstructed over the L inside the margin")
 
         sides = Counter()
         for pin, shapes in sorted(pins.items()):

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Gives the block's abstract its L shape: obstructions are clipped to the L,
-so that the notch is free on every layer for the block that owns it, and an
-OVERLAP layer gives the L to the chip's placer."""
+so that the notch is free on every layer for the block that owns it, each
+layer of the block is obstructed over the whole L inside the edge margin, so
+that the chip routes over the block on TopMetal2 only, and an OVERLAP layer
+gives the L to the chip's placer."""
 
 import sys
 from pathlib import Path
@@ -9,6 +11,15 @@ from pathlib import Path
 # the notch is the northeast 40% of the width by 50% of the height
 NOTCH_WIDTH = 0.4
 NOTCH_HEIGHT = 0.5
+
+# the block's cells and wires keep this far from the die and notch edges
+# (specification, Floorplan); only pins, their wires and the ends of a few
+# supply straps lie in the margin, and those keep their own obstructions
+MARGIN_X = 10.08
+MARGIN_Y = 7.56
+
+# the layers that the requirements give the block
+BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
 def clip_to_l(rect, notch_x, notch_y):
@@ -39,7 +50,16 @@ def main(path):
     start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
     end = next(index for index in range(start, len(lines)) if lines[index].strip() == "END")
 
+    # the L inside the margin, as two rectangles
+    interior = [
+        (MARGIN_X, MARGIN_Y, notch_x - MARGIN_X, height - MARGIN_Y),
+        (notch_x - MARGIN_X, MARGIN_Y, width - MARGIN_X, notch_y - MARGIN_Y),
+    ]
     obstructions = ["  OBS"]
+    for layer in BLOCK_LAYERS:
+        obstructions.append(f"    LAYER {layer} ;")
+        for piece in interior:
+            obstructions.append("     RECT  " + " ".join(number(value) for value in piece) + " ;")
     kept = dropped = 0
     for line in lines[start + 1:end]:
         words = line.split()
@@ -67,7 +87,8 @@ def main(path):
 
     lines[start:end] = obstructions
     Path(path).write_text("\n".join(lines) + "\n")
-    print(f"abstract clipped to the L: {kept} obstruction rectangles, {dropped} dropped in the notch")
+    print(f"abstract clipped to the L: {kept} obstruction rectangles, {dropped} dropped in the notch, "
+          f"and the L inside the margin obstructed on {', '.join(BLOCK_LAYERS)}")
 
 
 if __name__ == "__main__":
