@@ -33,8 +33,9 @@ Checks
      - final netlist (``RESET_NETLIST``)
      - ``cln_valid``, ``rmd_ready``, ``rmd_req``, ``wht_valid``,
        ``wht_first`` and ``ring_out`` are known at every ``clk`` edge from
-       the first in reset to 2,000 cycles after the release, with the
-       valid inputs high after the release, and the ports open
+       the first in reset to the end, the ports open, ``rmd_req`` rises and
+       falls, tones come out, and the status read back through the ring
+       counts an update
    * - ``utilization``
      - ``make utilization``, which runs ``scripts/check_floorplan.tcl``
      - ``3_3_place_gp.odb`` or a DEF (``UTILIZATION_DESIGN``),
@@ -75,14 +76,16 @@ bench figures were read from the report of the full sign-off run of that
 layout, which ended at 15:59 UTC with SIGNOFF FAIL on the record check
 alone (coverage and mutants open, bench and goals passed). The report of
 the CI bench run of 14:29 UTC on the same RTL and testbench gives the
-same figures.
+same figures. The ``reset_x`` line is that of the extended check of commit
+2a972a6 on the same final netlist (see Reset X check with traffic).
 
 ==============  ======  ===================================================
 check           result  figure
 ==============  ======  ===================================================
 scan_shift      PASS    8 chains of 370 to 408 flops, 508 shifts
-reset_x         PASS    6 control outputs known through reset and 2,000
-                        cycles after, 950 of them advancing
+reset_x         PASS    6 control outputs known through reset and 6,082
+                        cycles after, ``rmd_req`` from cycle 3,673 to
+                        4,696, 5,045 tones out
 utilization     PASS    51.8% over the L, target 52% within 3
 skew            PASS    ``clk`` 0.406 ns slow, 0.170 ns fast
 bench_figures   PASS    symbol cycles 4,096, sample latency 4, tone
@@ -132,6 +135,55 @@ register behind it.
 Placed figures are from ``flow/report_place.tcl`` with estimated
 parasitics. Routed figures use the flow's SPEF at the slow corner.
 
+Reset X check with traffic
+--------------------------
+
+The reset X check used to watch a block that was never configured, with
+zero data, so no lane window opened and ``rmd_req`` never left zero. It
+now shifts a configuration into the ring and applies it with
+``ring_update`` while the main domain is still in reset, so that the
+reload after the main release copies it and the fill writes its initial
+power. After the release it holds ``afe_valid`` high with random samples.
+From the opening of the ports it sends a tone in every cycle, with
+``tone_first`` every 4,096 tones and random decision errors, and mains
+crossing pulses three cycles high every 1,000 pairs. Every request is
+answered with ``rmd_valid`` and random decisions, with ``rmd_last`` on
+the 512th transfer. When ``rmd_req`` has fallen and tones have come out,
+or 12,000 cycles after the release, it waits 200 cycles and reads the
+status back with two updates and a full shift of the ring.
+
+==========================  ==============================================
+field                       value
+==========================  ==============================================
+lane 0                      enabled, step code 0 (2^-2), phase 100
+lane 1                      enabled, step code 1 (2^-3), phase 300
+lanes 2 and 3               disabled
+tolerance                   4 pairs
+power step, initial power   code 2, 1,000
+==========================  ==============================================
+
+Besides an unknown control output, the check fails when the ports never
+open, ``rmd_req`` never rises or never falls, no tone comes out, the
+configuration read back differs from the one shifted in, or the status
+counts no completed update. The number of lanes is taken from the
+netlist's 512x32 SRAMs less the two capture buffers. On the final netlist
+``scripts/own_checks.sh reset_x`` printed, in 1.6 s::
+
+  PASS  reset_x        6 control outputs known through reset and 6082 cycles after, ports open at 1032, rmd_req from 3673 to 4696, 5045 tones out, status locked 1 period 1000 updates 1
+
+Cycles are counted from the main release. The ports opened after the
+1,024-word fill, the tracker locked at the
+third crossing, and lane 0's window opened at phase 100, so its buffer
+was full and claimed at cycle 3,673. The 512 transfers took 1,023 cycles,
+since ``rmd_ready`` is high at most every other cycle. Icarus Verilog ran
+the same bench on the same netlist and cell models in 32 s, with the list
+of reported names kept as a count because it has no string-keyed arrays,
+and printed the same PASS line, so the result does not rest on one
+simulator's handling of X. With the data outputs added through ``--outputs``, ``cln_sample_*``,
+``wht_i``, ``wht_q``, ``rmd_req_lane`` and ``rmd_req_start`` were known
+throughout as well, and only ``scan_out`` was unknown, which is read in
+shift mode alone.
+
 Other fixes
 -----------
 
@@ -165,7 +217,8 @@ The damaging scripts are in ``tests/faults/``.
      - ``FAIL scan_shift 68 wrong bits, first at chain 3, shift 370``
    * - ``request_reset_dropped``
      - reset of ``u_engine.rmd_req`` tied inactive
-     - ``FAIL reset_x 2031 unknown samples; unknown: rmd_req``
+     - ``FAIL reset_x 4835 unknown samples in 7282 cycles; unknown:
+       rmd_req``
    * - ``inverters_upsized``
      - every ``sg13g2_inv_1`` of the placed DEF made ``sg13g2_inv_16``
      - ``FAIL utilization 57.0% over the L, target 52% within 3``
@@ -186,6 +239,13 @@ The run of commit 4286ec8 in ``build/signoff/checks_faults`` gave::
 
   PASS  faults       7 of 7 items passed, 11 s
 
+The request fault was planted again for the extended reset X check, by
+its build command on a copy of the final netlist and
+``RESET_NETLIST=<copy> scripts/own_checks.sh reset_x``, which gave the
+line in the table. The register stays unknown until the first claim sets
+it, so the first rise of ``rmd_req`` that the check sees is that of
+lane 1, and the run lasts until that update has ended.
+
 The layout's database can only be changed by the layout tool, so the
 layout faults damage the SPEF or a DEF in place of the database, and the
 utilization and missing-group faults give the checks the DEF through
@@ -200,8 +260,13 @@ Not run and not checked
   ``build/signoff/noise_mitigation``, which this layout does not have.
 * The scan check shifts only. Capture through the scan multiplexers and
   the shift mode's timing are left to the sign-off run.
-* The reset X check drives zero data and never programs the ring, so no
-  lane window opens and ``rmd_req`` stays low after reset.
+* The reset X check runs one configuration, with ``afe_valid`` held high
+  after the release, and resets each domain once at power-up. Gaps in the
+  sample valid, a reset of one domain in mid-traffic and junk on the
+  inputs while the ports are closed are left to the RTL testbench.
+* The request fault was not run through the sign-off command's faults
+  step against the extended check, because a whole sign-off run was in
+  progress on the build.
 * The skew is the spread of the mean early and late arrival over every
   register and SRAM clock pin of ``clk``, not the skew between the two
   ends of each path.
