@@ -50,8 +50,18 @@ without fill. The commit is the one the run was made from.
      - 0
      - 432,589
      - second_pass.rst
+   * - sign-off with the extended main reset test (``signoff6``)
+     - 2fd7f8f
+     - GDS rebuilt by ``make signoff``, full sign-off run and own checks
+     - 0.000 (worst +1.342)
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 432,589
+     - main_reset_rerun.rst
 
-The project's own checks on the layout of the second pass, and the faults
+The project's own checks on the layout of the last run, and the faults
 that each was seen to fail on, are recorded in own_checks.rst. The figures
 of the last recorded sign-off run are in signoff.csv, which the sign-off
 command writes with ``--record``; the record check holds later runs to them.

@@ -70,14 +70,13 @@ sign-off.
 Result
 ------
 
-The checks were run from commit eaac040 on the final layout of 14:44 UTC,
-which was built with the flow of commit d76c47a from the frozen RTL. The
-bench figures were read from the report of the full sign-off run of that
-layout, which ended at 15:59 UTC with SIGNOFF FAIL on the record check
-alone (coverage and mutants open, bench and goals passed). The report of
-the CI bench run of 14:29 UTC on the same RTL and testbench gives the
-same figures. The ``reset_x`` line is that of the extended check of commit
-2a972a6 on the same final netlist (see Reset X check with traffic).
+The checks were last run by ``make signoff`` from commit 2fd7f8f, with the
+scripts of commit df4f6a0, on the final layout that the same target
+rebuilt (run ``signoff6``, Runs, Sign-off run with the extended main reset
+test). The bench figures were read from that run's report under
+``build/signoff/noise_mitigation``, their default input. Every figure
+equals that of the earlier run on the layout of commit d76c47a, except the
+``reset_x`` line of the extended check.
 
 ==============  ======  ===================================================
 check           result  figure
@@ -239,6 +238,9 @@ The run of commit 4286ec8 in ``build/signoff/checks_faults`` gave::
 
   PASS  faults       7 of 7 items passed, 11 s
 
+The whole sign-off run ``signoff6`` repeated them with the extended reset
+X check, and its faults check passed 7 of 7 items again.
+
 The request fault was planted again for the extended reset X check, by
 its build command on a copy of the final netlist and
 ``RESET_NETLIST=<copy> scripts/own_checks.sh reset_x``, which gave the
@@ -255,18 +257,12 @@ on the databases.
 Not run and not checked
 -----------------------
 
-* ``make signoff`` itself was not run, so the checks were not run on the
-  default input of ``bench_figures``, the report under
-  ``build/signoff/noise_mitigation``, which this layout does not have.
 * The scan check shifts only. Capture through the scan multiplexers and
   the shift mode's timing are left to the sign-off run.
 * The reset X check runs one configuration, with ``afe_valid`` held high
   after the release, and resets each domain once at power-up. Gaps in the
   sample valid, a reset of one domain in mid-traffic and junk on the
   inputs while the ports are closed are left to the RTL testbench.
-* The request fault was not run through the sign-off command's faults
-  step against the extended check, because a whole sign-off run was in
-  progress on the build.
 * The skew is the spread of the mean early and late arrival over every
   register and SRAM clock pin of ``clk``, not the skew between the two
   ends of each path.

@@ -11,8 +11,9 @@ and seven SRAMs inside an L-shaped outline of 2,076 x 1,383 um.
 
 ## Targets and results
 
-Figures from the full sign-off run on the layout of commit d76c47a, with the
-RTL frozen and the testbench of commit 768a46a (runs/second_pass.rst), and
+Figures from the full sign-off run of `make signoff` at commit 2fd7f8f
+(runs/main_reset_rerun.rst), with the RTL frozen and a layout identical in
+every figure to that of the second full pass (runs/second_pass.rst), and
 from the project's own checks on the same layout (runs/own_checks.rst).
 
 | target | limit | measured | status |
@@ -37,8 +38,9 @@ a die of 2,076.00 x 1,383.48 um, L core area 2,238,708 um2.
 
 The block is **not signed off**. Every check of the sign-off run passes
 except the mutant score over all modules, which stands open in
-signoff/pending: the five survivors change nothing at the ports, and the
-reason for each is given there and in runs/second_pass.rst. The RTL is
+signoff/pending: the five survivors change nothing at the ports, the
+sign-off command's proofs of them end at its time limit on this design,
+and the reason for each is given there and in runs/main_reset_rerun.rst. The RTL is
 frozen at the content of commit b92cefc and the outline is frozen
 (doc/plan.rst, RTL freeze and Floorplan).
 
