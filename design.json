@@ -38,7 +38,9 @@
       "+test=restart +seed=5",
       "+test=config +seed=6",
       "+test=ring_reset +seed=7",
+      "+test=ring_reset +seed=9 +ring_offset=16.9",
       "+test=main_reset +seed=8",
+      "+test=main_reset +seed=10 +ring_offset=20.0",
       "+test=workload +seed=1"
     ]
   },

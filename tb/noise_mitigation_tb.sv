@@ -11,7 +11,14 @@ module noise_mitigation_tb;
   localparam int HISTORY = 16384;
   localparam int FILL_WORDS = 1024;
   localparam real RING_PERIOD = 40.0;
-  localparam real RING_OFFSET = 7.3;
+  // first ring_clk edge, which sets the phase of the two clocks
+  function automatic real ring_offset_argument();
+    real value;
+    if (!$value$plusargs("ring_offset=%f", value))
+      value = 7.3;
+    return value;
+  endfunction
+  real RING_OFFSET = ring_offset_argument();
   localparam int MAX_REPORTS = 25;
 
   // block ports
@@ -779,8 +786,19 @@ module noise_mitigation_tb;
   // main reset, asserted asynchronously and released at a falling edge of clk
   task automatic main_reset_assert();
     #(period_ns * 0.31);
+
+    // called after a ring_clk edge, the delay can end on a clk edge, where the reset would race the check of the
+    // outputs at that edge, so it is moved off the edge
+    if (on_clk_edge())
+      #(period_ns * 0.1);
     main_reset_now();
   endtask
+
+  function automatic bit on_clk_edge();
+    real from_edge;
+    from_edge = $realtime - period_ns / 2.0 * $floor($realtime / (period_ns / 2.0));
+    return from_edge < 0.01 || from_edge > period_ns / 2.0 - 0.01;
+  endfunction
 
   // the main domain copies a request by the third clk edge after the ring edge that raised it, and a reset after that
   // leaves the snapshot in place for the next update to read out
@@ -993,6 +1011,8 @@ module noise_mitigation_tb;
       fork
         begin
           #(main_reset_after);
+          if (on_clk_edge())
+            #(period_ns * 0.1);
           main_reset_now();
         end
       join_none
