@@ -65,3 +65,6 @@ The project's own checks on the layout of the last run, and the faults
 that each was seen to fail on, are recorded in own_checks.rst. The figures
 of the last recorded sign-off run are in signoff.csv, which the sign-off
 command writes with ``--record``; the record check holds later runs to them.
+
+The testbench's runs at other phases between ``clk`` and ``ring_clk``, and
+the two runs that this added, are recorded in clock_phase.rst.
