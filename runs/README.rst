@@ -60,6 +60,16 @@ without fill. The commit is the one the run was made from.
      - 0
      - 432,589
      - main_reset_rerun.rst
+   * - sign-off with two runs at other clock phases (``signoff9``)
+     - c16d826
+     - GDS rebuilt by ``make signoff``, full sign-off run and own checks
+     - 0.000 (worst +1.342)
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 432,589
+     - clock_phase.rst
 
 The project's own checks on the layout of the last run, and the faults
 that each was seen to fail on, are recorded in own_checks.rst. The figures

@@ -35,3 +35,9 @@ lock,design,bench,coverage,mutants,gatesim`` (run ``bench8``) gave::
 
 The sweep was run only on the RTL. On the netlists, the gate-level runs
 cover only the two added offsets.
+
+``make signoff`` was then run again from commit c16d826 (run ``signoff9``). It
+ended SIGNOFF OPEN with the same 30 checks passed and only the mutant
+score open (25 of 30), with gate-level simulation at 22 of 22 items, DRC
+clean in 4,247 s, every recorded figure unchanged, and all six own checks
+passing.

@@ -11,8 +11,9 @@ and seven SRAMs inside an L-shaped outline of 2,076 x 1,383 um.
 
 ## Targets and results
 
-Figures from the full sign-off run of `make signoff` at commit 2fd7f8f
-(runs/main_reset_rerun.rst), with the RTL frozen and a layout identical in
+Figures from the full sign-off runs of `make signoff` at commits 2fd7f8f
+and c16d826 (runs/main_reset_rerun.rst, runs/clock_phase.rst), which gave the
+same figures, with the RTL frozen and a layout identical in
 every figure to that of the second full pass (runs/second_pass.rst), and
 from the project's own checks on the same layout (runs/own_checks.rst).
 
