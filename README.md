@@ -35,7 +35,10 @@ from the project's own checks on the same layout (runs/own_checks.rst).
 
 Power on the testbench's sustained workload is 21.2 mW at the typical
 corner. The block has 29,402 placed cells (432,589 um2) and seven SRAMs on
-a die of 2,076.00 x 1,383.48 um, L core area 2,238,708 um2.
+a die of 2,076.00 x 1,383.48 um, L core area 2,238,708 um2. The sign-off
+command's core area (2,813,130 um2 in runs/signoff.csv) and its
+utilization are taken over the core's bounding rectangle, notch included;
+the utilization of the L comes from the project's own check.
 
 The block is **not signed off**. Every check of the sign-off run passes
 except the mutant score over all modules, which stands open in
