@@ -101,3 +101,10 @@ max = 4
 figure = "bench_tone_latency"
 min = 1
 max = 6
+
+# outline frozen at RTL freeze: the L's bounding box, 2,076.00 x 1,383.48 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 2872100
+max = 2872105
