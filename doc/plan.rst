@@ -406,8 +406,9 @@ request, acknowledge, reload   two-stage synchronizers
 =============================  ============================================
 
 Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on each lane, the
-update engine and the whitener. Each opens for every cycle in which its
-registers can change, so gating never changes the function. ``scan_en``
+update engine, the whitener and the configuration registers' shadow and
+snapshot. Each opens for every cycle in which its registers can change, so
+gating never changes the function. ``scan_en``
 drives their test enables and the scan multiplexers, and ``scan_mode``
 bypasses the reset synchronizers. Scan replaces every flip-flop, with seven
 chains in ``clk`` and one in ``ring_clk``. The ``shift`` mode runs both
@@ -444,7 +445,44 @@ RTL freeze
 
 The RTL is frozen at the content of commit b92cefc. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review row or a failing
-test, and is listed here with that reason. None has been made.
+test, and is listed here with that reason.
+
+The power report of run ``signoff9`` (commit c16d826, 21.24 mW on the
+workload, 3.41 mW of it in the clock network) showed 1,713 of the 2,592
+registers of ``clk`` (66.1%) behind a clock gate. The ungated ones by unit,
+with their power on the workload:
+
+====================  =========  ========  ====================================
+unit                  registers  power     load enable
+====================  =========  ========  ====================================
+``config_regs``       269        1.16 mW   a configuration copy (262 of them)
+``capture_buffer``    251        1.04 mW   every advancing cycle of a capture
+``cancel_sum``        132        0.72 mW   every advancing cycle
+``mains_tracker``     155        0.66 mW   every cycle (phase and period count)
+``sample_input``      58         0.30 mW   every advancing cycle
+``whitener``          12         0.05 mW   every cycle (stage valid flags)
+====================  =========  ========  ====================================
+
+A gated register of the lanes drew about 1 uW on the workload and an
+ungated one about 4.3 uW, most of it in the clock pin. The shadow and
+snapshot of ``config_regs`` load only in the cycle of a configuration copy,
+so they were put behind a clock gate enabled by that copy (change 1). The
+capture buffers stay ungated: on the workload buffer A is out of its free
+state in 74.6% of the cycles and buffer B in 72.2% (the activity of their
+state registers), so a gate on the idle state would save at most about a
+quarter of their 1.04 mW, and its enable would be built from the stall
+enable. ``cancel_sum``, ``sample_input`` and ``mains_tracker`` load in
+almost every cycle. ``make gating-report`` gives the shares and the power
+by unit after each whole sign-off run.
+
+==  =======================  ===================================================
+#   change                   reason
+==  =======================  ===================================================
+1   clock gate on the        power report of run ``signoff9``: 262 registers
+    ``config_regs`` shadow   that load only at a configuration copy drew
+    and snapshot             about 1.1 mW; equivalence, testbench, mutants and
+                             gate-level simulation were run again
+==  =======================  ===================================================
 
 Floorplan
 ---------
@@ -529,14 +567,24 @@ bounded to 0.5 ns of skew, which leaves 0.1 ns of the 0.6 ns target for
 routing. The SRAM clock pins are sinks of the ``clk`` tree like the
 registers. The constraints are read again after the tree, so port budgets
 count from the mean clock arrival before timing repair. Clock gates sit at
-the head of each lane, the update engine and the whitener, and are balanced
-as ordinary branches.
+the head of each lane, the update engine, the whitener and the configuration
+registers, and are balanced as ordinary branches.
+
+Timing repair after the tree runs twice. The second pass holds
+``scan_mode`` high, where the reset pins bypass their synchronizers and
+drive the ring's load enable, a net of about 260 loads. Only the shift mode
+times that path, against the 10 ns bound of an asynchronous input, and a
+func repair alone once left it a chain of 25 single-drive buffers and
+0.34 ns short at the slow corner. The second pass sees the func paths as
+well, and leaves buffer removal off so that the port buffers stay.
 
 Skew is the spread of the clock arrivals over every register and SRAM clock
 pin of one clock at one corner, with the extracted parasitics and without the
 OCV derate, since the derate is a margin that the slack of each path already
 carries. The project's skew report (``make skew``) measures it this way at
-the slow and the fast corner and fails above 0.6 ns in the main domain.
+the slow and the fast corner and fails above 0.6 ns in the main domain. It
+also lists every register or SRAM clock pin that no clock reaches, or that
+has no arrival, and fails when there is one.
 On the layout of commit d76c47a it reads 0.406 ns at the slow corner
 (arrivals from 1.697 ns to 2.103 ns). With the 5% derate applied late to
 the latest arrival and early to the earliest, the same arrivals would lie

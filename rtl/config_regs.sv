@@ -5,6 +5,7 @@ module config_regs #(
 ) (
   input  logic                   clk,
   input  logic                   main_rst_n,
+  input  logic                   scan_en,
   input  logic                   stall_en_config,
   input  logic [CFG_BITS-1:0]    image,
   input  logic                   transfer_req,
@@ -27,6 +28,7 @@ module config_regs #(
 
   logic                request_sync;
   logic                copy;
+  logic                copy_clk;
   logic                reload_done;
   logic [CFG_BITS-1:0] shadow;
 
@@ -48,17 +50,29 @@ module config_regs #(
   always_ff @(posedge clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
       transfer_ack <= 1'b0;
-      shadow       <= '0;
     end else begin
       transfer_ack <= request_sync;
-      if (copy) begin
-        shadow <= image;
-      end
+    end
+  end
+
+  // shadow and snapshot clock gate
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      shadow <= '0;
+    end else if (copy) begin
+      shadow <= image;
     end
   end
 
   // status snapshot, written by every copy before the ring reads it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (copy) begin
       snapshot <= status;
     end

@@ -416,6 +416,7 @@ module noise_mitigation #(
   ) u_config_regs (
     .clk                (clk),
     .main_rst_n         (main_rst_n),
+    .scan_en            (scan_en),
     .stall_en_config    (stall_en_config),
     .image              (image),
     .transfer_req       (transfer_req),
