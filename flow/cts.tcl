@@ -4,5 +4,18 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+# scan mode reset paths
+# With scan_mode high the reset pins bypass their synchronizers and reach
+# the ring's load enable, which fans out to every ring and image register.
+# Only the shift mode times that path, against the 10 ns bound of an
+# asynchronous input, and the func repair above may leave it a long buffer
+# chain. A second repair with scan_mode high sees the func paths and these
+# together, and the func case is set again afterwards. Buffer removal
+# stays off, because it takes out the buffers in front of the ports.
+set_case_analysis 1 [get_ports scan_mode]
+repair_timing_helper -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_mode]
+
 detailed_placement
 check_placement -verbose
