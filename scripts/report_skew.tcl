@@ -21,16 +21,49 @@ proc clock_arrivals {clock} {
     foreach pin [all_registers $option $clock -clock_pins] {
       set early [get_property $pin arrival_min_$edge]
       set late [get_property $pin arrival_max_$edge]
-      if {$early eq "" || $late eq "" || abs($late) > 1e20} continue
+      if {$early eq "" || $late eq "" || abs($early) > 1e20 || abs($late) > 1e20} {
+        lappend ::unjudged($clock) [get_full_name $pin]
+        continue
+      }
       lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
     }
   }
   return [lsort -real -index 0 $arrivals]
 }
 
+# pins that no clock reaches
+# The ring's registers belong to ring_clk, every other register and SRAM
+# clock pin to clk, so a pin that neither clock reaches counts against the
+# clock it should have had.
+array set unjudged {clk {} ring_clk {}}
+array set clocked {}
+foreach clock {clk ring_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set clocked([get_full_name $pin]) 1
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[info exists clocked($name)]} continue
+  if {[string match u_config_ring.* $name]} {
+    lappend unjudged(ring_clk) $name
+  } else {
+    lappend unjudged(clk) $name
+  }
+}
+
 set status 0
 foreach clock {clk ring_clk} {
   set arrivals [clock_arrivals $clock]
+  set missing [lsort -unique $unjudged($clock)]
+  foreach name $missing {
+    puts [format "%s no clock arrival %s %s" $clock $corner $name]
+  }
+  puts [format "%s unjudged %s %d" $clock $corner [llength $missing]]
+  if {[llength $missing]} {
+    puts [format "%s has %d clock pins with no clock arrival at %s" $clock [llength $missing] $corner]
+    set status 1
+  }
   if {![llength $arrivals]} {
     puts "$clock has no clocked register or SRAM"
     set status 1

@@ -94,6 +94,13 @@ says = "over the limit of"
 needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
 
 [[fault]]
+name = "clock_pin_detached"
+build = "python3 tests/faults/detach_clock_pin.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def 'u_config_regs.snapshot*'"
+command = "SKEW_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def scripts/own_checks.sh skew"
+says = "clock pins with no clock arrival"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
+
+[[fault]]
 name = "stall_wires_slow"
 build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'u_sample_input.stall_en_*' 10000"
 command = "scripts/own_checks.sh stall_bcast"
