@@ -1,6 +1,6 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew utilization stall-bcast handoff layout-picture
+.PHONY: skew utilization stall-bcast gating-report handoff layout-picture
 
 # logs of the checks below; scripts/own_checks.sh keeps its own
 CHECK_LOGS ?= $(REPORTS)
@@ -46,6 +46,17 @@ stall-bcast:
 	cd $(PROJECT_DIR) && env $(STAGE_ENV) STALL_DESIGN=$(STALL_DESIGN) STALL_SPEF=$(STALL_SPEF) \
 	  $(PNR) -exit scripts/report_stall_bcast_routed.tcl > $(CHECK_LOGS)/6_stall_bcast.log 2>&1; \
 	  status=$$?; grep -E '^(stall_en|bcast|no timed|setup violated)' $(CHECK_LOGS)/6_stall_bcast.log; exit $$status
+
+# registers behind a clock gate by unit, and their power on the workload,
+# from the final netlist and the power run of the whole sign-off run
+GATING_RUN ?= $(PROJECT_DIR)/build/signoff/noise_mitigation
+
+gating-report:
+	test -f $(RESULTS)/6_final.v && test -f $(GATING_RUN)/report.json && test -f $(GATING_RUN)/power/instances.tsv
+	mkdir -p $(CHECK_LOGS)
+	cd $(PROJECT_DIR) && python3 scripts/clock_gating_report.py $(RESULTS)/6_final.v $(GATING_RUN)/report.json \
+	  $(GATING_RUN)/power/instances.tsv > $(CHECK_LOGS)/6_clock_gating.txt
+	cat $(CHECK_LOGS)/6_clock_gating.txt
 
 # views for chip integration, from the final layout; the SPEF is the flow's
 # one extraction, with the platform's single set of rules, for both corners
