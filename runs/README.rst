@@ -3,8 +3,13 @@ Runs
 
 Every run that decided something is listed here, with a record of its own.
 Slack is in ns at the slow corner (setup) and fast corner (hold), with 5%
-OCV and the clock uncertainty of the specification. Overflow is the global
-router's count of overflowing tracks. Area is the placed standard-cell area
+OCV and the clock uncertainty of the specification. The stall enable and
+broadcast columns give the worst setup slack of the paths through the
+``stall_en*`` registers and through the ``bcast_*`` nets, measured in each
+run (at placement by the placement report, after routing by the own check
+``stall_bcast``). The runs ``signoff6`` and ``signoff9`` rebuilt the layout of
+the second pass unchanged. Overflow is the global router's count of
+overflowing tracks. Area is the placed standard-cell area
 without fill. The commit is the one the run was made from.
 
 .. list-table::
@@ -16,6 +21,8 @@ without fill. The commit is the one the run was made from.
      - WNS
      - TNS
      - hold
+     - stall enable setup
+     - broadcast setup
      - overflow
      - DRC
      - cell area (um2)
@@ -26,6 +33,8 @@ without fill. The commit is the one the run was made from.
      - 0.000 (worst +0.886)
      - 0.000
      - not timed
+     - +0.886 (placement estimate)
+     - +1.492 (placement estimate)
      - not routed
      - not routed
      - 417,838
@@ -36,6 +45,8 @@ without fill. The commit is the one the run was made from.
      - 0.000 (worst +1.387)
      - 0.000
      - +0.093
+     - not measured
+     - not measured
      - 1 track after repair
      - 0
      - 433,005
@@ -46,6 +57,8 @@ without fill. The commit is the one the run was made from.
      - 0.000 (worst +1.342)
      - 0.000
      - +0.095
+     - +3.235
+     - +6.757
      - 0
      - 0
      - 432,589
@@ -56,6 +69,8 @@ without fill. The commit is the one the run was made from.
      - 0.000 (worst +1.342)
      - 0.000
      - +0.095
+     - +3.235
+     - +6.757
      - 0
      - 0
      - 432,589
@@ -66,6 +81,8 @@ without fill. The commit is the one the run was made from.
      - 0.000 (worst +1.342)
      - 0.000
      - +0.095
+     - +3.235
+     - +6.757
      - 0
      - 0
      - 432,589

@@ -40,4 +40,8 @@ cover only the two added offsets.
 ended SIGNOFF OPEN with the same 30 checks passed and only the mutant
 score open (25 of 30), with gate-level simulation at 22 of 22 items, DRC
 clean in 4,247 s, every recorded figure unchanged, and all six own checks
-passing.
+passing. Its own check ``stall_bcast`` gave the worst setup slack of the
+stall enable endpoints as +3.235 ns and of the broadcast endpoints as
++6.757 ns (routed, slow corner)::
+
+  PASS  stall_bcast    stall_en 3.235 ns, bcast 6.757 ns, routed, slow corner

@@ -39,7 +39,13 @@ DRC markers                 0
 symbol cycles               4,096
 sample latency              4
 tone latency                6
+stall enable setup slack    not measured
+broadcast setup slack       not measured
 ==========================  =================
+
+The stall enable and broadcast slack was not measured on this layout. The
+routed measurement (``make stall-bcast``) was written after this run, and
+the layout of the second pass differs from this one.
 
 The IR drop of this run (0.05%) was fed over the whole TopMetal1 straps.
 The check now feeds at the crossings of the chip's TopMetal2 straps, as the

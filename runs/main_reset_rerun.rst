@@ -38,7 +38,12 @@ mutant score over all modules stays open::
 
 Setup slack was +1.342 ns (functional mode, slow corner), hold slack
 +0.095 ns (fast corner), power 21.24 mW, and 432,589 um2 of cells, as in
-the second full pass. All six own checks passed (runs/own_checks.rst).
+the second full pass. All six own checks passed (runs/own_checks.rst). The
+own check ``stall_bcast`` of this run measured the worst setup slack of the
+stall enable endpoints at +3.235 ns and of the broadcast endpoints at
++6.757 ns (routed, slow corner)::
+
+  PASS  stall_bcast    stall_en 3.235 ns, bcast 6.757 ns, routed, slow corner
 
 Surviving mutants
 -----------------
