@@ -47,31 +47,73 @@ stall-bcast:
 	  $(PNR) -exit scripts/report_stall_bcast_routed.tcl > $(CHECK_LOGS)/6_stall_bcast.log 2>&1; \
 	  status=$$?; grep -E '^(stall_en|bcast|no timed|setup violated)' $(CHECK_LOGS)/6_stall_bcast.log; exit $$status
 
-# views for chip integration, from the final layout; the SPEF is the flow's
-# one extraction, with the platform's single set of rules, for both corners
+# views for chip integration, from the final layout
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
+HANDOFF_LOGS := $(REPORTS)/handoff
 HANDOFF_CORNERS := slow fast
-HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(REPORTS)/handoff_views.sdc
+HANDOFF_MODES := func shift
+HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(HANDOFF_LOGS)/views.sdc
 
-handoff:
-	test -f $(RESULTS)/6_final.odb && test -f $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR) $(REPORTS)
-	rm -f $(addprefix $(HANDOFF_DIR)/noise_mitigation,.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v _pg.v .spef .sdc)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/noise_mitigation.gds
+# The layout flow extracts once, with the kit's nominal rules. The views are
+# extracted again a corner at a time, with the kit's maximum RC rules at the
+# slow corner and its minimum RC rules at the fast corner, as the sign-off
+# run times the block.
+RCX_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RCX_RULES_slow := $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+RCX_RULES_fast := $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+
+# the kit's Liberty, for the check that the constraints read alone
+KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+KIT_LIBS_slow := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(KIT_SRAMS),$(KIT_LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_LIBS_fast := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(KIT_SRAMS),$(KIT_LIB_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# one tool session, with its log; the log's tail is shown when it fails
+define handoff_session
+	@echo "$(1): $(3)"
+	@cd $(PROJECT_DIR) && env $(HANDOFF_ENV) $(2) $(PNR) -exit $(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+
+endef
+
+.PHONY: handoff-views handoff-check
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile handoff-check
+
+handoff-views:
+	test -f $(RESULTS)/6_final.odb && test -f $(RESULTS)/6_final.gds && test -f $(RESULTS)/6_final.v
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	cd $(PROJECT_DIR) && $(PYTHON_EXE) scripts/shape_gds.py $(RESULTS)/6_final.gds $(HANDOFF_DIR)/noise_mitigation.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/noise_mitigation.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/noise_mitigation.spef
+	cd $(PROJECT_DIR) && cp -r doc model $(HANDOFF_DIR)/
 
-	cd $(PROJECT_DIR) && env $(HANDOFF_ENV) $(PNR) -exit scripts/write_abstract.tcl > $(REPORTS)/handoff_abstract.log 2>&1 \
-	  || { tail -20 $(REPORTS)/handoff_abstract.log; exit 1; }
+	$(call handoff_session,abstract,,scripts/write_abstract.tcl)
 	cd $(PROJECT_DIR) && python3 scripts/shape_abstract.py $(HANDOFF_DIR)/noise_mitigation.lef
-	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/noise_mitigation.sdc > $(REPORTS)/handoff_views.sdc
-	! grep -q set_driving_cell $(REPORTS)/handoff_views.sdc
-	cd $(PROJECT_DIR) && for corner in $(HANDOFF_CORNERS); do \
-	  env $(HANDOFF_ENV) CORNER=$$corner $(PNR) -exit scripts/write_timing_model.tcl > $(REPORTS)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(REPORTS)/handoff_$$corner.log; exit 1; }; \
-	done
 
-	cd $(PROJECT_DIR) && python3 scripts/check_handoff.py $(HANDOFF_DIR)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,extract_$(corner),CORNER=$(corner) \
+	  RCX_RULES=$(RCX_RULES_$(corner)) SPEF=$(HANDOFF_DIR)/noise_mitigation_$(corner).spef,scripts/extract_corner.tcl))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,constraints_$(mode),MODE=$(mode) \
+	  SDC=$(HANDOFF_DIR)/noise_mitigation_$(mode).sdc,scripts/write_constraints.tcl))
+	# the port drivers name no library, so that the constraints read at either corner
+	sed -i -E '/^set_driving_cell /s/ -library \S+//' $(HANDOFF_DIR)/noise_mitigation_func.sdc $(HANDOFF_DIR)/noise_mitigation_shift.sdc
+
+	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/noise_mitigation_func.sdc > $(HANDOFF_LOGS)/views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,model_$(corner),CORNER=$(corner),scripts/write_timing_model.tcl))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,port_timing_$(corner),CORNER=$(corner) \
+	  SPEF=$(HANDOFF_DIR)/noise_mitigation_$(corner).spef,scripts/report_port_timing.tcl))
+
+# the views against the sign-off run's layout and timing; a damaged view
+# fails it without a rebuild
+HANDOFF_PARTS ?= layout timing constraints
+
+handoff-check:
+	cd $(PROJECT_DIR) && python3 scripts/check_handoff.py $(HANDOFF_DIR) --parts $(HANDOFF_PARTS) --flow-gds $(RESULTS)/6_final.gds \
+	  --timing $(HANDOFF_LOGS) --sta $(PNR) --work build/checks/handoff \
+	  --libs slow $(KIT_LIBS_slow) --libs fast $(KIT_LIBS_fast)
 
 # picture of the routed block for the README; the layout viewer reads the
 # DEF, since it cannot read the router's database

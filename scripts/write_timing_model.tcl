@@ -5,7 +5,7 @@ set corner $::env(CORNER)
 set library_corners $corner
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(HANDOFF_DIR)/noise_mitigation_$corner.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
