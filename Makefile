@@ -26,10 +26,12 @@ coverage:
 ci:
 	scripts/ci.sh
 
-# the whole block from a clean checkout to GDS, then the sign-off run and
-# the project's own checks; the checks run even when the sign-off run fails
+# the whole block from a clean checkout to GDS, the hand-off views, then the
+# sign-off run, whose faults damage those views, and the project's own
+# checks; each runs even when one before it fails
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/noise_mitigation || status=1; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status

@@ -112,3 +112,40 @@ build = "sed -i 's/bcast_/bcst_/g' build/flow/results/ihp-sg13g2/noise_mitigatio
 command = "STALL_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def scripts/own_checks.sh stall_bcast"
 says = "no timed path through the bcast_ nets"
 needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
+
+# the hand-off check (make handoff-check), each part on a damaged view
+
+[[fault]]
+name = "handoff_boundary_rectangle"
+build = "cp build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds build/handoff/noise_mitigation.gds"
+command = "make -s handoff-check HANDOFF_PARTS=layout"
+says = "not the L"
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
+
+[[fault]]
+name = "handoff_shape_in_notch"
+build = "python3 -c \"import klayout.db as db; path = 'build/handoff/noise_mitigation.gds'; layout = db.Layout(); layout.read(path); layout.top_cell().shapes(layout.layer(10, 0)).insert(db.Box(1500000, 1000000, 1501000, 1001000)); layout.write(path)\""
+command = "make -s handoff-check HANDOFF_PARTS=layout"
+says = "GDS shape on 10/0 in the notch"
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
+
+[[fault]]
+name = "handoff_pin_layer"
+build = "sed -i '/^  PIN clk$/,/^  END clk$/s/^      LAYER Metal3 ;/      LAYER Metal4 ;/' build/handoff/noise_mitigation.lef"
+command = "make -s handoff-check HANDOFF_PARTS=layout"
+says = "pin clk on Metal4, planned Metal3"
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
+
+[[fault]]
+name = "handoff_constraints_helper"
+build = "sed -i '1i set main_clock [at_mean_arrival clk]' build/handoff/noise_mitigation_func.sdc"
+command = "make -s handoff-check HANDOFF_PARTS=constraints"
+says = "read_sdc says"
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc"]
+
+[[fault]]
+name = "handoff_port_unconstrained"
+build = "sed -i '/^set_input_delay .*\\[get_ports {afe_valid}\\]$/d' build/handoff/noise_mitigation_shift.sdc"
+command = "make -s handoff-check HANDOFF_PARTS=constraints"
+says = "unconstrained port afe_valid"
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc"]
