@@ -11,23 +11,36 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views described here were written from the final layout of commit
-d76c47a, with the RTL frozen. The whole sign-off run on that layout passed
-every check except the mutant score over all modules, which is open (Runs,
-Second full pass), so the block is not signed off. Each figure below names
-the run or view it comes from.
+The views described here were written by ``make handoff`` from the final
+layout that ``make final`` rebuilt with the RTL frozen, in the hand-off build at commit 1df127d.
+The last recorded sign-off run (``signoff9``, Runs) passed every check
+except the mutant score over all modules, which is open, so the block is
+not signed off. Each figure below names the run or view it comes from.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-layout. The same target checks that each view is present and not empty,
-that the abstract's obstructions leave the notch free and cover the L
-inside the edge margin on every layer of the block, that its OVERLAP
-layer gives the L, and that each pin stands on its planned edge. On the
-abstract written before the margin obstructions were added, the check
-failed with "Metal2 not obstructed over the L inside the margin, first at
-(427.58, 10.06)", and so on each of the six layers.
+layout, and ``make handoff-check`` holds them to the routed block:
+
+* the GDS boundary and the abstract's OVERLAP layer give the L, the notch
+  holds no shape in the GDS and no obstruction in the abstract, and the
+  GDS is otherwise as the flow wrote it;
+* every pin stands on its edge and layer as listed under Pins, in both the
+  GDS and the abstract, and the abstract obstructs every layer of the
+  block over the L inside the edge margin;
+* each timing view gives the setup and hold of every budgeted input, the
+  clock-to-output of every budgeted output and the clock latency within
+  20 ps of a timing session of one corner on the routed block, with the
+  SPEF of that corner and the functional constraints;
+* each constraint file is read by a bare timing session with the kit's
+  Liberty and the hand-off netlist alone, at both corners, without a
+  warning and without an unconstrained port.
+
+Each part was seen to fail on a damaged view, and the sign-off
+configuration keeps those faults. The tolerance of 20 ps is twice the
+largest error that table interpolation and the clock pin's driver leave
+in the setup and hold comparison (9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +51,9 @@ failed with "Metal2 not obstructed over the L inside the margin, first at
      - content and use
    * - layout
      - ``noise_mitigation.gds``
-     - The block as built, with its cells, SRAMs and filler cells. It is
-       merged into the chip's GDS for DRC, LVS and tape-out.
+     - The block as built, with its cells, SRAMs and filler cells, and the
+       L as its boundary (189/4). It is merged into the chip's GDS for DRC,
+       LVS and tape-out.
    * - abstract
      - ``noise_mitigation.lef``
      - Size, signal pins with their antenna data, the ``VDD`` and ``VSS``
@@ -50,10 +64,11 @@ failed with "Metal2 not obstructed over the L inside the margin, first at
    * - timing, slow
      - ``noise_mitigation_slow.lib``
      - Timing model of the routed block at 1.08 V and 125 C in the
-       functional mode, built with the SPEF below.
+       functional mode, built with the slow SPEF.
    * - timing, fast
      - ``noise_mitigation_fast.lib``
-     - The same at 1.32 V, -40 C for the cells and -55 C for the SRAMs.
+     - The same at 1.32 V, -40 C for the cells and -55 C for the SRAMs,
+       built with the fast SPEF.
    * - netlist
      - ``noise_mitigation.v``
      - Final gate-level netlist of 29,397 instances including the seven
@@ -63,26 +78,39 @@ failed with "Metal2 not obstructed over the L inside the margin, first at
      - ``noise_mitigation_pg.v``
      - The same netlist with ``VDD`` and ``VSS`` ports and every physical
        cell (filler cells and antenna diodes included), for the chip's LVS.
-   * - parasitics
-     - ``noise_mitigation.spef``
-     - The layout flow's extraction of every net of the block. It is one
-       extraction with the platform's single set of rules, and it is used
-       for both corners.
+   * - parasitics, slow
+     - ``noise_mitigation_slow.spef``
+     - Every net of the block, extracted with the kit's maximum RC rules.
+   * - parasitics, fast
+     - ``noise_mitigation_fast.spef``
+     - The same with the kit's minimum RC rules.
    * - constraints
-     - ``noise_mitigation.sdc``
-     - The functional constraints as they apply to the routed block, with
-       all sourced files resolved and the port budgets referred to a
-       register at the mean clock arrival (see Port budgets).
+     - ``noise_mitigation_func.sdc``, ``noise_mitigation_shift.sdc``
+     - The constraints of each mode as the block was timed, with every
+       sourced file, procedure and variable resolved. The port budgets are
+       referred to the clock pin of the register nearest the mean clock
+       arrival at both corners (see Port budgets).
+   * - specification and model
+     - ``doc/``, ``model/``
+     - Copies of the project's documents and reference model.
 
 The timing models were written without port drivers, so the chip's
 drivers and loads are timed through their tables. They cover the
 functional mode only, in which ``scan_en`` and ``scan_mode`` are constant
 and have no arcs.
 
-Note that the sign-off run times the block with two separate extractions,
-at maximum RC for the slow corner and at minimum RC for the fast corner.
-The hand-off SPEF, and the fast model made from it, use the single set of
-rules, so the fast view is not a minimum-RC view.
+The kit gives extraction rules at minimum, nominal and maximum RC. The
+block is extracted once for each corner, at maximum RC for the slow corner
+and at minimum RC for the fast corner, as the sign-off run times it. The
+layout flow's own extraction uses the nominal rules and is not handed off.
+Note that the kit's minimum and maximum rules give 2.2 and 2.7 times the
+total net capacitance of the nominal ones on this block, so figures
+measured on the flow's extraction are lower than those of the views.
+
+The constraint files name the port drivers by cell alone, so they read at
+either corner. Each port budget uses ``-reference_pin`` on a register's
+clock pin, so a timing session must read the block's netlist and propagate
+its clocks to place the budgets.
 
 Outline and notch
 -----------------
@@ -108,8 +136,8 @@ cells and wires keep 10.08 um (x) and 7.56 um (y) away from the die edges
 and the notch edges. Only the pins, their wires and parts of a few supply
 straps lie in that margin.
 
-The GDS contains no shape in the notch except the boundary layer (189/4),
-which is drawn as the whole rectangle. The abstract has the rectangular
+The GDS contains no shape in the notch, and its boundary layer (189/4)
+holds the L. The abstract has the rectangular
 size of 2,076.00 by 1,383.48 um that an abstract cell must have, but its
 obstructions are clipped to the L, so the notch is free on every layer for
 the FFT block, its wiring and the chip's TopMetal2 straps, and the
@@ -215,8 +243,8 @@ computed again with the chip's grid. The generator takes the period as an
 option, while the 25 um offset of ``VDD`` is fixed in it.
 
 The static IR drop at these feed points was 0.024% on ``VDD`` and 0.029%
-on ``VSS`` at the workload's power, in the sign-off run of the second full
-pass (Runs, Second full pass). The
+on ``VSS`` at the workload's power, in the last recorded sign-off run
+(``signoff9``, Runs). The
 requirements give the block 2% per rail. The chip's drop from its supply to
 the feed points adds to the block's and is the top's to keep within the
 chip's limit.
@@ -244,35 +272,42 @@ In the shift mode both run at 40 ns.
    * - ``clk``
      - west
      - 10 ns
-     - 1.57 to 2.09
-     - 0.67 to 0.90
-     - 1.96, 0.85
-     - 0.406, 0.170
+     - 2.09 to 2.98
+     - 0.79 to 1.11
+     - 2.65, 1.00
+     - 0.775, 0.272
    * - ``ring_clk``
      - south
      - 40 ns
-     - 0.74 to 0.81
-     - 0.33 to 0.37
-     - 0.78, 0.35
-     - 0.021, 0.010
+     - 0.86 to 0.95
+     - 0.36 to 0.40
+     - 0.94, 0.39
+     - 0.042, 0.016
 
-The latency and the mean arrival are for a rising clock with a sharp edge
-at the pin. The latency range is the minimum and maximum clock tree path of
-the Liberty views, without OCV, and the views give it against the clock's
-transition at the pin. The mean arrival comes from a timing session on the
-hand-off layout with its SPEF and the hand-off constraints, taken midway
-between the early and late arrival at each sink and averaged over the
-sinks. The skew comes from ``make skew`` on the hand-off layout, with the
-pin driven as in the functional constraints, against the 0.6 ns target of
-the requirements.
+The latency range is the minimum and maximum clock tree path of the
+timing views for a rising clock with a sharp edge at the pin, without OCV,
+and the views give it against the clock's transition at the pin. The mean
+arrival is taken from the clock pin in a timing session of one corner on
+the routed block with the corner's SPEF and the functional constraints,
+midway between the early and late arrival at each sink and averaged over
+the sinks, with the pin driven as in the constraints. The skew is the
+spread of the same arrivals, SRAMs included, as ``make skew`` measures it
+with the corner's SPEF. All come from the hand-off build at commit 1df127d.
+
+Note that at the slow corner the skew of ``clk`` reads 0.775 ns with the
+maximum RC extraction, above the 0.6 ns target of the requirements. The
+project's own skew check (``make skew``) reads 0.406 ns on the same layout
+with the flow's nominal extraction.
+The earliest sink is the whitener's SRAM and the latest a template read
+register of lane 0.
 
 The port budgets count from the mean arrival, so the top must treat the
-``clk`` pin as a clock sink with an insertion delay of 1.96 ns at the slow
-corner and 0.85 ns at the fast corner. The registers of the AFE, FFT,
+``clk`` pin as a clock sink with an insertion delay of 2.65 ns at the slow
+corner and 1.00 ns at the fast corner. The registers of the AFE, FFT,
 equalizer and re-modulator interfaces then see the clock at the same time
 as the block's registers. In the same way the ``ring_clk`` pin is balanced
-with 0.78 ns and 0.35 ns against the ring host's registers. The block's
-latency shrinks to 0.43 of its slow value at the fast corner. Where the
+with 0.94 ns and 0.39 ns against the ring host's registers. The block's
+latency shrinks to 0.38 of its slow value at the fast corner. Where the
 top's tree scales differently, the difference comes out of the hold margin
 of the ports, whose minimum budgets are zero, and it must be checked in the
 top's flat timing. The block was timed with 0.3 ns of setup uncertainty and
@@ -359,10 +394,9 @@ shift         1, 1               both clocks at 40 ns, all ports 16 ns
 
 ``scan_en`` and ``scan_mode`` are static in both modes and must be held
 low in functional operation. The shift mode met setup with +3.805 ns and
-hold with +0.095 ns in the sign-off run of the second full pass (Runs,
-Second full pass). Capture, with ``scan_mode`` high
-and ``scan_en`` low, is not a mode of the block's constraints and was not
-timed. The chip's test clocking and the order of the chains at the top are
+hold with +0.095 ns in the last recorded sign-off run (``signoff9``,
+Runs). Capture, with ``scan_mode`` high and ``scan_en`` low, is not a
+mode of the block's constraints and was not timed. The chip's test clocking and the order of the chains at the top are
 left to the top.
 
 Port budgets
@@ -450,18 +484,17 @@ period less the budget and the 0.3 ns setup uncertainty.
 Inputs are timed as driven by an ``sg13g2_buf_4`` and outputs as loaded
 with 10 fF, with 5% OCV on cells and nets. A weaker driver or a heavier
 load is timed at the top through the Liberty views, which also give each
-pin's capacitance and limits. In the sign-off run of the second full pass
-the block met setup with +1.342 ns at the slow corner and hold with
-+0.095 ns at the fast corner in the functional mode (Runs, Second full
-pass).
+pin's capacitance and limits. In the last recorded sign-off run (``signoff9``, Runs) the block met
+setup with +1.342 ns at the slow corner and hold with +0.095 ns at the fast
+corner in the functional mode.
 
 Power
 -----
 
 The block drew 21.2 mW in the functional mode on the testbench's sustained
-workload at the 10 ns period, at the typical corner that the sign-off
-command takes by default (power check of the second full pass, Runs,
-Second full pass). By kind, 16.6 mW is internal power of the cells,
+workload at the 10 ns period, at the typical corner that the sign-off command takes by default (power
+check of the last recorded sign-off run, ``signoff9``, Runs). No power was
+measured at the slow or fast corner. By kind, 16.6 mW is internal power of the cells,
 4.6 mW switching power of the nets and 7 uW leakage. The clock network
 takes 3.4 mW of the total. The workload drops ``afe_valid`` on a
 random 10% of cycles and shortens the mains period, so windows and updates
@@ -479,11 +512,22 @@ The following was not checked at the block level:
   drivers and loads, and minimum RC at the fast corner. No crosstalk
   analysis was made at the block level.
 * Timing of the shift mode through the Liberty views, which model the
-  functional mode only, and timing of capture. At the top both are timed
-  on the netlist and the SPEF, the shift with the block's shift-mode
-  constraints.
+  functional mode only, and timing of capture, which has no constraints
+  of the block. At the top the shift is timed on the netlist and the SPEF
+  with ``noise_mitigation_shift.sdc``.
+* The clock-to-output arcs and the clock latency of the timing views. The
+  hand-off check fails on them in the hand-off build at commit 1df127d. The clock-to-output
+  arcs differ from the block's own timing by up to 257 ps at the slow
+  corner and 93 ps at the fast corner (``rmd_ready`` late, ``cln_valid``
+  early), and the latency range by up to 70 ps. The late arcs are
+  shorter and the early arcs longer than the block's, so the views are
+  optimistic for both setup and hold at the top. Until they pass, the
+  top must time the output ports flat, on the netlist and the corner's
+  SPEF. The setup and hold of the inputs agree within 9 ps.
+* Power at the slow and fast corners. Only the typical corner was
+  measured (see Power).
 * DRC and LVS of the merged chip. The block's own DRC and LVS are clean
-  (second full pass), but the spacing to the FFT block and to
+  (``signoff9``), but the spacing to the FFT block and to
   the top's wires at the block's edges and in the notch is seen only on the
   merged GDS. The top's LVS compares against the netlist with supplies,
   which holds every physical cell of the block.
