@@ -26,12 +26,16 @@ coverage:
 ci:
 	scripts/ci.sh
 
-# the whole block from a clean checkout to GDS, then the sign-off run and
-# the project's own checks; the checks run even when the sign-off run fails
+# the whole block from a clean checkout to GDS, the hand-off views, then the
+# sign-off run, whose faults damage those views, the project's own checks
+# and the clock gating report; each runs even when one before it fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/noise_mitigation || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/noise_mitigation || status=1; \
 	scripts/own_checks.sh || status=1; \
+	$(MAKE) --no-print-directory gating-report || status=1; \
 	exit $$status
 
 clean:
