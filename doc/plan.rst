@@ -563,8 +563,11 @@ Clock tree
 Both clock trees are rooted at their pins (``clk`` on the west edge,
 ``ring_clk`` on the south edge). Leaves are clustered by eight, the kit's
 fanout limit, with buffers at most 100 um apart, and the tree builder is
-bounded to 0.5 ns of skew, which leaves 0.1 ns of the 0.6 ns target for
-routing. The SRAM clock pins are sinks of the ``clk`` tree like the
+bounded to 0.25 ns of skew. With a bound of 0.5 ns it spent skew on timing,
+and the tree that met 0.6 ns with the kit's nominal pattern rules (0.366 ns
+at the slow corner) read 0.635 ns with its maximum RC rules. At 0.25 ns the
+same layout reads 0.148 ns and 0.467 ns, and setup slack at the slow corner
+changed from +1.756 ns to +1.492 ns. The SRAM clock pins are sinks of the ``clk`` tree like the
 registers. The constraints are read again after the tree, so port budgets
 count from the mean clock arrival before timing repair. Clock gates sit at
 the head of each lane, the update engine, the whitener and the configuration

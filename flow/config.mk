@@ -71,10 +71,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
-# clock tree: leaves within the kit's fanout limit of 8, and skew in the
-# main domain under its 0.6 ns target with 0.1 ns left for routing
+# clock tree: leaves within the kit's fanout limit of 8, and skew bounded
+# well under the 0.6 ns target, since the tree builder otherwise spends it
+# on timing and the kit's maximum RC rules add to it
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 100 -max_skew 0.5
+  -distance_between_buffers 100 -max_skew 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
