@@ -587,7 +587,11 @@ OCV derate, since the derate is a margin that the slack of each path already
 carries. The project's skew report (``make skew``) measures it this way at
 the slow and the fast corner and fails above 0.6 ns in the main domain. It
 also lists every register or SRAM clock pin that no clock reaches, or that
-has no arrival, and fails when there is one.
+has no arrival, and fails when there is one. It reads the skew twice a
+corner, with the flow's extraction (the pattern rules that the sign-off run
+scales for its corners) and with the hand-off views' extraction (the kit's
+maximum RC rules at the slow corner, minimum RC at the fast), and the
+target holds for both.
 On the layout of commit d76c47a it reads 0.406 ns at the slow corner
 (arrivals from 1.697 ns to 2.103 ns). With the 5% derate applied late to
 the latest arrival and early to the earliest, the same arrivals would lie

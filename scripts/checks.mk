@@ -6,21 +6,29 @@ CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 CHECK_LOGS ?= $(REPORTS)
 
 # clock skew of the routed block with its extracted parasitics, one session
-# a corner; a skew of clk over the limit at any corner fails the target
+# a corner; a skew of clk over the limit at any corner fails the target. It
+# is read with the flow's extraction (the pattern rules that the sign-off
+# run also uses) and again with the hand-off views' extraction, the kit's
+# maximum RC rules at the slow corner and its minimum RC rules at the fast.
 SKEW_CORNERS := slow fast
 SKEW_LIMIT_NS ?= 0.6
 SKEW_DESIGN ?= $(RESULTS)/6_final.odb
 SKEW_SPEF ?= $(RESULTS)/6_final.spef
-SKEW_ENV = $(STAGE_ENV) SKEW_DESIGN=$(SKEW_DESIGN) SKEW_SPEF=$(SKEW_SPEF) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)
+SKEW_RC_SPEF_slow ?= $(PROJECT_DIR)/build/handoff/noise_mitigation_slow.spef
+SKEW_RC_SPEF_fast ?= $(PROJECT_DIR)/build/handoff/noise_mitigation_fast.spef
+SKEW_ENV = $(STAGE_ENV) SKEW_DESIGN=$(SKEW_DESIGN) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)
 
 skew:
-	test -f $(SKEW_DESIGN) && test -f $(SKEW_SPEF)
+	test -f $(SKEW_DESIGN) && test -f $(SKEW_SPEF) && test -f $(SKEW_RC_SPEF_slow) && test -f $(SKEW_RC_SPEF_fast)
 	mkdir -p $(CHECK_LOGS)
 	cd $(PROJECT_DIR) && status=0; \
 	for corner in $(SKEW_CORNERS); do \
-	  env $(SKEW_ENV) CORNER=$$corner $(PNR) -exit scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$$corner.log 2>&1 || status=1; \
+	  env $(SKEW_ENV) SKEW_SPEF=$(SKEW_SPEF) CORNER=$$corner $(PNR) -exit scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clk|ring_clk) ' $(CHECK_LOGS)/6_skew_$$corner.log; \
 	done; \
+	$(foreach corner,$(SKEW_CORNERS),env $(SKEW_ENV) SKEW_SPEF=$(SKEW_RC_SPEF_$(corner)) CORNER=$(corner) $(PNR) -exit \
+	  scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$(corner)_rc.log 2>&1 || status=1; \
+	  sed -n -E 's/^clk (skew|unjudged) /clk \1 (RC corner) /p' $(CHECK_LOGS)/6_skew_$(corner)_rc.log;) \
 	exit $$status
 
 # the floorplan check, utilization over the L included, on any placed

@@ -91,14 +91,14 @@ name = "clock_leaf_late"
 build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'clknet_leaf_*' 10000 --count 1"
 command = "scripts/own_checks.sh skew"
 says = "over the limit of"
-needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
 
 [[fault]]
 name = "clock_pin_detached"
 build = "python3 tests/faults/detach_clock_pin.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def 'u_config_regs.snapshot*'"
 command = "SKEW_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def scripts/own_checks.sh skew"
 says = "clock pins with no clock arrival"
-needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
 
 [[fault]]
 name = "stall_wires_slow"
