@@ -1,6 +1,6 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew utilization stall-bcast gating-report handoff layout-picture
+.PHONY: skew utilization stall-bcast gating-report power-corners handoff layout-picture
 
 # logs of the checks below; scripts/own_checks.sh keeps its own
 CHECK_LOGS ?= $(REPORTS)
@@ -65,6 +65,24 @@ gating-report:
 	cd $(PROJECT_DIR) && python3 scripts/clock_gating_report.py $(RESULTS)/6_final.v $(GATING_RUN)/report.json \
 	  $(GATING_RUN)/power/instances.tsv > $(CHECK_LOGS)/6_clock_gating.txt
 	cat $(CHECK_LOGS)/6_clock_gating.txt
+
+# workload power at the slow and fast corners; the sign-off run measures
+# the typical corner only, so its power check runs again with a copy of the
+# configuration that names the corner
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+POWER_DIR := $(PROJECT_DIR)/build/signoff
+
+power-corners:
+	mkdir -p $(POWER_DIR)
+	cd $(PROJECT_DIR) && status=0; \
+	for corner in $(POWER_CORNERS); do \
+	  { sed 's|, "signoff/feed_points.toml"||' $(SIGNOFF_CONFIG); \
+	    sed "s/^\[power\]/[power]\ncorner = \"$$corner\"/" signoff/feed_points.toml; } > $(POWER_DIR)/power_$$corner.toml; \
+	  signoff run $(POWER_DIR)/power_$$corner.toml --only power --out $(POWER_DIR)/power_$$corner -j 4 \
+	    > $(POWER_DIR)/power_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR) +power|power_mw' $(POWER_DIR)/power_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # views for chip integration, from the final layout
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
