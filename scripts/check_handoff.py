@@ -62,7 +62,7 @@ BOUNDARY = (189, 4)
 # Both sides of the timing comparison come from the same timer, layout and
 # parasitics. What separates them is the table interpolation at the port's
 # slew and the clock pin's driver, taken out on the block's side, which came
-# to under 5 ps on this block; 20 ps keeps a margin over that and stays
+# to at most 12 ps on this block; 20 ps keeps a margin over that and stays
 # below any error that the chip's timing would notice.
 TOLERANCE_NS = 0.020
 
@@ -359,9 +359,9 @@ def read_block_timing(path):
             continue
         if words[0] == "clock" and len(words) == 13:
             clocks[words[1]] = {"slew": float(words[4]), "min": float(words[6]), "max": float(words[8])}
-        elif words[0] == "input" and len(words) == 10:
+        elif words[0] == "input" and len(words) == 11:
             inputs[words[1]] = {"clock": words[3], "setup": float(words[5]), "hold": float(words[7]),
-                                "slew": float(words[9])}
+                                "rise": float(words[9]), "fall": float(words[10])}
         elif words[0] == "output" and len(words) == 8:
             outputs[words[1]] = {"clock": words[3], "max": float(words[5]), "min": float(words[7])}
     return clocks, inputs, outputs
@@ -410,13 +410,15 @@ def check_models(folder, timing, failures):
             if any(fnmatch.fnmatch(port, pattern) for pattern in UNBUDGETED):
                 continue
             clock = figures["clock"]
-            point = {"related_pin_transition": clocks[clock]["slew"], "constrained_pin_transition": figures["slew"]}
             for check in ("setup", "hold"):
                 tables = arcs.get((port, clock, f"{check}_rising", "late"))
                 if not tables:
                     failures.append(f"{view}: no {check} arc on {port} to {clock}")
                     continue
-                model = max(tables[kind].at(**point) for kind in ("rise_constraint", "fall_constraint"))
+                # each edge's table at that edge's slew, as a timer reads it
+                model = max(tables[f"{edge}_constraint"].at(related_pin_transition=clocks[clock]["slew"],
+                                                            constrained_pin_transition=figures[edge])
+                            for edge in ("rise", "fall"))
                 compare(check, port, model, figures[check])
 
         for port, figures in sorted(outputs.items()):

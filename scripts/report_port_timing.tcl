@@ -69,8 +69,10 @@ foreach port [get_ports *] {
     set arrival_early [get_property [lindex [get_property $early_path points] 0] arrival]
     set setup [expr {$period($clock) + $pin_early($clock) - $arrival_late - $slack_late - $uncertainty_setup}]
     set hold [expr {$arrival_early - $slack_early - $uncertainty_hold - $pin_late($clock)}]
-    set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-    puts [format "input %s %s %s setup %.4f hold %.4f slew %.4f" $name $corner $clock $setup $hold $slew]
+    set slew_rise [get_property $port slew_max_rise]
+    set slew_fall [get_property $port slew_max_fall]
+    puts [format "input %s %s %s setup %.4f hold %.4f slew %.4f %.4f" $name $corner $clock $setup $hold \
+      $slew_rise $slew_fall]
   } else {
     set delay_max [expr {[get_property $late_path arrival] - $pin_late($clock)}]
     set delay_min [expr {[get_property $early_path arrival] - $pin_early($clock)}]
