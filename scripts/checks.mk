@@ -63,7 +63,7 @@ HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
 HANDOFF_LOGS := $(REPORTS)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
-HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(HANDOFF_LOGS)/views.sdc
+HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # The layout flow extracts once, with the kit's nominal pattern rules, and
 # the sign-off run scales their capacitance by 1.12 and 0.88 for its slow
@@ -90,6 +90,20 @@ define handoff_session
 
 endef
 
+define newline
+
+
+endef
+
+# each timing view read alone by the open timer; a warning or error fails it
+define liberty_read
+	@echo "read_liberty: noise_mitigation_$(1).lib"
+	@echo 'read_liberty $(HANDOFF_DIR)/noise_mitigation_$(1).lib' > $(HANDOFF_LOGS)/read_liberty_$(1).tcl
+	@sta -no_init -no_splash -exit $(HANDOFF_LOGS)/read_liberty_$(1).tcl > $(HANDOFF_LOGS)/read_liberty_$(1).log 2>&1 \
+	  && ! grep -iE 'warning|error' $(HANDOFF_LOGS)/read_liberty_$(1).log || { cat $(HANDOFF_LOGS)/read_liberty_$(1).log; exit 1; }
+
+endef
+
 .PHONY: handoff-views handoff-check
 
 handoff: handoff-views
@@ -113,8 +127,20 @@ handoff-views:
 	# the port drivers name no library, so that the constraints read at either corner
 	sed -i -E '/^set_driving_cell /s/ -library \S+//' $(HANDOFF_DIR)/noise_mitigation_func.sdc $(HANDOFF_DIR)/noise_mitigation_shift.sdc
 
-	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/noise_mitigation_func.sdc > $(HANDOFF_LOGS)/views.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,model_$(corner),CORNER=$(corner),scripts/write_timing_model.tcl))
+	# timing views, measured a corner at a time without the port drivers, so
+	# that the chip's drivers are timed through the tables
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,constraints_func_$(corner),MODE=func CORNER=$(corner) \
+	  SDC=$(HANDOFF_LOGS)/func_$(corner).sdc,scripts/write_constraints.tcl))
+	$(foreach corner,$(HANDOFF_CORNERS),grep -v '^set_driving_cell ' $(HANDOFF_LOGS)/func_$(corner).sdc > $(HANDOFF_LOGS)/views_$(corner).sdc$(newline))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,measure_$(corner),CORNER=$(corner) \
+	  SPEF=$(HANDOFF_DIR)/noise_mitigation_$(corner).spef VIEW_SDC=$(HANDOFF_LOGS)/views_$(corner).sdc \
+	  TABLES=$(HANDOFF_LOGS)/port_tables_$(corner).txt,scripts/measure_port_timing.tcl))
+	$(foreach corner,$(HANDOFF_CORNERS),cd $(PROJECT_DIR) && python3 scripts/write_liberty.py $(HANDOFF_LOGS)/port_tables_$(corner).txt \
+	  --library-name noise_mitigation_$(corner) --cells-library $(word 1,$(KIT_LIBS_$(corner))) \
+	  --lef $(HANDOFF_DIR)/noise_mitigation.lef --output $(HANDOFF_DIR)/noise_mitigation_$(corner).lib$(newline))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call liberty_read,$(corner)))
+
+	# the block's own timing, for the check
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,port_timing_$(corner),CORNER=$(corner) \
 	  SPEF=$(HANDOFF_DIR)/noise_mitigation_$(corner).spef,scripts/report_port_timing.tcl))
 
