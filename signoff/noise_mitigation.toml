@@ -156,3 +156,10 @@ build = "sed -i '/^set_input_delay .*\\[get_ports {afe_valid}\\]$/d' build/hando
 command = "make -s handoff-check HANDOFF_PARTS=constraints"
 says = "unconstrained port afe_valid"
 needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc"]
+
+[[fault]]
+name = "handoff_liberty_arc"
+build = '''python3 -c "import re; path = 'build/handoff/noise_mitigation_slow.lib'; text = open(path).read(); start = text.index('cell_rise', text.index('pin (\"cln_valid\")')); end = text.index(');', start); text = text[:start] + re.sub(r'-?[0-9]+[.][0-9]+', lambda match: f'{float(match[0]) + 0.1:.5f}', text[start:end]) + text[end:]; open(path, 'w').write(text)"'''
+command = "make -s handoff-check HANDOFF_PARTS=timing"
+says = "clock to output max, worst cln_valid"
+needs = ["build/handoff/noise_mitigation_slow.lib", "build/flow/reports/ihp-sg13g2/noise_mitigation/base/handoff/port_timing_slow.log"]
