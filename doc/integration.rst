@@ -12,7 +12,9 @@ given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
 The views described here were written by ``make handoff`` from the final
-layout that ``make final`` rebuilt with the RTL frozen, in the hand-off build at commit 1df127d.
+layout that ``make final`` rebuilt with the RTL frozen. The timing views and
+the clock figures come from the hand-off build at commit fd31d8c, and the
+other figures of the views from the hand-off build at commit 1df127d.
 The last recorded sign-off run (``signoff9``, Runs) passed every check
 except the mutant score over all modules, which is open, so the block is
 not signed off. Each figure below names the run or view it comes from.
@@ -30,17 +32,18 @@ layout, and ``make handoff-check`` holds them to the routed block:
   GDS and the abstract, and the abstract obstructs every layer of the
   block over the L inside the edge margin;
 * each timing view gives the setup and hold of every budgeted input, the
-  clock-to-output of every budgeted output and the clock latency within
-  20 ps of a timing session of one corner on the routed block, with the
-  SPEF of that corner and the functional constraints;
+  early and late clock-to-output of every budgeted output and the clock
+  latency within 20 ps of a timing session of one corner on the routed
+  block, with the SPEF of that corner and the functional constraints, the
+  view's tables being read at the slews and loads of that session;
 * each constraint file is read by a bare timing session with the kit's
   Liberty and the hand-off netlist alone, at both corners, without a
   warning and without an unconstrained port.
 
 Each part was seen to fail on a damaged view, and the sign-off
-configuration keeps those faults. The tolerance of 20 ps is twice the
-largest error that table interpolation and the clock pin's driver leave
-in the setup and hold comparison (9 ps).
+configuration keeps those faults. The tolerance of 20 ps is kept above the
+largest difference that table interpolation and the clock pin's driver
+leave, 12 ps (see Timing views).
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +66,12 @@ in the setup and hold comparison (9 ps).
        and notch).
    * - timing, slow
      - ``noise_mitigation_slow.lib``
-     - Timing model of the routed block at 1.08 V and 125 C in the
-       functional mode, built with the slow SPEF.
+     - Timing view of the routed block at 1.08 V and 125 C in the
+       functional mode, measured with the slow SPEF (see Timing views).
    * - timing, fast
      - ``noise_mitigation_fast.lib``
      - The same at 1.32 V, -40 C for the cells and -55 C for the SRAMs,
-       built with the fast SPEF.
+       measured with the fast SPEF.
    * - netlist
      - ``noise_mitigation.v``
      - Final gate-level netlist of 29,397 instances including the seven
@@ -94,11 +97,6 @@ in the setup and hold comparison (9 ps).
      - ``doc/``, ``model/``
      - Copies of the project's documents and reference model.
 
-The timing models were written without port drivers, so the chip's
-drivers and loads are timed through their tables. They cover the
-functional mode only, in which ``scan_en`` and ``scan_mode`` are constant
-and have no arcs.
-
 The kit gives extraction rules at minimum, nominal and maximum RC. The
 block is extracted once for each corner, at maximum RC for the slow corner
 and at minimum RC for the fast corner, as the sign-off run times it. The
@@ -111,6 +109,125 @@ The constraint files name the port drivers by cell alone, so they read at
 either corner. Each port budget uses ``-reference_pin`` on a register's
 clock pin, so a timing session must read the block's netlist and propagate
 its clocks to place the budgets.
+
+Timing views
+------------
+
+The timing views are measured on the routed block, not extracted by the
+place and route tool. That tool's model gave each output only the
+capacitance of its port node, so its clock-to-output arcs were up to 249 ps
+off the block's own timing and its latency up to 67 ps, and the open
+timer's model had no early clock-to-output arc (see the table below).
+
+For each corner, one timing session reads the final database, the SPEF
+of that corner and the functional constraints resolved at that corner
+alone, without the ports' driving cells and with the clock uncertainty
+set to zero. The 5% OCV derates stay, so late figures carry the late
+derate and early figures the early one. The session then measures, at
+nine clock transitions from 0.01 to 0.7 ns at the clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - ports
+     - arcs
+     - table axes
+   * - ``clk``, ``ring_clk``
+     - ``min_clock_tree_path``, ``max_clock_tree_path`` (rising edge)
+     - clock transition
+   * - 108 data inputs
+     - ``setup_rising``, ``hold_rising`` against ``clk`` or
+       ``ring_clk``, rising and falling data apart
+     - clock transition, and the transition that each of
+       ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2`` and ``_1`` gives at that
+       pin
+   * - 97 data outputs
+     - ``rising_edge`` twice, late and early, with the output transition,
+       rising and falling apart
+     - clock transition, and loads of 0.001 to 0.3 pF
+
+Each input's constraint is measured with a driving cell because a ramp of
+the same transition gave ``ring_in``, whose net has 0.169 pF at the slow
+corner, a setup 27 ps over the block's own. Each input pin's
+capacitance is that of its whole net, wire included (3.6 fF to 199 fF at
+the slow corner). The largest transition and load measured are given as
+``max_transition`` and ``max_capacitance``. The early clock-to-output
+arc is the timing group that has an ``sdf_cond``. Because neither arc has
+a ``when``, a timer takes the late arc for setup and the early one for
+hold.
+
+The clock latency of a sink is the mean of its early and late clock
+arrival, less the mean of the early and late arrival at the first load of
+the clock pin, so the equal OCV derates cancel and the port's driver is
+left out. ``min_clock_tree_path`` and ``max_clock_tree_path`` are the
+smallest and largest such latency over every register and SRAM of the
+clock. The clock-to-output, setup and hold figures are also counted from
+the clock at that first load. With propagated clocks the open timer adds
+the arcs as they stand. With ideal clocks it takes the maximum clock tree
+path out of the late clock-to-output arcs and the minimum one out of the
+early arcs, as it then takes the clock to reach the block's registers at
+the pin's ideal time.
+
+The scan ports, ``mains_zc``, ``rst_n`` and ``ring_rst_n`` have no arcs
+(see Port budgets and Scan). The input pins among them have their
+capacitance.
+
+``make handoff`` reads each view alone in the open timer and fails on any
+warning. Read into a top of the open timer with propagated clocks, the
+slow view gave ``cln_valid`` 5.392 ns late and 4.570 ns early, against
+5.391 ns and 4.568 ns in the block's own session, and ``afe_valid`` a
+setup of 0.225 ns and a hold of 2.172 ns, against 0.227 ns and 2.178 ns.
+
+The hand-off check compares each view with the block's own session at
+that session's transitions and loads. The largest differences, against
+those of the place and route tool's model of the same layout (hand-off
+build at commit 06c281d), were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - slow, tool's model (ps)
+     - slow, these views (ps)
+     - fast, tool's model (ps)
+     - fast, these views (ps)
+   * - clock latency, min
+     - 52.3
+     - 2.1
+     - 21.3
+     - 1.1
+   * - clock latency, max
+     - 67.2
+     - 2.0
+     - 32.4
+     - 1.0
+   * - setup
+     - 24.0
+     - 11.8
+     - 10.2
+     - 8.2
+   * - hold
+     - 12.5
+     - 11.4
+     - 7.5
+     - 5.6
+   * - clock to output, late
+     - 249.1
+     - 1.3
+     - 94.0
+     - 0.8
+   * - clock to output, early
+     - 242.6
+     - 2.9
+     - 90.2
+     - 1.3
+
+The open timer's own model of the same block, written one corner a
+session from the DEF, the LEFs and the corner's SPEF, had no early
+clock-to-output arc at all, and its setup was up to 406 ps off at the slow
+corner.
 
 Outline and notch
 -----------------
@@ -272,42 +389,42 @@ In the shift mode both run at 40 ns.
    * - ``clk``
      - west
      - 10 ns
-     - 2.09 to 2.98
-     - 0.79 to 1.11
-     - 2.65, 1.00
-     - 0.775, 0.272
+     - 2.69 to 3.16
+     - 1.05 to 1.19
+     - 2.93, 1.13
+     - 0.467, 0.137
    * - ``ring_clk``
      - south
      - 40 ns
-     - 0.86 to 0.95
-     - 0.36 to 0.40
-     - 0.94, 0.39
-     - 0.042, 0.016
+     - 0.90 to 0.93
+     - 0.37 to 0.38
+     - 0.96, 0.40
+     - 0.033, 0.010
 
-The latency range is the minimum and maximum clock tree path of the
-timing views for a rising clock with a sharp edge at the pin, without OCV,
-and the views give it against the clock's transition at the pin. The mean
-arrival is taken from the clock pin in a timing session of one corner on
+The latency range is the smallest and largest latency of a sink, as
+defined under Timing views, in the block's own session with the pin driven
+as in the constraints (0.071 ns of transition at ``clk`` and 0.078 ns at
+``ring_clk`` at the slow corner, 0.028 ns and 0.032 ns at the fast
+corner). The clock tree paths of the timing views give it within 2.1 ps. The mean arrival is taken in a timing session of one corner on
 the routed block with the corner's SPEF and the functional constraints,
 midway between the early and late arrival at each sink and averaged over
 the sinks, with the pin driven as in the constraints. The skew is the
-spread of the same arrivals, SRAMs included, as ``make skew`` measures it
-with the corner's SPEF. All come from the hand-off build at commit 1df127d.
+spread of the same arrivals, SRAMs included, as ``make skew`` measures it,
+here with the corner's hand-off SPEF. All come from the hand-off build at
+commit fd31d8c.
 
-Note that at the slow corner the skew of ``clk`` reads 0.775 ns with the
-maximum RC extraction, above the 0.6 ns target of the requirements. The
-project's own skew check (``make skew``) reads 0.406 ns on the same layout
-with the flow's nominal extraction.
-The earliest sink is the whitener's SRAM and the latest a template read
-register of lane 0.
+The skew of ``clk`` is within the 0.6 ns target of the requirements at
+both corners with the maximum and minimum RC extraction. At the slow
+corner the earliest sink is a start register of the capture buffer and the
+latest a position register of lane 2.
 
 The port budgets count from the mean arrival, so the top must treat the
-``clk`` pin as a clock sink with an insertion delay of 2.65 ns at the slow
-corner and 1.00 ns at the fast corner. The registers of the AFE, FFT,
+``clk`` pin as a clock sink with an insertion delay of 2.93 ns at the slow
+corner and 1.13 ns at the fast corner. The registers of the AFE, FFT,
 equalizer and re-modulator interfaces then see the clock at the same time
 as the block's registers. In the same way the ``ring_clk`` pin is balanced
-with 0.94 ns and 0.39 ns against the ring host's registers. The block's
-latency shrinks to 0.38 of its slow value at the fast corner. Where the
+with 0.96 ns and 0.40 ns against the ring host's registers. The block's
+latency shrinks to 0.39 of its slow value at the fast corner. Where the
 top's tree scales differently, the difference comes out of the hold margin
 of the ports, whose minimum budgets are zero, and it must be checked in the
 top's flat timing. The block was timed with 0.3 ns of setup uncertainty and
@@ -515,15 +632,18 @@ The following was not checked at the block level:
   functional mode only, and timing of capture, which has no constraints
   of the block. At the top the shift is timed on the netlist and the SPEF
   with ``noise_mitigation_shift.sdc``.
-* The clock-to-output arcs and the clock latency of the timing views. The
-  hand-off check fails on them in the hand-off build at commit 1df127d. The clock-to-output
-  arcs differ from the block's own timing by up to 257 ps at the slow
-  corner and 93 ps at the fast corner (``rmd_ready`` late, ``cln_valid``
-  early), and the latency range by up to 70 ps. The late arcs are
-  shorter and the early arcs longer than the block's, so the views are
-  optimistic for both setup and hold at the top. Until they pass, the
-  top must time the output ports flat, on the netlist and the corner's
-  SPEF. The setup and hold of the inputs agree within 9 ps.
+* The ports without arcs in the timing views (the scan ports, ``mains_zc``,
+  ``rst_n`` and ``ring_rst_n``), whose path bounds hold only in the
+  block's constraints, the falling edge of either clock, for which the
+  views give no latency, and the minimum period and pulse width of the
+  clocks, which the views leave out.
+* The top's drivers into the block's inputs. A view gives each input its
+  whole net as one capacitance, so the top's driver sees none of the
+  resistance of the block's wire, and each input's arcs were measured with
+  the five buffers named under Timing views as its driver. How the top's
+  own drivers combine with that load was not measured, and the top's flat
+  timing must confirm the inputs with long nets, such as ``ring_in``
+  (0.169 pF at the slow corner).
 * Power at the slow and fast corners. Only the typical corner was
   measured (see Power).
 * DRC and LVS of the merged chip. The block's own DRC and LVS are clean
