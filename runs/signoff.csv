@@ -2,16 +2,16 @@ name,figure,value
 noise_mitigation,bench_sample_latency,4
 noise_mitigation,bench_symbol_cycles,4096
 noise_mitigation,bench_tone_latency,6
-noise_mitigation,cell_area_um2,432589
+noise_mitigation,cell_area_um2,439555
 noise_mitigation,core_area_um2,2.81313e+06
 noise_mitigation,die_area_um2,2.8721e+06
 noise_mitigation,excepted_endpoints,5570
 noise_mitigation,exceptions,12
-noise_mitigation,hold_slack_ns,0.094768
+noise_mitigation,hold_slack_ns,0.081624
 noise_mitigation,max_delays_ns,10
 noise_mitigation,period_ns,10
-noise_mitigation,power_mw,21.2407
-noise_mitigation,setup_slack_ns,1.34199
-noise_mitigation,synth_cells,24496
-noise_mitigation,timed_endpoints,16573
-noise_mitigation,wire_length_um,1.38919e+06
+noise_mitigation,power_mw,20.2418
+noise_mitigation,setup_slack_ns,1.49166
+noise_mitigation,synth_cells,24492
+noise_mitigation,timed_endpoints,16575
+noise_mitigation,wire_length_um,1.4098e+06
