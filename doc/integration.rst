@@ -83,10 +83,11 @@ leave, 12 ps (see Timing views).
        cell (filler cells and antenna diodes included), for the chip's LVS.
    * - parasitics, slow
      - ``noise_mitigation_slow.spef``
-     - Every net of the block, extracted with the kit's maximum RC rules.
+     - Every net of the block, extracted with the kit's pattern rules, with
+       its capacitance times 1.12.
    * - parasitics, fast
      - ``noise_mitigation_fast.spef``
-     - The same with the kit's minimum RC rules.
+     - The same with its capacitance times 0.88.
    * - constraints
      - ``noise_mitigation_func.sdc``, ``noise_mitigation_shift.sdc``
      - The constraints of each mode as the block was timed, with every
@@ -97,13 +98,25 @@ leave, 12 ps (see Timing views).
      - ``doc/``, ``model/``
      - Copies of the project's documents and reference model.
 
-The kit gives extraction rules at minimum, nominal and maximum RC. The
-block is extracted once for each corner, at maximum RC for the slow corner
-and at minimum RC for the fast corner, as the sign-off run times it. The
-layout flow's own extraction uses the nominal rules and is not handed off.
-Note that the kit's minimum and maximum rules give 2.2 and 2.7 times the
-total net capacitance of the nominal ones on this block, so figures
-measured on the flow's extraction are lower than those of the views.
+The block was extracted once, with the kit's pattern rules
+(``IHP_rcx_patterns.rules``), which have a nominal corner only. The
+sign-off run times the slow corner with that capacitance times 1.12 and
+the fast corner with it times 0.88, and the two SPEF files carry exactly
+that, so the views and the chip's flat timing see the RC corners at which
+the block was signed off. The resistance is the same in both.
+
+The kit also has magic-derived rules at minimum, nominal and maximum RC
+(``libs.tech/librelane/openrcx``). They give about 2.4 times the
+capacitance of the pattern rules, net for net (median over the nets of
+over 10 fF, from 1.7 to 3.2 times between the 10th and 90th percentile),
+even at their nominal corner, so they are not corners of the pattern
+rules. With the maximum RC rules at the slow corner the block misses setup
+by 1.252 ns (lane 1's product registers) and its ``clk`` skew reads
+0.467 ns. With the minimum RC rules at the fast corner hold is met with
++0.035 ns (``make rc-rules``, on the layout of the final run). Which set
+matches the silicon was not established here. The chip team must settle
+it with the foundry's data before tape-out, and if the magic-derived rules
+hold, the block must be closed again against them.
 
 The constraint files name the port drivers by cell alone, so they read at
 either corner. Each port budget uses ``-reference_pin`` on a register's

@@ -565,9 +565,10 @@ Both clock trees are rooted at their pins (``clk`` on the west edge,
 fanout limit, with buffers at most 100 um apart, and the tree builder is
 bounded to 0.25 ns of skew. With a bound of 0.5 ns it spent skew on timing,
 and the tree that met 0.6 ns with the kit's nominal pattern rules (0.366 ns
-at the slow corner) read 0.635 ns with its maximum RC rules. At 0.25 ns the
-same layout reads 0.148 ns and 0.467 ns, and setup slack at the slow corner
-changed from +1.756 ns to +1.492 ns. The SRAM clock pins are sinks of the ``clk`` tree like the
+at the slow corner) read 0.635 ns with the kit's magic-derived maximum RC
+rules (``make rc-rules``). At 0.25 ns the same layout reads 0.148 ns and
+0.467 ns, and setup slack at the slow corner changed from +1.756 ns to
++1.492 ns. The SRAM clock pins are sinks of the ``clk`` tree like the
 registers. The constraints are read again after the tree, so port budgets
 count from the mean clock arrival before timing repair. Clock gates sit at
 the head of each lane, the update engine, the whitener and the configuration
@@ -588,10 +589,9 @@ carries. The project's skew report (``make skew``) measures it this way at
 the slow and the fast corner and fails above 0.6 ns in the main domain. It
 also lists every register or SRAM clock pin that no clock reaches, or that
 has no arrival, and fails when there is one. It reads the skew twice a
-corner, with the flow's extraction (the pattern rules that the sign-off run
-scales for its corners) and with the hand-off views' extraction (the kit's
-maximum RC rules at the slow corner, minimum RC at the fast), and the
-target holds for both.
+corner, with the flow's extraction and with the hand-off views' SPEF (the
+same with its capacitance times 1.12 at the slow corner and 0.88 at the
+fast, as the sign-off run takes it), and the target holds for both.
 On the layout of commit d76c47a it reads 0.406 ns at the slow corner
 (arrivals from 1.697 ns to 2.103 ns). With the 5% derate applied late to
 the latest arrival and early to the earliest, the same arrivals would lie

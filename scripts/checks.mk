@@ -1,15 +1,15 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew utilization stall-bcast gating-report power-corners handoff layout-picture
+.PHONY: skew utilization stall-bcast gating-report power-corners rc-rules handoff layout-picture
 
 # logs of the checks below; scripts/own_checks.sh keeps its own
 CHECK_LOGS ?= $(REPORTS)
 
 # clock skew of the routed block with its extracted parasitics, one session
 # a corner; a skew of clk over the limit at any corner fails the target. It
-# is read with the flow's extraction (the pattern rules that the sign-off
-# run also uses) and again with the hand-off views' extraction, the kit's
-# maximum RC rules at the slow corner and its minimum RC rules at the fast.
+# is read with the flow's extraction and again with the hand-off views'
+# SPEF, whose capacitance is scaled as the sign-off run scales it for the
+# slow and the fast corner.
 SKEW_CORNERS := slow fast
 SKEW_LIMIT_NS ?= 0.6
 SKEW_DESIGN ?= $(RESULTS)/6_final.odb
@@ -84,6 +84,32 @@ power-corners:
 	done; \
 	exit $$status
 
+# the block with the kit's magic-derived extraction rules, maximum RC at the
+# slow corner and minimum RC at the fast, which give about 2.4 times the
+# capacitance of the pattern rules that the flow and the sign-off run use;
+# a report of worst slack and skew, not a target
+RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RC_RULES_slow := $(RC_RULES_DIR)/ihp-sg13g2.max.magic.rules
+RC_RULES_fast := $(RC_RULES_DIR)/ihp-sg13g2.min.magic.rules
+RC_RULES_OUT := $(PROJECT_DIR)/build/rc_rules
+
+rc-rules:
+	test -f $(RESULTS)/6_final.odb
+	mkdir -p $(RC_RULES_OUT)
+	cd $(PROJECT_DIR) && status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  rules=$$( [ $$corner = slow ] && echo $(RC_RULES_slow) || echo $(RC_RULES_fast) ); \
+	  env $(STAGE_ENV) CORNER=$$corner RCX_RULES=$$rules SPEF=$(RC_RULES_OUT)/$$corner.spef \
+	    $(PNR) -exit scripts/extract_corner.tcl > $(RC_RULES_OUT)/extract_$$corner.log 2>&1 || status=1; \
+	  env $(STAGE_ENV) CORNER=$$corner SPEF=$(RC_RULES_OUT)/$$corner.spef \
+	    $(PNR) -exit scripts/report_rc_slack.tcl > $(RC_RULES_OUT)/slack_$$corner.log 2>&1 || status=1; \
+	  grep -E '^worst (setup|hold) ' $(RC_RULES_OUT)/slack_$$corner.log || status=1; \
+	  env $(SKEW_ENV) SKEW_SPEF=$(RC_RULES_OUT)/$$corner.spef CORNER=$$corner $(PNR) -exit scripts/report_skew.tcl \
+	    > $(RC_RULES_OUT)/skew_$$corner.log 2>&1; \
+	  grep -E '^clk skew ' $(RC_RULES_OUT)/skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # views for chip integration, from the final layout
 HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
 HANDOFF_LOGS := $(REPORTS)/handoff
@@ -91,14 +117,12 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 
-# The layout flow extracts once, with the kit's nominal pattern rules, and
-# the sign-off run scales their capacitance by 1.12 and 0.88 for its slow
-# and fast corners. The views are extracted again a corner at a time with
-# the kit's maximum RC rules at the slow corner and its minimum RC rules at
-# the fast corner, which give longer wire delays than the pattern rules.
-RCX_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RCX_RULES_slow := $(RCX_DIR)/ihp-sg13g2.max.magic.rules
-RCX_RULES_fast := $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+# The layout flow extracts once, with the kit's pattern rules, and the
+# sign-off run takes their capacitance times 1.12 at the slow corner and
+# 0.88 at the fast. The views carry the same: the flow's SPEF with its
+# capacitance scaled for each corner.
+HANDOFF_CAP_FACTOR_slow := 1.12
+HANDOFF_CAP_FACTOR_fast := 0.88
 
 # the kit's Liberty, for the check that the constraints read alone
 KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -146,8 +170,10 @@ handoff-views:
 	$(call handoff_session,abstract,,scripts/write_abstract.tcl)
 	cd $(PROJECT_DIR) && python3 scripts/shape_abstract.py $(HANDOFF_DIR)/noise_mitigation.lef
 
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,extract_$(corner),CORNER=$(corner) \
-	  RCX_RULES=$(RCX_RULES_$(corner)) SPEF=$(HANDOFF_DIR)/noise_mitigation_$(corner).spef,scripts/extract_corner.tcl))
+	cd $(PROJECT_DIR) && for corner in $(HANDOFF_CORNERS); do \
+	  factor=$$( [ $$corner = slow ] && echo $(HANDOFF_CAP_FACTOR_slow) || echo $(HANDOFF_CAP_FACTOR_fast) ); \
+	  python3 scripts/scale_spef.py $(RESULTS)/6_final.spef $(HANDOFF_DIR)/noise_mitigation_$$corner.spef $$factor || exit 1; \
+	done
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,constraints_$(mode),MODE=$(mode) \
 	  SDC=$(HANDOFF_DIR)/noise_mitigation_$(mode).sdc,scripts/write_constraints.tcl))
 	# the port drivers name no library, so that the constraints read at either corner

@@ -73,7 +73,7 @@ skew() {
   unjudged=$(cat "$out"/skew/6_skew_*.log 2>/dev/null | sed -n -E 's/^[a-z_]+ no clock arrival [a-z]+ //p' | sort -u | wc -l)
   slow_rc=$(pick '^clk skew slow ([0-9.]+) ns$' "$out/skew/6_skew_slow_rc.log")
   fast_rc=$(pick '^clk skew fast ([0-9.]+) ns$' "$out/skew/6_skew_fast_rc.log")
-  [ -n "$slow" ] && [ -n "$fast" ] && figure="clk $slow ns slow, $fast ns fast; $slow_rc and $fast_rc ns with maximum and minimum RC${limit:+, over the limit of $limit ns}"
+  [ -n "$slow" ] && [ -n "$fast" ] && figure="clk $slow ns slow, $fast ns fast; $slow_rc and $fast_rc ns with the corners' capacitance${limit:+, over the limit of $limit ns}"
   [ "$unjudged" -gt 0 ] && figure="${figure:+$figure, }$unjudged clock pins with no clock arrival"
   [ "$status" -eq 0 ] && [ -n "$slow" ] && [ -n "$fast" ] && [ -n "$slow_rc" ] && [ -n "$fast_rc" ] && [ "$unjudged" -eq 0 ] \
     && grep -q '^clk unjudged slow 0$' "$out/skew/6_skew_slow.log" \

@@ -64,11 +64,17 @@ def axes(figures):
 def input_slews(name, entry, clock_slews, drivers, edge):
     """The drivers in order of the slew that they give at the port, and those slews."""
     slews = {driver: entry[clock_slews[0], driver]["slew", edge] for driver in drivers}
-    ordered = sorted(drivers, key=slews.get)
-    values = [slews[driver] for driver in ordered]
-    if any(high <= low for low, high in zip(values, values[1:])):
-        raise SystemExit(f"input {name}: two drivers give the same {edge} slew {values}")
-    return ordered, values
+    ordered = []
+
+    # the strongest drivers can give a short net the same slew, and a
+    # table's index must rise, so only the first of them is kept
+    for driver in sorted(drivers, key=slews.get):
+        if ordered and slews[driver] <= slews[ordered[-1]]:
+            continue
+        ordered.append(driver)
+    if len(ordered) < 2:
+        raise SystemExit(f"input {name}: fewer than two distinct {edge} slews from {drivers}")
+    return ordered, [slews[driver] for driver in ordered]
 
 
 class Templates:
