@@ -11,13 +11,11 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views described here were written by ``make handoff`` from the final
-layout that ``make final`` rebuilt with the RTL frozen. The timing views and
-the clock figures come from the hand-off build at commit fd31d8c, and the
-other figures of the views from the hand-off build at commit 1df127d.
-The last recorded sign-off run (``signoff9``, Runs) passed every check
-except the mutant score over all modules, which is open, so the block is
-not signed off. Each figure below names the run or view it comes from.
+The views described here are those of release 1.0. ``make signoff``
+wrote them from a clean checkout of commit 836aca2 in the whole sign-off
+run ``signoff10`` (Runs), which ended SIGNOFF PASS, and every figure below
+comes from that run, its own checks or its views unless another run is
+named.
 
 Hand-off views
 --------------
@@ -74,7 +72,7 @@ leave, 12 ps (see Timing views).
        measured with the fast SPEF.
    * - netlist
      - ``noise_mitigation.v``
-     - Final gate-level netlist of 29,397 instances including the seven
+     - Final gate-level netlist of 29,900 instances including the seven
        SRAMs, for gate-level simulation and flat timing. It has no supply
        ports, and it leaves out the filler and antenna diode cells.
    * - netlist with supplies
@@ -113,8 +111,16 @@ even at their nominal corner, so they are not corners of the pattern
 rules. With the maximum RC rules at the slow corner the block misses setup
 by 1.252 ns (lane 1's product registers) and its ``clk`` skew reads
 0.467 ns. With the minimum RC rules at the fast corner hold is met with
-+0.035 ns (``make rc-rules``, on the layout of the final run). Which set
-matches the silicon was not established here. The chip team must settle
++0.035 ns (``make rc-rules``, on the layout of the final run). A hand
+estimate from the kit's typical layer stack (its ITF file: Metal2 to
+Metal5 0.49 um thick, 1.03 um of oxide between them, relative permittivity
+4.1) gives a minimum-width wire about 0.17 fF/um to its two neighbours at
+minimum spacing, and under 0.3 fF/um when it is also covered above and
+below. The routed wires of the block average 0.137 fF/um with the pattern
+rules (193 pF over 1,410 mm at the typical corner, run ``signoff10``) and
+about 0.35 fF/um with the magic-derived nominal rules, at a routing usage
+of 15%. That favours the pattern rules but does not settle which set
+matches the silicon. The chip team must settle
 it with the foundry's data before tape-out, and if the magic-derived rules
 hold, the block must be closed again against them.
 
@@ -161,10 +167,10 @@ nine clock transitions from 0.01 to 0.7 ns at the clock pin:
      - clock transition, and loads of 0.001 to 0.3 pF
 
 Each input's constraint is measured with a driving cell because a ramp of
-the same transition gave ``ring_in``, whose net has 0.169 pF at the slow
-corner, a setup 27 ps over the block's own. Each input pin's
-capacitance is that of its whole net, wire included (3.6 fF to 199 fF at
-the slow corner). The largest transition and load measured are given as
+the same transition gave ``ring_in``, whose net has a long wire, a
+setup 27 ps over the block's own (hand-off build at commit 06c281d). Each
+input pin's capacitance is that of its whole net, wire included (2.8 fF to
+105 fF at the slow corner, 95 fF on ``ring_in``). The largest transition and load measured are given as
 ``max_transition`` and ``max_capacitance``. The early clock-to-output
 arc is the timing group that has an ``sdf_cond``. Because neither arc has
 a ``when``, a timer takes the late arc for setup and the early one for
@@ -187,15 +193,18 @@ The scan ports, ``mains_zc``, ``rst_n`` and ``ring_rst_n`` have no arcs
 capacitance.
 
 ``make handoff`` reads each view alone in the open timer and fails on any
-warning. Read into a top of the open timer with propagated clocks, the
-slow view gave ``cln_valid`` 5.392 ns late and 4.570 ns early, against
-5.391 ns and 4.568 ns in the block's own session, and ``afe_valid`` a
-setup of 0.225 ns and a hold of 2.172 ns, against 0.227 ns and 2.178 ns.
+warning. In the hand-off build at commit fd31d8c, whose SPEF came from
+the kit's magic-derived rules, the slow view read into a top of the open
+timer with propagated clocks gave ``cln_valid`` 5.392 ns late and
+4.570 ns early, against 5.391 ns and 4.568 ns in the block's own session,
+and ``afe_valid`` a setup of 0.225 ns and a hold of 2.172 ns, against
+0.227 ns and 2.178 ns. That top was not built again for this release.
 
 The hand-off check compares each view with the block's own session at
-that session's transitions and loads. The largest differences, against
-those of the place and route tool's model of the same layout (hand-off
-build at commit 06c281d), were:
+that session's transitions and loads. The largest differences of the
+release views (run ``signoff10``), against those of the place and route
+tool's model in the hand-off build at commit 06c281d (with the SPEF of
+the kit's magic-derived rules), were:
 
 .. list-table::
    :header-rows: 1
@@ -208,34 +217,34 @@ build at commit 06c281d), were:
      - fast, these views (ps)
    * - clock latency, min
      - 52.3
-     - 2.1
+     - 1.9
      - 21.3
-     - 1.1
+     - 1.2
    * - clock latency, max
      - 67.2
-     - 2.0
+     - 1.9
      - 32.4
-     - 1.0
+     - 1.1
    * - setup
      - 24.0
-     - 11.8
+     - 2.7
      - 10.2
-     - 8.2
+     - 1.4
    * - hold
      - 12.5
-     - 11.4
+     - 12.8
      - 7.5
-     - 5.6
+     - 5.9
    * - clock to output, late
      - 249.1
-     - 1.3
+     - 1.1
      - 94.0
-     - 0.8
+     - 0.9
    * - clock to output, early
      - 242.6
-     - 2.9
+     - 2.7
      - 90.2
-     - 1.3
+     - 1.4
 
 The open timer's own model of the same block, written one corner a
 session from the DEF, the LEFs and the corner's SPEF, had no early
@@ -372,9 +381,8 @@ orientation, moves the feed points, and the block's IR drop must then be
 computed again with the chip's grid. The generator takes the period as an
 option, while the 25 um offset of ``VDD`` is fixed in it.
 
-The static IR drop at these feed points was 0.024% on ``VDD`` and 0.029%
-on ``VSS`` at the workload's power, in the last recorded sign-off run
-(``signoff9``, Runs). The
+The static IR drop at these feed points was 0.042% on ``VDD`` and 0.031%
+on ``VSS`` at the workload's power, in run ``signoff10``. The
 requirements give the block 2% per rail. The chip's drop from its supply to
 the feed points adds to the block's and is the top's to keep within the
 chip's limit.
@@ -402,42 +410,40 @@ In the shift mode both run at 40 ns.
    * - ``clk``
      - west
      - 10 ns
-     - 2.69 to 3.16
-     - 1.05 to 1.19
-     - 2.93, 1.13
-     - 0.467, 0.137
+     - 2.26 to 2.41
+     - 0.92 to 0.98
+     - 2.36, 0.98
+     - 0.143, 0.058
    * - ``ring_clk``
      - south
      - 40 ns
-     - 0.90 to 0.93
-     - 0.37 to 0.38
-     - 0.96, 0.40
-     - 0.033, 0.010
+     - 0.80 to 0.81
+     - 0.34 to 0.35
+     - 0.87, 0.39
+     - 0.013, 0.005
 
 The latency range is the smallest and largest latency of a sink, as
 defined under Timing views, in the block's own session with the pin driven
-as in the constraints (0.071 ns of transition at ``clk`` and 0.078 ns at
-``ring_clk`` at the slow corner, 0.028 ns and 0.032 ns at the fast
-corner). The clock tree paths of the timing views give it within 2.1 ps. The mean arrival is taken in a timing session of one corner on
-the routed block with the corner's SPEF and the functional constraints,
-midway between the early and late arrival at each sink and averaged over
-the sinks, with the pin driven as in the constraints. The skew is the
-spread of the same arrivals, SRAMs included, as ``make skew`` measures it,
-here with the corner's hand-off SPEF. All come from the hand-off build at
-commit fd31d8c.
+as in the constraints (0.059 ns of transition at ``clk`` and 0.069 ns at
+``ring_clk`` at the slow corner, 0.024 ns and 0.029 ns at the fast
+corner). The clock tree paths of the timing views give it within 1.9 ps.
+The mean arrival is the sign-off command's figure, the mean arrival at
+the registers from the clock pin with the pin's driver, to which the port
+budgets are referred. The skew is the spread of the mean early and late
+arrival over every register and SRAM clock pin, as ``make skew`` measures
+it with the corner's hand-off SPEF. All come from run ``signoff10``.
 
 The skew of ``clk`` is within the 0.6 ns target of the requirements at
-both corners with the maximum and minimum RC extraction. At the slow
-corner the earliest sink is a start register of the capture buffer and the
-latest a position register of lane 2.
+both corners. With the kit's magic-derived maximum RC rules it reads
+0.467 ns at the slow corner (``make rc-rules``), also within the target.
 
 The port budgets count from the mean arrival, so the top must treat the
-``clk`` pin as a clock sink with an insertion delay of 2.93 ns at the slow
-corner and 1.13 ns at the fast corner. The registers of the AFE, FFT,
+``clk`` pin as a clock sink with an insertion delay of 2.36 ns at the slow
+corner and 0.98 ns at the fast corner. The registers of the AFE, FFT,
 equalizer and re-modulator interfaces then see the clock at the same time
 as the block's registers. In the same way the ``ring_clk`` pin is balanced
-with 0.96 ns and 0.40 ns against the ring host's registers. The block's
-latency shrinks to 0.39 of its slow value at the fast corner. Where the
+with 0.87 ns and 0.39 ns against the ring host's registers. The block's
+latency shrinks to 0.42 of its slow value at the fast corner. Where the
 top's tree scales differently, the difference comes out of the hold margin
 of the ports, whose minimum budgets are zero, and it must be checked in the
 top's flat timing. The block was timed with 0.3 ns of setup uncertainty and
@@ -523,9 +529,9 @@ shift         1, 1               both clocks at 40 ns, all ports 16 ns
 ============  =================  =======================================
 
 ``scan_en`` and ``scan_mode`` are static in both modes and must be held
-low in functional operation. The shift mode met setup with +3.805 ns and
-hold with +0.095 ns in the last recorded sign-off run (``signoff9``,
-Runs). Capture, with ``scan_mode`` high and ``scan_en`` low, is not a
+low in functional operation. The shift mode met setup with +3.127 ns (a
+recovery check of ``rst_n``) at the slow corner and hold with +0.082 ns
+at the fast corner in run ``signoff10``. Capture, with ``scan_mode`` high and ``scan_en`` low, is not a
 mode of the block's constraints and was not timed. The chip's test clocking and the order of the chains at the top are
 left to the top.
 
@@ -614,19 +620,30 @@ period less the budget and the 0.3 ns setup uncertainty.
 Inputs are timed as driven by an ``sg13g2_buf_4`` and outputs as loaded
 with 10 fF, with 5% OCV on cells and nets. A weaker driver or a heavier
 load is timed at the top through the Liberty views, which also give each
-pin's capacitance and limits. In the last recorded sign-off run (``signoff9``, Runs) the block met
-setup with +1.342 ns at the slow corner and hold with +0.095 ns at the fast
+pin's capacitance and limits. In run ``signoff10`` the block met setup
+with +1.492 ns at the slow corner and hold with +0.082 ns at the fast
 corner in the functional mode.
 
 Power
 -----
 
-The block drew 21.2 mW in the functional mode on the testbench's sustained
-workload at the 10 ns period, at the typical corner that the sign-off command takes by default (power
-check of the last recorded sign-off run, ``signoff9``, Runs). No power was
-measured at the slow or fast corner. By kind, 16.6 mW is internal power of the cells,
-4.6 mW switching power of the nets and 7 uW leakage. The clock network
-takes 3.4 mW of the total. The workload drops ``afe_valid`` on a
+The block drew 20.24 mW in the functional mode on the testbench's
+sustained workload at the 10 ns period, at the typical corner that the
+sign-off command takes by default (run ``signoff10``). By kind, 15.6 mW is
+internal power of the cells, 4.6 mW switching power of the nets and 8 uW
+leakage, and the clock network takes 3.4 mW. The same power check at the
+other corners (``make power-corners`` on the same layout) gave:
+
+=======================  ========
+corner                   power
+=======================  ========
+slow, 1.08 V, 125 C      16.39 mW
+typical, 1.20 V, 25 C    20.24 mW
+fast, 1.32 V, -40 C      25.32 mW
+=======================  ========
+
+1,975 of the 2,592 registers of ``clk`` (76.2%) sit behind a clock gate
+(``make gating-report``). The workload drops ``afe_valid`` on a
 random 10% of cycles and shortens the mains period, so windows and updates
 come more often than at the real mains period.
 
@@ -656,11 +673,9 @@ The following was not checked at the block level:
   the five buffers named under Timing views as its driver. How the top's
   own drivers combine with that load was not measured, and the top's flat
   timing must confirm the inputs with long nets, such as ``ring_in``
-  (0.169 pF at the slow corner).
-* Power at the slow and fast corners. Only the typical corner was
-  measured (see Power).
+  (95 fF at the slow corner).
 * DRC and LVS of the merged chip. The block's own DRC and LVS are clean
-  (``signoff9``), but the spacing to the FFT block and to
+  (run ``signoff10``), but the spacing to the FFT block and to
   the top's wires at the block's edges and in the notch is seen only on the
   merged GDS. The top's LVS compares against the netlist with supplies,
   which holds every physical cell of the block.
@@ -668,3 +683,8 @@ The following was not checked at the block level:
   the block's straps and in the feed vias, which the block's check does not
   judge.
 * Power on any workload other than the testbench's.
+* RC corners beyond the sign-off run's. Both SPEF files come from one
+  extraction with the pattern rules, with the capacitance scaled and the
+  resistance kept, so a resistance corner is not represented. The kit's
+  magic-derived rules give far more capacitance and a setup miss (see
+  Hand-off views), and which rules hold must be settled by the chip team.

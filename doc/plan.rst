@@ -592,10 +592,12 @@ has no arrival, and fails when there is one. It reads the skew twice a
 corner, with the flow's extraction and with the hand-off views' SPEF (the
 same with its capacitance times 1.12 at the slow corner and 0.88 at the
 fast, as the sign-off run takes it), and the target holds for both.
-On the layout of commit d76c47a it reads 0.406 ns at the slow corner
-(arrivals from 1.697 ns to 2.103 ns). With the 5% derate applied late to
-the latest arrival and early to the earliest, the same arrivals would lie
-0.60 ns apart.
+On the layout of release 1.0 (run ``signoff10``, commit 836aca2) it reads
+0.148 ns at the slow corner (arrivals from 2.225 ns to 2.373 ns) and
+0.143 ns with the hand-off SPEF. On the layout of commit d76c47a, before
+the 0.25 ns bound, it read 0.406 ns, and with the 5% derate applied late
+to the latest arrival and early to the earliest those arrivals would have
+lain 0.60 ns apart.
 
 Verification
 ------------

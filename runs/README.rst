@@ -87,6 +87,45 @@ without fill. The commit is the one the run was made from.
      - 0
      - 432,589
      - clock_phase.rst
+   * - mutant check at patience 8 (``mut_p8``)
+     - 676d218
+     - mutants only
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - not routed
+     - not run
+     - not placed
+     - mutant_patience.rst
+   * - release run (``signoff10``, with ``release1`` under the release bars)
+     - 836aca2
+     - clean checkout to GDS and hand-off views by ``make signoff``, whole
+       sign-off run with record, own checks
+     - 0.000 (worst +1.492)
+     - 0.000
+     - +0.082
+     - +2.764
+     - +6.450
+     - 0
+     - 0
+     - 439,555
+     - release.rst
+
+Between those two, shorter runs decided three changes, and their figures
+are given where the change is described. ``signoff run --only`` on the
+first layout with the configuration clock gate (commit 1541c4a) failed
+setup in the shift mode by 0.34 ns, which led to the second repair pass
+(plan, Clock tree). Extractions with the kit's magic-derived rules read
+``clk`` skew at 0.635 ns on the layout of commit 8be0cd7, which led to the
+0.25 ns skew bound, and setup at -1.252 ns on the layout of commit 06c281d,
+which led to the hand-off SPEF with the sign-off corners (integration
+notes, Hand-off views). A whole sign-off run in the project's tree at
+commit b5012aa with the pending row removed, on the layout of commit
+8be0cd7, passed DRC with the kit's extra rules in 3,764 s and failed
+only its record and the two skew faults, whose hand-off SPEF that tree did
+not have.
 
 The project's own checks on the layout of the last run, and the faults
 that each was seen to fail on, are recorded in own_checks.rst. The figures

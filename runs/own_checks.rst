@@ -43,10 +43,13 @@ Checks
      - the utilization line of the floorplan check passes; other failing
        items of that check are noted on the line
    * - ``skew``
-     - ``make skew`` (``scripts/report_skew.tcl``), slow and fast corner
-     - ``6_final.odb`` and ``6_final.spef`` (``SKEW_DESIGN``,
-       ``SKEW_SPEF``)
-     - the ``clk`` skew is at most ``SKEW_LIMIT_NS`` at both corners
+     - ``make skew`` (``scripts/report_skew.tcl``), slow and fast corner,
+       each with the flow's SPEF and with the hand-off SPEF of that corner
+     - ``6_final.odb`` or a DEF and ``6_final.spef`` (``SKEW_DESIGN``,
+       ``SKEW_SPEF``), ``build/handoff/noise_mitigation_slow.spef`` and
+       ``_fast.spef`` (``SKEW_RC_SPEF_slow``, ``SKEW_RC_SPEF_fast``)
+     - the ``clk`` skew is at most ``SKEW_LIMIT_NS`` in all four readings,
+       and every register and SRAM clock pin has an arrival of its clock
    * - ``bench_figures``
      - ``scripts/check_bench_figures.py``
      - ``build/signoff/noise_mitigation/report.json`` or a testbench log
@@ -70,13 +73,13 @@ sign-off.
 Result
 ------
 
-The checks were last run by ``make signoff`` from commit 2fd7f8f, with the
-scripts of commit df4f6a0, on the final layout that the same target
-rebuilt (run ``signoff6``, Runs, Sign-off run with the extended main reset
-test). The bench figures were read from that run's report under
-``build/signoff/noise_mitigation``, their default input. Every figure
-equals that of the earlier run on the layout of commit d76c47a, except the
-``reset_x`` line of the extended check.
+The checks were last run by ``make signoff`` from a clean checkout of
+commit 836aca2, on the final layout that the same target rebuilt (run
+``signoff10``, Runs, Release run). The bench figures were read from that
+run's report under ``build/signoff/noise_mitigation``, their default
+input. The layout differs from that of the earlier runs by the
+configuration clock gate, the second repair pass and the 0.25 ns skew
+bound.
 
 ==============  ======  ===================================================
 check           result  figure
@@ -86,14 +89,16 @@ reset_x         PASS    6 control outputs known through reset and 6,082
                         cycles after, ``rmd_req`` from cycle 3,673 to
                         4,696, 5,045 tones out
 utilization     PASS    51.8% over the L, target 52% within 3
-skew            PASS    ``clk`` 0.406 ns slow, 0.170 ns fast
+skew            PASS    ``clk`` 0.148 ns slow, 0.052 ns fast, and 0.143 ns
+                        and 0.058 ns with the hand-off SPEF
 bench_figures   PASS    symbol cycles 4,096, sample latency 4, tone
                         latency 6
-stall_bcast     PASS    ``stall_en`` +3.235 ns, ``bcast`` +6.757 ns
+stall_bcast     PASS    ``stall_en`` +2.764 ns, ``bcast`` +6.450 ns
 ==============  ======  ===================================================
 
-The worst stall enable path runs from ``u_sample_input.stall_en_lane[0]``
-to ``u_capture.state[1][0]``, and the worst broadcast path from
+The check prints the two slacks only. On the layout of commit d76c47a the
+worst stall enable path ran from ``u_sample_input.stall_en_lane[0]`` to
+``u_capture.state[1][0]``, and the worst broadcast path from
 ``u_engine.bcast_tpl_write`` to ``A_WEN`` of the lane 1 template SRAM.
 
 Stall enable and broadcast slack
@@ -224,6 +229,11 @@ The damaging scripts are in ``tests/faults/``.
    * - ``clock_leaf_late``
      - wire resistance of one clock leaf net times 10,000 in the SPEF
      - ``FAIL skew clk 1.508 ns slow, 1.249 ns fast, over the limit of 0.600 ns``
+   * - ``clock_pin_detached``
+     - the clock pin of one snapshot register of ``config_regs`` taken off
+       its leaf net in the final DEF (``tests/faults/detach_clock_pin.py``)
+     - ``FAIL skew clk 0.366 ns slow, 0.144 ns fast, 1 clock pins with no
+       clock arrival``
    * - ``stall_wires_slow``
      - wire resistance of the ``stall_en*`` nets times 10,000 in the SPEF
      - ``FAIL stall_bcast stall_en -194.439 ns, bcast 6.757 ns``
@@ -239,7 +249,12 @@ The run of commit 4286ec8 in ``build/signoff/checks_faults`` gave::
   PASS  faults       7 of 7 items passed, 11 s
 
 The whole sign-off run ``signoff6`` repeated them with the extended reset
-X check, and its faults check passed 7 of 7 items again.
+X check, and its faults check passed 7 of 7 items again. The line of
+``clock_pin_detached`` is from the layout before the 0.25 ns skew bound,
+by hand. The hand-off check has six faults of its own (see Hand-off
+check), and the whole run ``signoff10`` passed all fourteen::
+
+  PASS  faults       14 of 14 items passed, 31 s
 
 The request fault was planted again for the extended reset X check, by
 its build command on a copy of the final netlist and
@@ -253,6 +268,40 @@ layout faults damage the SPEF or a DEF in place of the database, and the
 utilization and missing-group faults give the checks the DEF through
 their variables. On the clean DEFs these checks give the same figures as
 on the databases.
+
+Hand-off check
+--------------
+
+``make handoff`` ends with ``scripts/check_handoff.py``, which holds the
+views to the routed block (see "Noise mitigation block: integration",
+Hand-off views). Each part was seen to fail on a damaged view, and the
+faults stand in the sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - damage
+     - failing line contains
+   * - ``handoff_boundary_rectangle``
+     - the flow's GDS, with the rectangle as its boundary, in place of the
+       hand-off GDS
+     - ``not the L``
+   * - ``handoff_shape_in_notch``
+     - a Metal1 shape drawn in the notch of the GDS
+     - ``GDS shape on 10/0 in the notch``
+   * - ``handoff_pin_layer``
+     - pin ``clk`` moved to Metal4 in the LEF
+     - ``pin clk on Metal4, planned Metal3``
+   * - ``handoff_constraints_helper``
+     - a call of the sign-off command's SDC helper put into the func SDC
+     - ``read_sdc says``
+   * - ``handoff_port_unconstrained``
+     - the input delay of ``afe_valid`` removed from the shift SDC
+     - ``unconstrained port afe_valid``
+   * - ``handoff_liberty_arc``
+     - 0.1 ns added to the late ``cln_valid`` table of the slow view
+     - ``clock to output max, worst cln_valid``
 
 Not run and not checked
 -----------------------

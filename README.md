@@ -4,49 +4,78 @@ The receive impulse-noise canceller and per-tone noise whitener of an
 AV2-band powerline modem, hardened flat in IHP SG13G2 at 100 MHz: four
 mains-synchronous template lanes with a shared decision-directed update
 engine, ping-pong capture buffers, and a whitener that scales each FFT tone
-by the inverse root of its averaged noise power. About 29,400 placed cells
+by the inverse root of its averaged noise power. About 29,900 placed cells
 and seven SRAMs inside an L-shaped outline of 2,076 x 1,383 um.
 
 ![layout](doc/layout.png)
 
+## Release 1.0
+
+Release 1.0 is described in doc/release.rst. Its figures come from the
+whole sign-off run `signoff10` of `make signoff`, made from a clean checkout
+of commit 836aca2 with an empty home folder and recorded with
+`--record` (runs/release.rst). It ended **SIGNOFF PASS**, as did the release run `release1`
+(`signoff run --release`) on the same database, so the block is signed off
+at that commit. No item is pending (the project has no signoff/pending),
+and every own check and the hand-off check passed.
+
 ## Targets and results
 
-Figures from the full sign-off runs of `make signoff` at commits 2fd7f8f
-and c16d826 (runs/main_reset_rerun.rst, runs/clock_phase.rst), which gave the
-same figures, with the RTL frozen and a layout identical in
-every figure to that of the second full pass (runs/second_pass.rst), and
-from the project's own checks on the same layout (runs/own_checks.rst).
+Figures of run `signoff10` and of the project's own checks in that run.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| main clock, slow corner, OCV | 10 ns | setup slack +1.342 ns | met |
-| hold, every corner | >= 0 | +0.095 ns (fast) | met |
-| shift mode at 25 MHz | 40 ns | setup +3.805 ns, hold +0.095 ns | met |
-| main-domain skew | 0.6 ns | 0.406 ns slow, 0.170 ns fast (own check) | met |
+| main clock, slow corner, OCV | 10 ns | setup slack +1.492 ns | met |
+| hold, every corner | >= 0 | +0.082 ns (fast) | met |
+| shift mode at 25 MHz | 40 ns | setup +3.127 ns, hold +0.082 ns | met |
+| stall enable and broadcast setup, slow | >= 0 | +2.764 ns, +6.450 ns (own check) | met |
+| main-domain skew | 0.6 ns | 0.148 ns slow, 0.052 ns fast; 0.143, 0.058 ns with the hand-off SPEF (own check) | met |
 | sample latency | <= 4 | 4 | met |
 | tone latency | <= 6 | 6 | met |
 | symbol of 4,096 tones | 4,096 cycles | 4,096 | met |
-| static IR drop per rail, at the chip's feed points | 2% | VDD 0.024%, VSS 0.029% | met |
+| static IR drop per rail, at the chip's feed points | 2% | VDD 0.042%, VSS 0.031% | met |
+| die area (frozen outline) | 2,872,100 to 2,872,105 um2 | 2,872,104 um2 | met |
 | utilization at placement | 52% of the L | 51.8% (own check) | met |
 | DRC (with the kit's extra rules), LVS, antenna, routing | clean | clean | met |
-| line and branch coverage | 90% | 99.4% lines, 98.3% branches | met |
-| mutants caught (all modules) | 85% | 25 of 30 (83.3%) | open |
-| mutants caught (control logic) | pass | 18 of 20 | met |
+| line and branch coverage | 90% | 99.4% lines, 97.7% branches | met |
+| mutants caught (all modules) | 85% | 26 of 30 (86.7%) | met |
+| mutants caught (control logic) | 70% | 18 of 20 (90%) | met |
+| hand-off views against the routed block | 20 ps | within 12.8 ps (hand-off check) | met |
 
-Power on the testbench's sustained workload is 21.2 mW at the typical
-corner. The block has 29,402 placed cells (432,589 um2) and seven SRAMs on
-a die of 2,076.00 x 1,383.48 um, L core area 2,238,708 um2. The sign-off
-command's core area (2,813,130 um2 in runs/signoff.csv) and its
-utilization are taken over the core's bounding rectangle, notch included;
-the utilization of the L comes from the project's own check.
+Power on the testbench's sustained workload is 20.24 mW at the
+typical corner, 16.39 mW at the slow corner and 25.32 mW at
+the fast corner (`make power-corners`). The block has 29,899 placed cells
+(439,555 um2) and seven SRAMs on a die of 2,076.00 x 1,383.48 um, L core
+area 2,238,708 um2. The sign-off command's core area and utilization are
+taken over the core's bounding rectangle, notch included; the utilization
+of the L comes from the project's own check.
 
-The block is **not signed off**. Every check of the sign-off run passes
-except the mutant score over all modules, which stands open in
-signoff/pending: the five survivors change nothing at the ports, the
-sign-off command's proofs of them end at its time limit on this design,
-and the reason for each is given there and in runs/main_reset_rerun.rst. The RTL is
-frozen at the content of commit b92cefc and the outline is frozen
-(doc/plan.rst, RTL freeze and Floorplan).
+## Open items and known weaknesses
+
+None of these is a check of the sign-off command, and each is described
+where its figure is given.
+
+- **Extraction rules.** The kit's magic-derived RC rules give about 2.4
+  times the capacitance of the pattern rules that the flow and the sign-off
+  command use. With them the block misses setup at the slow corner by
+  1.252 ns (`make rc-rules`). The hand-off SPEF carries the sign-off
+  corners. Which rules match the silicon was not established
+  (doc/integration.rst, Hand-off views).
+- **Mutants.** The bar is met because the draw of the RTL with the
+  configuration clock gate leaves out the survivor that the earlier draw
+  held, not because of a new test. Four survivors change no output. The
+  sign-off command's proof limit does not follow `patience`
+  (runs/mutant_patience.rst).
+- **Scan.** Capture mode is not timed, and the scan simulation shifts
+  only.
+- **Release run.** Under the release bars the sign-off command leaves out
+  the kit's extra DRC rules and density. The recorded run ran the extra
+  rules. The lock check is not applicable in a clean checkout and passed in
+  the project's tree.
+- **Skew figure.** It is the spread of the mean early and late arrival
+  over every register and SRAM clock pin, not the skew of each path.
+- **Hand-off.** One extraction, scaled for the corners, serves both SPEF
+  files. The timing views model the functional mode only.
 
 ## Use
 
@@ -54,9 +83,10 @@ frozen at the content of commit b92cefc and the outline is frozen
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, synthesis and placement with their checks, floorplan check, equivalence, early sign-off |
 | `make place` / `make final` | flow through global placement / to GDS |
-| `make signoff` | from a clean checkout to GDS, then the sign-off run and the project's own checks |
-| `make handoff` | GDS, L-shaped LEF, Liberty at both corners, netlists with and without supplies, SPEF and SDC in build/handoff |
+| `make signoff` | from a clean checkout to GDS, the hand-off views, the sign-off run, the project's own checks and the clock gating report (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make handoff` | GDS with the L boundary, L-shaped LEF, Liberty and SPEF at both corners, netlists with and without supplies, SDC of both modes, documents and model in build/handoff, then the hand-off check |
 | `make skew`, `make equiv` | clock skew on the routed block, equivalence of the placed netlist |
+| `make gating-report`, `make power-corners`, `make rc-rules` | registers behind clock gates by unit, workload power at the slow and fast corners, slack and skew with the kit's magic-derived extraction rules |
 
 The sign-off command `signoff` is a tool the project needs; only SIGNOFF
 PASS is signed off. The synthesis, layout, simulation and equivalence tools
@@ -65,7 +95,9 @@ link to a cache folder before the first run.
 
 ## Documents
 
-doc/plan.rst (specification, floorplan, clocking), doc/interface.rst
-(ports, registers, requests that meet), doc/integration.rst (hand-off
-views, outline, power feed, clocks and port budgets for chip integration),
-doc/design_review.rst, runs/.
+doc/plan.rst (specification, floorplan, clocking, RTL freeze),
+doc/interface.rst (ports, registers, requests that meet),
+doc/integration.rst (hand-off views, outline, power feed, clocks and port
+budgets for chip integration), doc/release.rst (release 1.0),
+doc/design_review.rst, runs/ (every run that decided something, with its
+record).
