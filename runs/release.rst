@@ -117,6 +117,13 @@ tree on the layout of commit 789a010, which had the same flow and RTL:
 
 No figure differed.
 
+The documents with the release figures came after the run (commit
+54dc4e0, documents only). ``make handoff`` in the same checkout at that
+commit wrote the views again with those documents in ``doc/`` and passed
+its check. Every view but the GDS is byte for byte the one of
+``signoff10``, and the GDS, written again with a new date, equals the
+hand-off GDS of the same layout in KLayout's layout comparison.
+
 Not run and not checked
 -----------------------
 
