@@ -84,6 +84,20 @@ mutants, all and control           25/30, 18/20   26/30, 18/20
 DRC with extra rules               0, 4,247 s     0, 4,221 s
 =================================  =============  ============================
 
+Worst slack of ``signoff10`` by mode and corner, in ns (the shift mode's
+setup at the slow corner is a recovery check of ``rst_n``):
+
+=====  ======================  ==============  ==============
+mode   corner                  setup           hold
+=====  ======================  ==============  ==============
+func   slow, 1.08 V, 125 C     +1.492          +0.337
+func   typical, 1.20 V, 25 C   +2.931          +0.182
+func   fast, 1.32 V, -40 C     +3.535          +0.082
+shift  slow, 1.08 V, 125 C     +3.127          +0.337
+shift  typical, 1.20 V, 25 C   +5.785          +0.182
+shift  fast, 1.32 V, -40 C     +7.328          +0.082
+=====  ======================  ==============  ==============
+
 Branch coverage fell because the load enables behind the new clock gate
 keep their ``if (copy)``, whose other arm is reached only in scan, when the
 gate is held open. The IR drop rose at a lower power, with the worst
