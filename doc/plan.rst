@@ -473,7 +473,10 @@ state registers), so a gate on the idle state would save at most about a
 quarter of their 1.04 mW, and its enable would be built from the stall
 enable. ``cancel_sum``, ``sample_input`` and ``mains_tracker`` load in
 almost every cycle. ``make gating-report`` gives the shares and the power
-by unit after each whole sign-off run.
+by unit after each whole sign-off run. After the change (run
+``signoff10``) 1,975 of the 2,592 registers (76.2%) are behind a gate, the
+configuration registers draw 0.04 mW, and the block 20.24 mW, with 3.39 mW
+in the clock network.
 
 ==  =======================  ===================================================
 #   change                   reason
