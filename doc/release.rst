@@ -1,14 +1,14 @@
 Noise mitigation block: release 1.0
 ===================================
 
-Release 1.0 of ``noise_mitigation`` is the layout, the views and the
-documents built from commit 836aca2. Every figure below comes from the
-whole sign-off run ``signoff10``, which ``make signoff
-SIGNOFF_FLAGS=--record`` made from a clean checkout of that commit with an
-empty home folder, and from the release run ``release1`` on the same
-database. Both ended SIGNOFF PASS, so the block is signed off at this
-commit. The commit that adds this note and the run records changes only
-documents (runs/release.rst).
+Release 1.0 of ``noise_mitigation`` is the layout and the views built from
+commit 836aca2, with the documents of the release commit, which changes
+only documents after it. Every figure below comes from the whole sign-off
+run ``signoff10``, which ``make signoff SIGNOFF_FLAGS=--record`` made from
+a clean checkout of commit 836aca2 with an empty home folder, and from the
+release run ``release1`` on the same database. Both ended SIGNOFF PASS, so
+the block is signed off at that commit. The views were written again with
+the release documents and are otherwise unchanged (runs/release.rst).
 
 Views
 -----
