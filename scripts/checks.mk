@@ -1,6 +1,6 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew utilization stall-bcast gating-report power-corners rc-rules handoff layout-picture
+.PHONY: skew utilization stall-bcast gating-report power-corners rc-rules layout-picture
 
 # logs of the checks below; scripts/own_checks.sh keeps its own
 CHECK_LOGS ?= $(REPORTS)
@@ -14,8 +14,8 @@ SKEW_CORNERS := slow fast
 SKEW_LIMIT_NS ?= 0.6
 SKEW_DESIGN ?= $(RESULTS)/6_final.odb
 SKEW_SPEF ?= $(RESULTS)/6_final.spef
-SKEW_RC_SPEF_slow ?= $(PROJECT_DIR)/build/handoff/noise_mitigation_slow.spef
-SKEW_RC_SPEF_fast ?= $(PROJECT_DIR)/build/handoff/noise_mitigation_fast.spef
+SKEW_RC_SPEF_slow ?= $(HANDOFF_DIR)/noise_mitigation_slow.spef
+SKEW_RC_SPEF_fast ?= $(HANDOFF_DIR)/noise_mitigation_fast.spef
 SKEW_ENV = $(STAGE_ENV) SKEW_DESIGN=$(SKEW_DESIGN) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)
 
 skew:
@@ -110,9 +110,9 @@ rc-rules:
 	done; \
 	exit $$status
 
-# views for chip integration, from the final layout
-HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
-HANDOFF_LOGS := $(REPORTS)/handoff
+# views for chip integration, from the final layout of a release
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_LOGS ?= $(REPORTS)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
@@ -154,9 +154,9 @@ define liberty_read
 
 endef
 
-.PHONY: handoff-views handoff-check
+.PHONY: views handoff-views handoff-check
 
-handoff: handoff-views
+views: handoff-views
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile handoff-check
 
 handoff-views:

@@ -3,11 +3,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/ihp-sg13g2/noise_mitigation/base
+# release 1.0 by default; OWN_RESULTS and OWN_HANDOFF name another routed
+# database and its views
+results=${OWN_RESULTS:-build/flow/results/ihp-sg13g2/noise_mitigation/base}
+handoff=${OWN_HANDOFF:-build/handoff-1.0}
 out=${OWN_CHECKS_DIR:-build/checks}
 seconds=${CHECK_SECONDS:-300}
 all=(scan_shift reset_x utilization skew bench_figures stall_bcast)
 make_quiet=(make -s --no-print-directory)
+make_routed=(make -s --no-print-directory RESULTS="$PWD/$results" HANDOFF_DIR="$handoff")
 
 # a check's command, with its log and a time limit; a time-out is a failure
 run() {
@@ -65,7 +69,7 @@ utilization() {
 }
 
 skew() {
-  run skew "${make_quiet[@]}" skew CHECK_LOGS="$out/skew"
+  run skew "${make_routed[@]}" skew CHECK_LOGS="$out/skew"
   local status=$? slow fast slow_rc fast_rc limit unjudged
   slow=$(pick '^clk skew slow ([0-9.]+) ns$' "$out/skew/6_skew_slow.log")
   fast=$(pick '^clk skew fast ([0-9.]+) ns$' "$out/skew/6_skew_fast.log")
@@ -90,7 +94,7 @@ bench_figures() {
 }
 
 stall_bcast() {
-  run stall_bcast "${make_quiet[@]}" stall-bcast CHECK_LOGS="$out/stall_bcast"
+  run stall_bcast "${make_routed[@]}" stall-bcast CHECK_LOGS="$out/stall_bcast"
   local status=$? log=$out/stall_bcast/6_stall_bcast.log stall bcast
   stall=$(pick '^stall_en worst setup slack (.*) ns$' "$log")
   bcast=$(pick '^bcast worst setup slack (.*) ns$' "$log")
