@@ -16,7 +16,7 @@ The mutant check was run alone at commit 676d218 (the RTL of the earlier
 runs) with ``patience = 8`` in a copy of the configuration and an output
 folder of its own (run ``mut_p8``)::
 
-  signoff run <copy with patience = 8> --only mutants --out build/lead/mut_p8 -j 8
+  signoff run <copy with patience = 8> --only mutants --out build/signoff/mut_p8 -j 8
   FAIL  mutants      1 of 2 items passed, 221 s
         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
 

@@ -294,7 +294,8 @@ faults stand in the sign-off configuration:
      - pin ``clk`` moved to Metal4 in the LEF
      - ``pin clk on Metal4, planned Metal3``
    * - ``handoff_constraints_helper``
-     - a call of the sign-off command's SDC helper put into the func SDC
+     - a call of the sign-off command's SDC procedure ``at_mean_arrival``
+       put into the func SDC
      - ``read_sdc says``
    * - ``handoff_port_unconstrained``
      - the input delay of ``afe_valid`` removed from the shift SDC
