@@ -120,9 +120,38 @@ below. The routed wires of the block average 0.137 fF/um with the pattern
 rules (193 pF over 1,410 mm at the typical corner, run ``signoff10``) and
 about 0.35 fF/um with the magic-derived nominal rules, at a routing usage
 of 15%. That favours the pattern rules but does not settle which set
-matches the silicon. The chip team must settle
-it with the foundry's data before tape-out, and if the magic-derived rules
-hold, the block must be closed again against them.
+matches the silicon.
+
+The kit's own reference flow configuration, the LibreLane configuration
+``libs.tech/librelane/config.tcl``, extracts with the pattern rules by
+default. It sets ``RCX_RULESETS`` to
+``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules`` for its nominal
+corner alone, which is byte for byte the platform's ``rcx_patterns.rules``
+that the flow reads, and keeps the three magic-derived sets as lines
+commented out, to be tried instead.
+
+"SG13G2 Process Specification" (section 2.17, Parasitic Capacitances)
+gives the area capacitance of Metal2 over Metal1 as 68 aF/um2, within 54
+and 82, measured on a large plate. Neither rule set can be held to that
+figure. Every table of the pattern and magic-derived rule files has the
+layer's minimum width only (0.2 um for Metal2), and the extractor applies
+that entry per unit length at any width. A trial extraction of a 150 um
+Metal2 wire over a Metal1 plate, made outside the flow, read 0.118 fF/um
+with the pattern rules and 0.188 fF/um with the magic-derived nominal
+rules at every width from 0.2 to 16 um, where the plate alone of the 16 um
+wire is 1.09 fF/um by the specification. The block's signal wires are
+all of minimum width, and for them the specification's plate term is
+0.014 fF/um (0.011 to 0.016), well under the total of either set. The two sets differ mainly in the coupling
+to a neighbour at minimum spacing (0.117 fF/um in the pattern rules, 0.460
+fF/um in the magic-derived nominal rules), for which the specification
+gives no figure.
+
+This evidence does not settle the item, which stays open. The kit's
+default is a choice of its flow and not a measurement, and the
+specification bounds only the plate term, a small part of a
+minimum-width wire in either set. The chip team must settle it with the
+foundry's data before tape-out, and if the magic-derived rules hold, the
+block must be closed again against them.
 
 The constraint files name the port drivers by cell alone, so they read at
 either corner. Each port budget uses ``-reference_pin`` on a register's

@@ -135,7 +135,9 @@ The documents with the release figures came after the run (commits
 54dc4e0 to 702f0f0, documents only). ``make handoff`` in the same
 checkout at 54dc4e0, 7ba6623 and 702f0f0 wrote the views again with those
 documents in ``doc/`` and passed its check each time. No file under
-``doc/`` changed after commit 702f0f0. Every view but the GDS is byte for byte the one of
+``doc/`` changed after commit 702f0f0 until the integration notes gained
+the evidence on the extraction rules, so the views of release 1.0 carry
+the notes of 702f0f0. Every view but the GDS is byte for byte the one of
 ``signoff10``, and the GDS, written again with a new date, equals the
 hand-off GDS of the same layout in KLayout's layout comparison.
 

@@ -59,8 +59,15 @@ where its figure is given.
   times the capacitance of the pattern rules that the flow and the sign-off
   command use. With them the block misses setup at the slow corner by
   1.252 ns (`make rc-rules`). The hand-off SPEF carries the sign-off
-  corners. Which rules match the silicon was not established
-  (doc/integration.rst, Hand-off views).
+  corners. The kit's own reference flow configuration extracts with the
+  pattern rules by default (`RCX_RULESETS` names
+  `openrcx/IHP_rcx_patterns.rules`, the file the flow uses). The area
+  capacitance of Metal2 over Metal1 in "SG13G2 Process Specification"
+  (section 2.17, Parasitic Capacitances), 68 aF/um2 within 54 and 82,
+  cannot tell the sets apart, because neither has a wide-width entry and
+  they differ mainly in sidewall coupling, which the specification does
+  not give. The item stays open, and which rules match the silicon must be
+  settled with the foundry's data (doc/integration.rst, Hand-off views).
 - **Mutants.** The bar is met because the draw of the RTL with the
   configuration clock gate leaves out the survivor that the earlier draw
   held, not because of a new test. Four survivors change no output. The
