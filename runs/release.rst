@@ -85,7 +85,7 @@ DRC with extra rules               0, 4,247 s     0, 4,221 s
 =================================  =============  ============================
 
 Worst slack of ``signoff10`` by mode and corner, in ns (the shift mode's
-setup at the slow corner is a recovery check of ``rst_n``):
+setup at every corner is a recovery check of ``rst_n``):
 
 =====  ======================  ==============  ==============
 mode   corner                  setup           hold
@@ -97,6 +97,83 @@ shift  slow, 1.08 V, 125 C     +3.127          +0.337
 shift  typical, 1.20 V, 25 C   +5.785          +0.182
 shift  fast, 1.32 V, -40 C     +7.328          +0.082
 =====  ======================  ==============  ==============
+
+The worst paths below are the items of the slack check in the report of
+``signoff10`` (``report.json``), and each is the path of least slack in
+the ``setup.rpt`` or ``hold.rpt`` of its mode and corner under
+``build/signoff/noise_mitigation/timing``. Both reports were there for
+every mode and corner. The slack check of the release run ``release1``
+gave the same paths and slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 35 35
+
+   * - mode
+     - corner
+     - check
+     - start point
+     - end point
+   * - func
+     - slow
+     - setup
+     - ``u_whitener.u_sram.u_macro/A_DOUT[63]``
+     - ``u_whitener.fetched_word[63]$_DFF_P_/D``
+   * - func
+     - slow
+     - hold
+     - ``u_whitener.zero_word[31]$_DFF_P_/Q``
+     - ``u_whitener.u_sram.u_macro/A_DIN[31]``
+   * - func
+     - typical
+     - setup
+     - ``afe_valid``
+     - ``u_sample_input.sample_1[8]$_DFFE_PP0P_/D``
+   * - func
+     - typical
+     - hold
+     - ``u_lane_0.position[6]$_DFFE_PP0P_/Q``
+     - ``u_lane_0.u_sram.u_macro/A_ADDR[6]``
+   * - func
+     - fast
+     - setup
+     - ``afe_valid``
+     - ``u_sample_input.sample_1[8]$_DFFE_PP0P_/D``
+   * - func
+     - fast
+     - hold
+     - ``u_lane_0.position[6]$_DFFE_PP0P_/Q``
+     - ``u_lane_0.u_sram.u_macro/A_ADDR[6]``
+   * - shift
+     - slow
+     - recovery
+     - ``rst_n``
+     - ``u_lane_2.tpl_read_data[10]$_DFFE_PP0P_/RESET_B``
+   * - shift
+     - slow
+     - hold
+     - ``u_whitener.zero_word[31]$_DFF_P_/Q``
+     - ``u_whitener.u_sram.u_macro/A_DIN[31]``
+   * - shift
+     - typical
+     - recovery
+     - ``rst_n``
+     - ``u_lane_2.tpl_read_data[10]$_DFFE_PP0P_/RESET_B``
+   * - shift
+     - typical
+     - hold
+     - ``u_lane_0.position[6]$_DFFE_PP0P_/Q``
+     - ``u_lane_0.u_sram.u_macro/A_ADDR[6]``
+   * - shift
+     - fast
+     - recovery
+     - ``rst_n``
+     - ``u_lane_2.tpl_read_data[10]$_DFFE_PP0P_/RESET_B``
+   * - shift
+     - fast
+     - hold
+     - ``u_lane_0.position[6]$_DFFE_PP0P_/Q``
+     - ``u_lane_0.u_sram.u_macro/A_ADDR[6]``
 
 Branch coverage fell because the load enables behind the new clock gate
 keep their ``if (copy)``, whose other arm is reached only in scan, when the
