@@ -141,10 +141,10 @@ with the pattern rules and 0.188 fF/um with the magic-derived nominal
 rules at every width from 0.2 to 16 um, where the plate alone of the 16 um
 wire is 1.09 fF/um by the specification. The block's signal wires are
 all of minimum width, and for them the specification's plate term is
-0.014 fF/um (0.011 to 0.016), well under the total of either set. The two sets differ mainly in the coupling
-to a neighbour at minimum spacing (0.117 fF/um in the pattern rules, 0.460
-fF/um in the magic-derived nominal rules), for which the specification
-gives no figure.
+0.014 fF/um (0.011 to 0.016), well under the total of either set. The two
+sets differ mainly in the coupling to a neighbour at minimum spacing
+(0.117 fF/um in the pattern rules, 0.460 fF/um in the magic-derived
+nominal rules), for which the specification gives no figure.
 
 This evidence does not settle the item, which stays open. The kit's
 default is a choice of its flow and not a measurement, and the
