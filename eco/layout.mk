@@ -10,7 +10,7 @@ ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/noise_mitigation/eco
 ECO_CONFIG := signoff/noise_mitigation-eco.toml
 ECO_CELL_FUNCTIONS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: eco eco-synth eco-equiv eco-drc-lvs
+.PHONY: eco eco-synth eco-equiv eco-slack
 
 eco: $(ECO_RESULTS)/6_final.gds eco-synth
 
@@ -45,5 +45,16 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco-equiv: eco
 	$(MAKE) --no-print-directory equiv EQUIV_DESIGN=$(ECO_RESULTS)/6_final.odb RTL_FILES="$(ECO_RTL_FILES)" \
 	  SYNTH_DIR=$(ECO_FLOW)/synth EQUIV_DIR=$(shell readlink -f $(PROJECT_DIR)/build)/eco/equiv
+
+# setup at the slow corner and hold at the fast into each counter, before
+# and after the ECO, with the flow's extraction
+eco-slack: eco
+	cd $(PROJECT_DIR) && for results in $(RESULTS) $(ECO_RESULTS); do \
+	  for corner in slow fast; do \
+	    env $(STAGE_ENV) RESULTS_DIR=$$results ECO_EDITS=$(ECO_BUILD)/edits.tcl CORNER=$$corner \
+	      $(PNR) -exit eco/report_counter_slack.tcl 2>&1 | grep -E ' all bits |rror' | sed "s|^|$$(basename $$results) |"; \
+	  done; \
+	done | tee $(ECO_REPORTS)/counter_slack.txt
+	! grep -q rror $(ECO_REPORTS)/counter_slack.txt
 
 .DEFAULT_GOAL := $(LAYOUT_ECO_DEFAULT_GOAL)
