@@ -109,19 +109,19 @@ capacitance of the pattern rules, net for net (median over the nets of
 over 10 fF, from 1.7 to 3.2 times between the 10th and 90th percentile),
 even at their nominal corner, so they are not corners of the pattern
 rules. With the maximum RC rules at the slow corner the block misses setup
-by 1.252 ns (lane 1's product registers) and its ``clk`` skew reads
-0.467 ns. With the minimum RC rules at the fast corner hold is met with
-+0.035 ns (``make rc-rules``, on the layout of the final run). A hand
-estimate from the kit's typical layer stack (its ITF file: Metal2 to
-Metal5 0.49 um thick, each in a 1.03 um oxide layer, so 0.54 um of oxide
-between one metal and the next, as "SG13G2 Process Specification",
-section 2.16, also gives; relative permittivity 4.1) gives a minimum-width wire about 0.17 fF/um to its two neighbours at
-minimum spacing, and about 0.3 fF/um when it is also covered above and
-below. The routed wires of the block average 0.137 fF/um with the pattern
-rules (193 pF over 1,410 mm at the typical corner, run ``signoff10``) and
-about 0.35 fF/um with the magic-derived nominal rules, at a routing usage
-of 15%. That favours the pattern rules but does not settle which set
-matches the silicon.
+by 1.252 ns (lane 1's product registers) and its ``clk`` skew reads 0.467
+ns. With the minimum RC rules at the fast corner hold is met with +0.035
+ns (``make rc-rules``, on the layout of the final run). A hand estimate
+from the kit's typical layer stack (its ITF file: Metal2 to Metal5 0.49 um
+thick, each in a 1.03 um oxide layer, so 0.54 um of oxide between one
+metal and the next, as "SG13G2 Process Specification", section 2.16, also
+gives; relative permittivity 4.1) gives a minimum-width wire about 0.17
+fF/um to its two neighbours at minimum spacing, and about 0.3 fF/um when
+it is also covered above and below. The routed wires of the block average
+0.137 fF/um with the pattern rules (193 pF over 1,410 mm at the typical
+corner, run ``signoff10``) and about 0.35 fF/um with the magic-derived
+nominal rules, at a routing usage of 15%. That favours the pattern rules
+but does not settle which set matches the silicon.
 
 The kit's own reference flow configuration, the LibreLane configuration
 ``libs.tech/librelane/config.tcl``, extracts with the pattern rules by
