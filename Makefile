@@ -38,13 +38,16 @@ handoff-1.0: final
 # the two sign-off runs side by side, whose faults damage those views, the
 # project's own checks on the ECO database and the clock gating report;
 # each runs even when one before it fails. SIGNOFF_FLAGS=--record writes
-# the runs' figures to runs/signoff.csv.
+# the ECO run's figures to runs/signoff.csv; the release 1.0 run compares
+# its figures with those recorded at its release.
+RELEASE_1_0_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
+
 signoff: final eco
 	status=0; \
 	$(MAKE) --no-print-directory handoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/noise_mitigation \
+	signoff run $(SIGNOFF_CONFIG) $(RELEASE_1_0_FLAGS) --out $(SIGNOFF_OUT)/noise_mitigation \
 	  > $(SIGNOFF_OUT)/noise_mitigation.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/noise_mitigation-eco \
 	  > $(SIGNOFF_OUT)/noise_mitigation-eco.log 2>&1 & change=$$!; \
