@@ -119,3 +119,76 @@ the pins of every edge; the farthest stall enable endpoint is about
 2.5 mm from the west edge, about 3.4 ns with repeaters; the 1024x64 read
 stage leaves about 1.2 ns after uncertainty and setup; the 16x12 multiply
 fits one stage; the static drop at the kit's strap sizes is well below 2%.
+
+Release 1.1
+-----------
+
+The first version of the release 1.1 change restarted ``skipped``,
+``missed`` and ``framing`` at each status snapshot. It was read against the
+requirements, the plan and the released RTL, and the plan now has
+wrapping counters (doc/plan.rst, Status counters). The rows continue the
+numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - The host issues a second ``ring_update`` 16 ``ring_clk`` cycles
+       after the first with no shift between, as the specification
+       allows. The first copy restarted the counters, the second
+       overwrote the ring's status part, and the events of the first
+       snapshot were kept nowhere. A ring reset during a read-out lost
+       them in the same way.
+     - high
+     - The counters wrap, as ``updates`` does. A read-out changes nothing
+       in the block, and the host takes differences of read-outs, with a
+       snapshot at least once per 255 events.
+     - ``wrap`` (updates with no shift between, ring resets in mid-shift
+       and in a transfer, each followed by a read-out whose differences
+       count every event)
+   * - 15
+     - With a restart at the copy, a lane outside its window has its clock
+       gate closed in the copy cycle, so ``skipped`` kept its value and
+       the next snapshot counted the same skips again. An ECO that copies
+       only the registers' fan-in cones leaves the gate enables out.
+     - high
+     - With wrapping counters no register's enable gains a term and no
+       clock gate changes. Any later ECO that changes a load condition
+       behind a clock gate must change that gate's enable too.
+     - equivalence of the ECO netlist against the patched RTL
+   * - 16
+     - Replacing the counters' cones removes their old gates, and the
+       frozen placement counts every removed cell, so the ECO's own
+       sign-off check fails on the first deleted gate. Every row is
+       filled, so new cells also need fillers taken out.
+     - high
+     - Metal-only where the saturation term is a net into a gate: that
+       input is reconnected to a tie-high net, and no cell is added,
+       moved or removed. Where synthesis merged the term into other logic
+       the counter gets new cells, and the removed fillers and gates are
+       listed as exceptions with their reason.
+     - the ECO's sign-off run, its frozen layout and its bounds on cells
+       added, removed and moved
+   * - 17
+     - With a restart, how an event in the copy cycle splits between two
+       snapshots depends on the copy edge, which the testbench only
+       bounds, so a dropped or a doubled event passes a check of each
+       snapshot alone.
+     - medium
+     - The copy does not touch wrapping counters, so each snapshot is
+       checked against the model's counts over the copy interval, as in
+       release 1.0.
+     - ``wrap``
+
+Checked and found to hold: the copy ignores the stall enable and the
+status is combinational, so the snapshot takes the value of its own cycle;
+every counter event is qualified by the stall enable; the reload copy
+after a main reset meets zeroed counters with the ports closed; no
+register is added, so the clock tree and the scan chains stay as
+released.

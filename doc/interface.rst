@@ -137,9 +137,9 @@ then for each lane l at base ``CFG_BITS + 23 + 24 * l``:
 ========  =====  ======================================================
 offset    bits   field
 ========  =====  ======================================================
-0         8      ``skipped``, windows skipped while claimed, saturating
+0         8      ``skipped``, windows skipped while claimed, wrapping
 8         8      ``missed``, windows that found no capture buffer,
-                 saturating
+                 wrapping
 16        8      ``updates``, completed updates, wrapping
 ========  =====  ======================================================
 
@@ -149,11 +149,17 @@ then at base ``CFG_BITS + 23 + 24 * LANES``:
 offset    bits   field
 ========  =====  ======================================================
 0         8      ``framing``, updates with a wrong ``rmd_last``,
-                 saturating
+                 wrapping
 ========  =====  ======================================================
 
 Every field is zero after a main reset, and the image is zero after a ring
 reset.
+
+The four counters count modulo 256, and 255 goes to 0 (release 1.0 held
+``skipped``, ``missed`` and ``framing`` at 255). A read-out changes no
+counter. The host takes the difference of two read-outs modulo 256 as the
+number of events between their snapshots, and must take a snapshot within
+the interval that Status counters in doc/plan.rst gives for each counter.
 
 Requests that meet
 ------------------
@@ -176,6 +182,12 @@ word                                   four-cycle group with no read; every
                                        read sees every earlier update
 ring update during a transfer          held until the transfer ends
 ring reset during a transfer           the whole new image or nothing
+second update with no shift since the  the ring's status part takes the
+first                                  newer snapshot, the older one is
+                                       never read, and the next read-out's
+                                       difference counts its events
+ring reset during a read-out           the ring is cleared and no counter
+                                       changes
 main reset during a ring update        the reload after release copies the
                                        image that is stable at that time
 crossing and lane disabled while       reservation passed on at the

@@ -340,6 +340,57 @@ step at ``tone_first``. The shadow changes at most 12 ``ring_clk`` cycles
 after ``ring_update``. A boundary inside that interval may take the old or
 the new value, so the testbench keeps its boundaries out of it.
 
+Status counters
+---------------
+
+The status holds four event counters of eight bits: ``skipped``,
+``missed`` and ``updates`` for each lane, and ``framing``. From release
+1.1 each counts modulo 256, so an event at 255 leaves 0, as ``updates``
+always did. In release 1.0 ``skipped``, ``missed`` and ``framing`` held at
+255, and a counter that got there reported no later event until a main
+reset, which also untrains every lane. Only a main reset clears a counter.
+A snapshot copies the counters and changes nothing in the block, so the
+host takes the difference of two read-outs, modulo 256, as the number of
+events between their snapshots. An update that is never shifted out, or a
+read-out cut by a ring reset, therefore loses no event, because the next
+read-out's difference counts it. The difference is right only while fewer
+than 256 events of that counter fall between the two snapshots, so the
+host must take a snapshot at least once per 255 events of each counter.
+
+The fastest event rates follow from the shortest mains period that the
+tracker locks to. ``mains_zc`` must be high and low for at least two
+``clk`` cycles each, so crossings are at least four cycles apart. With no
+gaps the tracker then measures a period of 4 pairs and locks at the third
+crossing. At that period:
+
+* a lane is due once per period, and each due counts at most one skip,
+  so ``skipped`` counts at most once in 4 cycles;
+* ``missed`` counts only when a window opens, and a lane's windows open at
+  least 516 advancing cycles apart, the length of its window state;
+* ``framing`` counts at most once per update, and updates are at least
+  1,056 advancing cycles apart: after a claim in cycle m the 512 transfers
+  take every other advancing cycle from m + 1 to L = m + 1,023, and the
+  engine is idle again in L + 33.
+
+A gap stretches every spacing, so at 100 MHz the host must read each
+counter within these intervals:
+
+===========  ==================  ===================  ========
+counter      shortest spacing    255 events           interval
+===========  ==================  ===================  ========
+``skipped``  4 cycles            1,020 cycles         10.2 us
+``missed``   516 cycles          131,580 cycles       1.32 ms
+``framing``  1,056 cycles        269,280 cycles       2.69 ms
+``updates``  1,056 cycles        269,280 cycles       2.69 ms
+===========  ==================  ===================  ========
+
+Note that the fastest read-out (an update, the 16 ``ring_clk`` cycles
+that must follow it, and 262 shifts before the next update) takes a
+snapshot every 279 ``ring_clk`` cycles, 11.16 us. At a mains period of 4
+pairs a lane that the engine holds can therefore count 256 skips between
+two snapshots. From 5 pairs on, 255 skips take at least 12.75 us and every
+counter can be read in time.
+
 Resets
 ------
 
@@ -478,6 +529,16 @@ by unit after each whole sign-off run. After the change (run
 configuration registers draw 0.04 mW, and the block 20.24 mW, with 3.39 mW
 in the clock network.
 
+Release 1.1 leaves ``rtl/``, ``model/`` and ``tb/`` as released. Its one
+change, the wrapping status counters (see Status counters), removes the
+saturation term ``!= 8'hff`` from the load condition of ``skipped``,
+``missed`` and ``framing`` and nothing else, so no port, register, clock
+gate or enable changes. The RTL, model and testbench changes are the
+patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which
+``make eco-sources`` applies to copies in ``build/eco/src``. The release
+1.1 design description is ``eco/design.json``, checked by
+``signoff/noise_mitigation-eco.toml``.
+
 ==  =======================  ===================================================
 #   change                   reason
 ==  =======================  ===================================================
@@ -611,3 +672,17 @@ stepped in advancing cycles. Its runs are listed in design.json. The
 ``workload`` run is the sustained run of the requirements (at most 50,000
 cycles, a shortened mains period, ``afe_valid`` low on a random 10% of
 cycles) and gives the activity for power.
+
+Release 1.1 adds the ``wrap`` run. A mains period of 16 pairs lets every
+lane come due many times while the engine holds it, so ``skipped`` counts
+fast, and the windows come faster than the engine can take them, so
+``missed`` counts. Seven of every eight updates have a wrong ``rmd_last``
+(missing, early, or early and at the end), so ``framing`` counts. The
+status is read out over the ring throughout, and one read-out in four
+follows an update that was never shifted out, a ring reset in mid-shift,
+or a ring reset during a transfer. Each read value must match
+the model's count at some cycle of its copy interval, and its difference
+from the previous read-out must equal the events between them, which stay
+under 256. The run ends once every counter has been read on both sides of
+a wrap, after about 310,000 advancing cycles: each ``skipped`` wraps
+about 18 times, each ``missed`` and ``framing`` once.
