@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include eco/eco.mk
 include eco/layout.mk
 
 .PHONY: all bench mutants coverage ci signoff handoff handoff-1.0 clean

@@ -7,7 +7,6 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_RTL_FILES = $(patsubst rtl/%,build/eco/src/rtl/%,$(RTL_FILES))
 ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/noise_mitigation/eco
 ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/noise_mitigation/eco
-ECO_CONFIG := signoff/noise_mitigation-eco.toml
 ECO_CELL_FUNCTIONS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: eco eco-synth eco-equiv eco-slack

@@ -103,3 +103,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 58
+
+# the saturation of one counter put back into the patched copy; the wrap run
+# then reads 255 where the model has wrapped
+[[fault]]
+name = "missed_held_at_255"
+build = '''sed -i "s/if (new_miss\[l\]) begin/if (new_miss[l] \&\& miss_count[l] != 8'hff) begin/" build/eco/src/rtl/capture_buffer.sv'''
+fails = "bench"
