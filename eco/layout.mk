@@ -11,7 +11,7 @@ ECO_CELL_FUNCTIONS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_
 
 .PHONY: eco eco-synth eco-equiv eco-slack
 
-eco: $(ECO_RESULTS)/6_final.gds eco-synth
+eco: final $(ECO_RESULTS)/6_final.gds eco-synth
 
 # the patched RTL through the same synthesis, the reference of the
 # equivalence checks
