@@ -11,11 +11,17 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views described here are those of release 1.0. ``make signoff``
-wrote them from a clean checkout of commit 836aca2 in the whole sign-off
-run ``signoff10`` (Runs), which ended SIGNOFF PASS, and every figure below
-comes from that run, its own checks or its views unless another run is
-named.
+The views described here are those of release 1.1, written from the ECO
+database by ``make signoff`` in the whole sign-off run ``signoff11``
+(release notes). Release 1.1 has the ports, pins, outline, abstract pins,
+clock tree and constraint files of release 1.0, and differs only in the
+status counters' wrap. The figures below come from the release 1.0 run
+``signoff10`` unless another run is named. The release 1.1 timing views
+were measured again on the ECO database. They differ from those of
+release 1.0 by at most 0.11 ns, at the setup of ``rmd_last`` in the slow
+view, whose paths now reach the new cell of ``framing``, and the
+constraints' reference register for ``ring_in`` is another ring register
+near the mean arrival of the ring clock.
 
 Hand-off views
 --------------

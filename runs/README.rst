@@ -112,6 +112,35 @@ without fill. The commit is the one the run was made from.
      - 0
      - 439,555
      - release.rst
+   * - release 1.1 ECO, checks in the project's tree (``eco_layout``,
+       ``eco_function``, ``eco_drc``)
+     - c4e87ac, e87501a
+     - ECO on the routed release 1.0 database, every check of its
+       configuration in three ``--only`` runs
+     - 0.000 (worst +1.492)
+     - 0.000
+     - +0.082
+     - +2.572
+     - +6.450
+     - incremental, no violation
+     - 0
+     - 439,685
+     - eco_counters_wrap.rst
+   * - release 1.1 (``signoff11``, with release 1.0 rebuilt and signed off
+       again)
+     - 4fa6b6c
+     - clean checkout to both GDS and both sets of views by ``make
+       signoff``, both whole sign-off runs, the ECO's with record, own
+       checks on the ECO database
+     - 0.000 (worst +1.492)
+     - 0.000
+     - +0.082
+     - +2.572
+     - +6.450
+     - incremental, no violation
+     - 0
+     - 439,685
+     - release_1_1.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the
@@ -127,10 +156,13 @@ commit b5012aa with the pending row removed, on the layout of commit
 only its record and the two skew faults, whose hand-off SPEF that tree did
 not have.
 
-The project's own checks on the layout of the last run, and the faults
-that each was seen to fail on, are recorded in own_checks.rst. The figures
-of the last recorded sign-off run are in signoff.csv, which the sign-off
-command writes with ``--record``; the record check holds later runs to them.
+The project's own checks on the layout of the last release 1.0 run, and
+the faults that each was seen to fail on, are recorded in own_checks.rst.
+The figures of the last recorded sign-off run of each configuration are in
+signoff.csv, which the sign-off command writes with ``--record``: those of
+``noise_mitigation`` from ``signoff10`` and those of
+``noise_mitigation-eco`` from ``signoff11``. The record check holds later
+runs to them.
 
 The testbench's runs at other phases between ``clk`` and ``ring_clk``, and
 the two runs that this added, are recorded in clock_phase.rst.
