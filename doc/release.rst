@@ -29,7 +29,10 @@ Every figure below comes from the whole sign-off run ``signoff11``, which
 commit with an empty home folder (runs/release_1_1.rst). It rebuilt
 release 1.0 and the ECO and ran both sign-off configurations side by
 side: ``noise_mitigation-eco`` on the ECO database, and
-``noise_mitigation`` on release 1.0. Both ended SIGNOFF PASS, with 31 checks passed each, so release 1.1 is signed off at that commit and release 1.0 signs off again from the same sources.
+``noise_mitigation`` on release 1.0. Both ended SIGNOFF PASS, with 31 checks passed each, so release 1.1 is
+signed off at that commit and release 1.0 signs off again from the same
+sources. The release run ``release2`` (``--release``) on the ECO database
+then ended SIGNOFF PASS with 32 checks passed, its record check included.
 
 What changed from release 1.0
 -----------------------------
@@ -146,6 +149,8 @@ README:
   design review. Most of its difference checks follow from its snapshot
   checks, and only ``framing`` is also checked against the testbench's
   own count of spoiled updates.
+* The release run ``release2`` leaves out the kit's extra DRC rules, as
+  its notes say. ``signoff11`` ran them and passed.
 * The lock check passed in ``signoff11``, whose clean checkout had the
   locked copy beside it.
 

@@ -127,7 +127,7 @@ without fill. The commit is the one the run was made from.
      - 439,685
      - eco_counters_wrap.rst
    * - release 1.1 (``signoff11``, with release 1.0 rebuilt and signed off
-       again)
+       again, and ``release2`` under the release bars)
      - 4fa6b6c
      - clean checkout to both GDS and both sets of views by ``make
        signoff``, both whole sign-off runs, the ECO's with record, own

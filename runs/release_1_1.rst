@@ -100,10 +100,34 @@ The DRC took longer because the two runs' decks ran side by side. The
 placed cells rose by the nine new cells, and the wire length by the ties
 to distant tie-low nets.
 
+Views at the release commit
+---------------------------
+
+The commits after 4fa6b6c change documents and records only. ``make
+handoff`` at commit fdcccef, in the project's tree, wrote the release 1.1
+views again and its check passed. Every view is byte for byte the one of
+``signoff11`` but the GDS, whose header holds the date and which KLayout's
+layout comparison finds equal, and the copies of ``doc/``, which carry the
+release documents. The ECO database of the project's tree, on which the
+runs ``eco_layout``, ``eco_function`` and ``eco_drc`` were made, has the
+netlist, SPEF and DEF of ``signoff11``'s.
+
+Release run
+-----------
+
+The release run ``release2`` (``signoff run signoff/noise_mitigation-eco.toml
+--release -j 8``) followed in the same checkout, on the same database and
+with the ``runs/signoff.csv`` that ``signoff11`` had written::
+
+  PASS  drc          3 of 3 items passed, 960 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS noise_mitigation-eco: 32 passed; not applicable: rebuilt, levels
+
 Not run
 -------
 
-The release bars (``signoff run --release``) were not run on the ECO
-database. The configuration lists no ``[[rebuilt]]`` view, so the rebuilt
-check had nothing to judge in either run, and the flat block has no level
-below it.
+The release bars were not run again on release 1.0, whose release run is
+``release1``. The configurations list no ``[[rebuilt]]`` view, so the
+rebuilt check had nothing to judge, and the flat block has no level below
+it.

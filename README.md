@@ -18,7 +18,7 @@ cell added, moved or removed (doc/release.rst, runs/eco_counters_wrap.rst).
 Its figures come from the whole sign-off run `signoff11` of
 `make signoff`, made from a clean checkout of commit 4fa6b6c with an
 empty home folder and recorded with `--record` (runs/release_1_1.rst).
-Both sign-off configurations ended **SIGNOFF PASS** in it: `noise_mitigation-eco` on the ECO database and `noise_mitigation` on the rebuilt release 1.0 database, 31 checks passed each. No item is pending (the project has no signoff/pending),
+Both sign-off configurations ended **SIGNOFF PASS** in it: `noise_mitigation-eco` on the ECO database and `noise_mitigation` on the rebuilt release 1.0 database, 31 checks passed each, and the release run `release2` (`--release`) on the ECO database ended SIGNOFF PASS with its record check. No item is pending (the project has no signoff/pending),
 and every own check and the hand-off check passed.
 
 Release 1.0 (tag `v1.0`) is still built from its unchanged RTL and
