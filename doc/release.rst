@@ -40,8 +40,9 @@ What changed from release 1.0
 * ``skipped``, ``missed`` and ``framing`` wrap (interface, Status; plan,
   Status counters).
 * The netlist, the GDS, the SPEF and the timing views are those of the ECO
-  database. The LEF, the pins and the outline are unchanged, and the
-  constraints are the same files.
+  database. The pins and the outline are unchanged, the abstract's
+  obstruction moved slightly where the new wires run, and the constraints
+  are the same files.
 * The testbench has the ``wrap`` run, which takes every counter through
   255 to 0 with read-outs before and after the wrap, after an update that
   was never shifted out and after ring resets during a read-out

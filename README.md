@@ -12,7 +12,7 @@ and seven SRAMs inside an L-shaped outline of 2,076 x 1,383 um.
 ## Release 1.1
 
 Release 1.1 makes the status counters `skipped`, `missed` and `framing`
-wrap from 255 to 0, as an ECO on the routed release 1.0 database: nine
+wrap from 255 to 0, as an ECO on the routed release 1.0 database: 18
 tied inputs and nine new XOR cells in the place of fillers, with no other
 cell added, moved or removed (doc/release.rst, runs/eco_counters_wrap.rst).
 Its figures come from the whole sign-off run `signoff11` of
