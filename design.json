@@ -41,7 +41,8 @@
       "+test=ring_reset +seed=9 +ring_offset=16.9",
       "+test=main_reset +seed=8",
       "+test=main_reset +seed=10 +ring_offset=20.0",
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=wrap +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -298,7 +298,7 @@ module capture_buffer #(
       recent <= new_miss & ~waiting;
       older <= older_next;
       for (int l = 0; l < LANES; l++) begin
-        if (new_miss[l] && miss_count[l] != 8'hff) begin
+        if (new_miss[l]) begin
           miss_count[l] <= miss_count[l] + 8'd1;
         end
       end

@@ -159,7 +159,7 @@ module template_lane (
   always_ff @(posedge lane_clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
       skipped <= '0;
-    end else if (stall_en_lane && skip && skipped != 8'hff) begin
+    end else if (stall_en_lane && skip) begin
       skipped <= skipped + 8'd1;
     end
   end

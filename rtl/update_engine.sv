@@ -266,7 +266,7 @@ module update_engine #(
               finish_count <= 6'd1;
               ready <= 1'b0;
               rmd_req <= 1'b0;
-              if ((framing_error || !rmd_last) && framing != 8'hff) begin
+              if (framing_error || !rmd_last) begin
                 framing <= framing + 8'd1;
               end
             end

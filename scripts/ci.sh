@@ -49,16 +49,7 @@ bench() {
   verdict_ok build/signoff/ci_bench/report.json lock design bench mutants coverage
 }
 
-# release 1.1: the patched sources, with the same checks
-eco_bench() {
-  make -s eco-sources || return 1
-  signoff run signoff/noise_mitigation-eco.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci_eco_bench
-  verdict_ok build/signoff/ci_eco_bench/report.json lock design bench mutants coverage
-}
-
 step "lock, design, bench, mutants and coverage" bench
-step "release 1.1: lock, design, bench, mutants and coverage" eco_bench
 step "synthesis and placement with its checks" make place
 step "floorplan and scan targets" make check-floorplan
 step "equivalence of the placed netlist" make equiv

@@ -3,10 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# release 1.0 by default; OWN_RESULTS and OWN_HANDOFF name another routed
+# the routed main line by default; OWN_RESULTS and OWN_HANDOFF name another routed
 # database and its views
 results=${OWN_RESULTS:-build/flow/results/ihp-sg13g2/noise_mitigation/base}
-handoff=${OWN_HANDOFF:-build/handoff-1.0}
+handoff=${OWN_HANDOFF:-build/handoff}
 out=${OWN_CHECKS_DIR:-build/checks}
 seconds=${CHECK_SECONDS:-300}
 all=(scan_shift reset_x utilization skew bench_figures stall_bcast)
