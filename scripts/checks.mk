@@ -18,17 +18,26 @@ SKEW_RC_SPEF_slow ?= $(HANDOFF_DIR)/noise_mitigation_slow.spef
 SKEW_RC_SPEF_fast ?= $(HANDOFF_DIR)/noise_mitigation_fast.spef
 SKEW_ENV = $(STAGE_ENV) SKEW_DESIGN=$(SKEW_DESIGN) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)
 
+# mean clock arrival at clk's registers in release 1.1 (run signoff11), with
+# the flow's extraction and with the hand-off views' RC corner SPEF
+INSERTION_TOLERANCE_NS ?= 0.05
+INSERTION_REFERENCE_slow := 2.293
+INSERTION_REFERENCE_fast := 0.986
+INSERTION_REFERENCE_RC_slow := 2.353
+INSERTION_REFERENCE_RC_fast := 0.964
+
 skew:
 	test -f $(SKEW_DESIGN) && test -f $(SKEW_SPEF) && test -f $(SKEW_RC_SPEF_slow) && test -f $(SKEW_RC_SPEF_fast)
 	mkdir -p $(CHECK_LOGS)
 	cd $(PROJECT_DIR) && status=0; \
-	for corner in $(SKEW_CORNERS); do \
-	  env $(SKEW_ENV) SKEW_SPEF=$(SKEW_SPEF) CORNER=$$corner $(PNR) -exit scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(clk|ring_clk) ' $(CHECK_LOGS)/6_skew_$$corner.log; \
-	done; \
-	$(foreach corner,$(SKEW_CORNERS),env $(SKEW_ENV) SKEW_SPEF=$(SKEW_RC_SPEF_$(corner)) CORNER=$(corner) $(PNR) -exit \
-	  scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$(corner)_rc.log 2>&1 || status=1; \
-	  sed -n -E 's/^clk (skew|unjudged) /clk \1 (RC corner) /p' $(CHECK_LOGS)/6_skew_$(corner)_rc.log;) \
+	$(foreach corner,$(SKEW_CORNERS),env $(SKEW_ENV) SKEW_SPEF=$(SKEW_SPEF) CORNER=$(corner) \
+	  INSERTION_REFERENCE_NS=$(INSERTION_REFERENCE_$(corner)) INSERTION_TOLERANCE_NS=$(INSERTION_TOLERANCE_NS) \
+	  $(PNR) -exit scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$(corner).log 2>&1 || status=1; \
+	  grep -E '^(clk|ring_clk) ' $(CHECK_LOGS)/6_skew_$(corner).log;) \
+	$(foreach corner,$(SKEW_CORNERS),env $(SKEW_ENV) SKEW_SPEF=$(SKEW_RC_SPEF_$(corner)) CORNER=$(corner) \
+	  INSERTION_REFERENCE_NS=$(INSERTION_REFERENCE_RC_$(corner)) INSERTION_TOLERANCE_NS=$(INSERTION_TOLERANCE_NS) \
+	  $(PNR) -exit scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$(corner)_rc.log 2>&1 || status=1; \
+	  sed -n -E 's/^clk (skew|unjudged|mean arrival) /clk \1 (RC corner) /p' $(CHECK_LOGS)/6_skew_$(corner)_rc.log;) \
 	exit $$status
 
 # the floorplan check, utilization over the L included, on any placed
@@ -89,9 +98,9 @@ power-corners:
 # capacitance of the pattern rules that the flow and the sign-off run use;
 # a report of worst slack and skew, not a target
 RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RC_RULES_slow := $(RC_RULES_DIR)/ihp-sg13g2.max.magic.rules
-RC_RULES_fast := $(RC_RULES_DIR)/ihp-sg13g2.min.magic.rules
-RC_RULES_OUT := $(PROJECT_DIR)/build/rc_rules
+RC_RULES_slow ?= $(RC_RULES_DIR)/ihp-sg13g2.max.magic.rules
+RC_RULES_fast ?= $(RC_RULES_DIR)/ihp-sg13g2.min.magic.rules
+RC_RULES_OUT ?= $(PROJECT_DIR)/build/rc_rules
 
 rc-rules:
 	test -f $(RESULTS)/6_final.odb

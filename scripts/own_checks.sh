@@ -9,7 +9,7 @@ results=${OWN_RESULTS:-build/flow/results/ihp-sg13g2/noise_mitigation/base}
 handoff=${OWN_HANDOFF:-build/handoff}
 out=${OWN_CHECKS_DIR:-build/checks}
 seconds=${CHECK_SECONDS:-300}
-all=(scan_shift reset_x utilization skew bench_figures stall_bcast)
+all=(scan_shift reset_x utilization skew bench_figures stall_bcast rc_rules)
 make_quiet=(make -s --no-print-directory)
 make_routed=(make -s --no-print-directory RESULTS="$PWD/$results" HANDOFF_DIR="$handoff")
 
@@ -78,10 +78,28 @@ skew() {
   slow_rc=$(pick '^clk skew slow ([0-9.]+) ns$' "$out/skew/6_skew_slow_rc.log")
   fast_rc=$(pick '^clk skew fast ([0-9.]+) ns$' "$out/skew/6_skew_fast_rc.log")
   [ -n "$slow" ] && [ -n "$fast" ] && figure="clk $slow ns slow, $fast ns fast; $slow_rc and $fast_rc ns with the corners' capacitance${limit:+, over the limit of $limit ns}"
+  local mean_slow mean_fast moved
+  mean_slow=$(pick '^clk mean arrival shift slow ([-+0-9.]+) ns.*$' "$out/skew/6_skew_slow_rc.log")
+  mean_fast=$(pick '^clk mean arrival shift fast ([-+0-9.]+) ns.*$' "$out/skew/6_skew_fast_rc.log")
+  moved=$(cat "$out"/skew/6_skew_*.log 2>/dev/null | grep -c 'moved by more than')
+  figure="$figure; mean arrival against release 1.1 $mean_slow ns slow, $mean_fast ns fast${moved:+$([ "$moved" -gt 0 ] && echo ", moved by more than the tolerance")}"
   [ "$unjudged" -gt 0 ] && figure="${figure:+$figure, }$unjudged clock pins with no clock arrival"
   [ "$status" -eq 0 ] && [ -n "$slow" ] && [ -n "$fast" ] && [ -n "$slow_rc" ] && [ -n "$fast_rc" ] && [ "$unjudged" -eq 0 ] \
+    && [ -n "$mean_slow" ] && [ -n "$mean_fast" ] \
     && grep -q '^clk unjudged slow 0$' "$out/skew/6_skew_slow.log" \
     && grep -q '^clk unjudged fast 0$' "$out/skew/6_skew_fast.log"
+}
+
+# slow-corner setup slack with the kit's magic-derived rules, no worse than
+# release 1.1's (run signoff11), so that the open extraction question is not
+# made harder
+rc_rules() {
+  local floor=${RC_RULES_FLOOR_NS:--1.252}
+  seconds=${RC_RULES_SECONDS:-900} run rc_rules "${make_routed[@]}" rc-rules RC_RULES_OUT="$PWD/$out/rc_rules"
+  local status=$? slow
+  slow=$(pick '^worst setup slow (-?[0-9.]+) ns$' "$out/rc_rules/slack_slow.log")
+  [ -n "$slow" ] && figure="setup $slow ns at the slow corner, floor $floor ns"
+  [ "$status" -eq 0 ] && [ -n "$slow" ] && awk -v slack="$slow" -v floor="$floor" 'BEGIN { exit !(slack >= floor) }'
 }
 
 bench_figures() {

@@ -69,6 +69,25 @@ foreach clock {clk ring_clk} {
     set status 1
     continue
   }
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + [lindex $arrival 0]}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  puts [format "%s mean arrival %s %.3f ns" $clock $corner $mean]
+
+  # insertion delay against the released tree
+  # The top balances its clock to the block's mean arrival and holds its
+  # zero minimum output budgets on it, so a reworked tree must keep it.
+  if {$clock eq "clk" && [info exists ::env(INSERTION_REFERENCE_NS)] && $::env(INSERTION_REFERENCE_NS) ne ""} {
+    set shift [expr {$mean - $::env(INSERTION_REFERENCE_NS)}]
+    puts [format "clk mean arrival shift %s %+.3f ns against %.3f ns" $corner $shift $::env(INSERTION_REFERENCE_NS)]
+    if {abs($shift) > $::env(INSERTION_TOLERANCE_NS)} {
+      puts [format "clk mean arrival %s moved by more than %.3f ns" $corner $::env(INSERTION_TOLERANCE_NS)]
+      set status 1
+    }
+  }
+
   lassign [lindex $arrivals 0] earliest earliest_pin
   lassign [lindex $arrivals end] latest latest_pin
   set skew [expr {$latest - $earliest}]

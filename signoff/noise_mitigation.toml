@@ -182,3 +182,17 @@ needs = ["build/handoff/noise_mitigation_slow.lib", "build/flow/reports/ihp-sg13
 name = "missed_held_at_255"
 build = '''sed -i "s/if (new_miss\[l\]) begin/if (new_miss[l] \&\& miss_count[l] != 8'hff) begin/" rtl/capture_buffer.sv'''
 fails = "bench"
+
+[[fault]]
+name = "clock_root_slow"
+build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'clk' 150"
+command = "scripts/own_checks.sh skew"
+says = "moved by more than"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
+
+[[fault]]
+name = "magic_rules_resistance_high"
+build = "mkdir -p build/faults && awk '/RESOVER/ { res = 1 } /^Metal [0-9]+ (OVER|UNDER|DIAGUNDER|OVERUNDER)/ { res = 0 } res && NF == 4 && $1 ~ /^[0-9.]+$/ { $4 = $4 * 20 } { print }' $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules > build/faults/heavy_max.rules"
+command = "RC_RULES_slow=build/faults/heavy_max.rules scripts/own_checks.sh rc_rules"
+says = "floor -1.252 ns"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb"]
