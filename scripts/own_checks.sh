@@ -98,8 +98,14 @@ rc_rules() {
   seconds=${RC_RULES_SECONDS:-900} run rc_rules "${make_routed[@]}" rc-rules RC_RULES_OUT="$PWD/$out/rc_rules"
   local status=$? slow
   slow=$(pick '^worst setup slow (-?[0-9.]+) ns$' "$out/rc_rules/slack_slow.log")
-  [ -n "$slow" ] && figure="setup $slow ns at the slow corner, floor $floor ns"
-  [ "$status" -eq 0 ] && [ -n "$slow" ] && awk -v slack="$slow" -v floor="$floor" 'BEGIN { exit !(slack >= floor) }'
+  [ -n "$slow" ] || return 1
+  if awk -v slack="$slow" -v floor="$floor" 'BEGIN { exit !(slack >= floor) }'; then
+    figure="setup $slow ns at the slow corner, floor $floor ns"
+  else
+    figure="setup $slow ns at the slow corner, below the floor of $floor ns"
+    return 1
+  fi
+  [ "$status" -eq 0 ]
 }
 
 bench_figures() {
