@@ -1,6 +1,6 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew utilization stall-bcast gating-report power-corners rc-rules layout-picture
+.PHONY: skew utilization stall-bcast gating-report power-corners power-breakdown sram-states rc-rules layout-picture
 
 # logs of the checks below; scripts/own_checks.sh keeps its own
 CHECK_LOGS ?= $(REPORTS)
@@ -92,6 +92,35 @@ power-corners:
 	  grep -E '^(PASS|FAIL|ERROR) +power|power_mw' $(POWER_DIR)/power_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# SRAM control states at every macro clock edge of the power run's workload,
+# counted by a probe bound into both SRAM wrappers of the RTL
+CHECKS_DIR := $(PROJECT_DIR)/build/checks
+SRAM_STATES := $(CHECKS_DIR)/sram_states.log
+SRAM_STATES_WORK := $(CHECKS_DIR)/sram_states
+SRAM_STATES_PLUSARGS := +test=workload +seed=1 +period_ns=10
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS = $(foreach macro,$(KIT_SRAMS),$(SRAM_MODEL_DIR)/$(macro).v) $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["bench"]["files"]))')
+
+sram-states:
+	mkdir -p $(SRAM_STATES_WORK)
+	printf '%s\n' $(SRAM_MODELS) $(PROJECT_DIR)/scripts/clock_gate_cells.v \
+	  $(addprefix $(PROJECT_DIR)/,$(RTL_FILES) $(BENCH_FILES) scripts/sram_state_probe.sv) > $(SRAM_STATES_WORK)/files.f
+	cd $(SRAM_STATES_WORK) && SIM_THREADS=2 $(PROJECT_DIR)/tools/simulate_rtl.sh files.f noise_mitigation_tb \
+	  $(SRAM_STATES_PLUSARGS) > $(SRAM_STATES) 2>&1 || { tail -20 $(SRAM_STATES); exit 1; }
+	grep -q '^BENCH PASS$$' $(SRAM_STATES)
+	grep -c '^SRAM_STATE ' $(SRAM_STATES)
+
+# power of the sign-off run by unit, kind, clock gate, register and SRAM
+# state, from its power table and activity and the netlist of its layout
+POWER_RUN ?= $(PROJECT_DIR)/build/signoff/noise_mitigation
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+
+power-breakdown: sram-states
+	cd $(PROJECT_DIR) && python3 scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
+	  --sram-states $(SRAM_STATES) --output $(CHECKS_DIR)/power_breakdown.rst --csv $(CHECKS_DIR)/power_breakdown.csv
+	ls -l $(CHECKS_DIR)/power_breakdown.rst $(CHECKS_DIR)/power_breakdown.csv
 
 # the block with the kit's magic-derived extraction rules, maximum RC at the
 # slow corner and minimum RC at the fast, which give about 2.4 times the
