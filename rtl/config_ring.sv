@@ -9,6 +9,7 @@ module config_ring #(
   input  logic                ring_rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic                scan_mode,
+  input  logic                scan_en,
   input  logic                ring_in,
   input  logic                ring_shift,
   input  logic                ring_update,
@@ -33,6 +34,9 @@ module config_ring #(
   logic                 transfer_idle;
   logic                 update_start;
   logic                 reload_start;
+  logic                 update_request;
+  logic                 ring_gated_clk;
+  logic                 image_gated_clk;
   logic [RING_BITS-1:0] ring;
 
   // ring domain reset
@@ -108,8 +112,29 @@ module config_ring #(
     end
   end
 
+  // The gate enables leave out ring_ready, and the registers keep their load
+  // conditions. In scan mode the reset pins reach ring_ready, and would
+  // otherwise reach the gates as well.
+  assign update_request = ring_update | update_pending;
+
+  // ring clock gate
+  clock_gate u_ring_gate (
+    .clk         (ring_clk),
+    .enable      (ring_shift | update_request),
+    .test_enable (scan_en),
+    .gated_clk   (ring_gated_clk)
+  );
+
+  // image clock gate
+  clock_gate u_image_gate (
+    .clk         (ring_clk),
+    .enable      (update_request),
+    .test_enable (scan_en),
+    .gated_clk   (image_gated_clk)
+  );
+
   // shift register and status load
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge ring_gated_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       ring <= '0;
     end else if (update_start) begin
@@ -122,7 +147,7 @@ module config_ring #(
   assign ring_out = ring[0];
 
   // image held for the main domain
-  always_ff @(posedge ring_clk or negedge image_reset_n) begin
+  always_ff @(posedge image_gated_clk or negedge image_reset_n) begin
     if (!image_reset_n) begin
       image <= '0;
     end else if (update_start) begin

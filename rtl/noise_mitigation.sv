@@ -400,6 +400,7 @@ module noise_mitigation #(
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .ring_in      (ring_in),
     .ring_shift   (ring_shift),
     .ring_update  (ring_update),
