@@ -3,6 +3,7 @@ module mains_tracker #(
 ) (
   input  logic                   clk,
   input  logic                   main_rst_n,
+  input  logic                   scan_en,
   input  logic                   stall_en_tracker,
   input  logic                   mains_zc,
   input  logic [LANES-1:0]       lane_enable_shadow,
@@ -21,6 +22,7 @@ module mains_tracker #(
   logic zc_pending;
   logic zc_edge;
   logic apply;
+  logic crossing_clk;
 
   logic [21:0] phase;
   logic [1:0] seen;
@@ -69,31 +71,47 @@ module mains_tracker #(
   always_ff @(posedge clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
       phase <= '0;
-      period <= '0;
-      seen <= '0;
-      locked <= 1'b0;
     end else if (stall_en_tracker) begin
       if (apply) begin
         phase <= '0;
-        period <= measured;
-        if (seen == 2'd2) begin
-          locked <= within_tolerance;
-        end else begin
-          seen <= seen + 2'd1;
-        end
       end else begin
         phase <= measured;
       end
     end
   end
 
+  // crossing clock gate
+  // The registers below load at every crossing and at no other edge, so
+  // they need no load condition of their own.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (crossing),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      period <= '0;
+      seen <= '0;
+      locked <= 1'b0;
+    end else begin
+      period <= measured;
+      if (seen == 2'd2) begin
+        locked <= within_tolerance;
+      end else begin
+        seen <= seen + 2'd1;
+      end
+    end
+  end
+
   // tracker settings, taken at a crossing
-  always_ff @(posedge clk or negedge main_rst_n) begin
+  always_ff @(posedge crossing_clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
       enable_active <= '0;
       phase_active <= '0;
       tolerance_active <= '0;
-    end else if (stall_en_tracker && apply) begin
+    end else begin
       enable_active <= lane_enable_shadow;
       phase_active <= lane_phase_shadow;
       tolerance_active <= tolerance_shadow;

@@ -146,6 +146,7 @@ module noise_mitigation #(
   ) u_tracker (
     .clk                (clk),
     .main_rst_n         (main_rst_n),
+    .scan_en            (scan_en),
     .stall_en_tracker   (stall_en_tracker),
     .mains_zc           (mains_zc),
     .lane_enable_shadow (lane_enable_shadow),
