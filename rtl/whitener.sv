@@ -94,6 +94,7 @@ module whitener (
   logic gated_clk;
   logic zero_clk;
   logic read_clk;
+  logic fill_clk;
 
   logic [11:0] next_index;
   logic [2:0]  step_code;
@@ -391,7 +392,17 @@ module whitener (
   // fill after reset, one word a cycle whatever the stall enable
   assign fill_begin = fill_start & ~fill_active & ~fill_done;
 
-  always_ff @(posedge clk or negedge main_rst_n) begin
+  // fill clock gate
+  // The enable is wider than fill_begin | fill_active, so the registers keep
+  // their load conditions.
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_start | fill_active),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
       fill_active <= 1'b0;
       fill_address <= '0;
