@@ -457,9 +457,13 @@ request, acknowledge, reload   two-stage synchronizers
 =============================  ============================================
 
 Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on each lane, the
-update engine, the whitener and the configuration registers' shadow and
-snapshot. Each opens for every cycle in which its registers can change, so
-gating never changes the function. ``scan_en``
+update engine, the whitener and its noise power fill, the tracker's
+settings and period, the configuration registers' shadow and snapshot, and
+the ring and the image in ``ring_clk``. Each opens for every cycle in which
+its registers can change, so gating never changes the function. The
+enables of the two ``ring_clk`` gates are made in ``ring_clk`` from
+``ring_shift``, ``ring_update`` and the held update, and those of the
+``clk`` gates in ``clk``. ``scan_en``
 drives their test enables and the scan multiplexers, and ``scan_mode``
 bypasses the reset synchronizers. Scan replaces every flip-flop, with seven
 chains in ``clk`` and one in ``ring_clk``. The ``shift`` mode runs both
@@ -539,6 +543,58 @@ patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which
 1.1 design description is ``eco/design.json``, checked by
 ``signoff/noise_mitigation-eco.toml``.
 
+Release 1.2 must draw at most 18.2 mW on the workload at the typical
+corner, against 20.24 mW for release 1.1, with nothing changed at the
+ports. The register power of release 1.1 on the workload showed four groups
+clocked at every edge of their clock that seldom or never load. They are
+put behind gates (changes 2 to 5). The tracker's period group includes
+``seen`` and ``locked``.
+
+====================================  =========  ========  ==================
+registers                             count      power     load condition
+====================================  =========  ========  ==================
+``config_ring`` ring                  262        0.284 mW  update or shift
+``config_ring`` image                 135        0.145 mW  update
+``mains_tracker`` settings, period    129        0.541 mW  crossing
+``whitener`` fill address and flags   12         0.052 mW  fill
+====================================  =========  ========  ==================
+
+An idle register behind a gate saves its clock pin, which is the power
+above, and its share of the clock tree leaf, about 1.3 uW at 100 MHz and
+0.33 uW at 25 MHz. A gate costs 2 to 3 uW at 100 MHz. The expected saving
+of the four gates is therefore about 1.3 mW.
+
+The ring and image gates open on ``ring_shift`` and ``ring_update`` or a
+held update, a superset of the load conditions, and the registers keep
+those conditions. The exact condition contains ``ring_ready``, which the
+reset pins drive in scan mode, and would add a gate enable to that path.
+The tracker's gate opens on ``crossing``, the same signal as the old load
+condition of its registers, so the registers no longer test it. The fill
+gate opens on ``fill_start`` or ``fill_active``, a superset, and its
+registers keep their conditions.
+
+Three groups stay ungated. The 58 registers of ``sample_input`` load in
+every advancing cycle, or in every cycle for the stall enable copies, so a
+gate could close in at most the 10% of cycles without a pair, and its
+enable would come from the ``afe_valid`` port. Of the seven ungated
+registers of ``config_regs``, two are the request synchronizer and one is
+the acknowledge that follows it at every edge. The other four change only
+after a main reset and draw about 0.016 mW. Their load conditions together
+hold at every edge, because ``fill_start`` loads at every edge, so a gate
+would need an enable (``~ports_open``) that rests on the sequence after
+reset rather than on those conditions. The noise power SRAM's clock and
+the stage gating of the whitener are left as released.
+
+With the four gates the synthesized netlist changes as follows (the
+workload power is measured by the next whole sign-off run):
+
+================================  ===========  ===========
+figure                            release 1.1  release 1.2
+================================  ===========  ===========
+synthesized cells                 24,555       24,209
+gated registers of 3,000          1,975        2,513
+================================  ===========  ===========
+
 ==  =======================  ===================================================
 #   change                   reason
 ==  =======================  ===================================================
@@ -546,6 +602,20 @@ patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which
     ``config_regs`` shadow   that load only at a configuration copy drew
     and snapshot             about 1.1 mW; equivalence, testbench, mutants and
                              gate-level simulation were run again
+2   clock gate on the        release 1.1 workload: 262 registers, 0.284 mW,
+    ``config_ring`` ring     Q toggling 0.0027 times a cycle; expected saving
+                             about 0.36 mW with the tree leaves; equivalence,
+                             testbench, mutants, coverage and the scan shift
+                             and reset simulations of the placed netlist were
+                             run again for changes 2 to 5
+3   clock gate on the        release 1.1 workload: 135 registers, 0.145 mW,
+    ``config_ring`` image    Q never toggling; expected saving about 0.19 mW
+4   clock gate on the        release 1.1 workload: 129 registers, 0.541 mW,
+    ``mains_tracker``        loaded once per mains period; expected saving
+    settings and period      about 0.7 mW
+5   clock gate on the        release 1.1 workload: 12 registers, 0.052 mW,
+    ``whitener`` fill        loaded only in the 1,025 cycles of the fill;
+                             expected saving about 0.06 mW
 ==  =======================  ===================================================
 
 Floorplan
@@ -635,8 +705,9 @@ rules (``make rc-rules``). At 0.25 ns the same layout reads 0.148 ns and
 +1.492 ns. The SRAM clock pins are sinks of the ``clk`` tree like the
 registers. The constraints are read again after the tree, so port budgets
 count from the mean clock arrival before timing repair. Clock gates sit at
-the head of each lane, the update engine, the whitener and the configuration
-registers, and are balanced as ordinary branches.
+the head of each lane, the update engine, the whitener, the tracker and the
+configuration registers in ``clk``, and of the ring and the image in
+``ring_clk``, and are balanced as ordinary branches.
 
 Timing repair after the tree runs twice. The second pass holds
 ``scan_mode`` high, where the reset pins bypass their synchronizers and
