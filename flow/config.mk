@@ -73,9 +73,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # clock tree: leaves within the kit's fanout limit of 8, and skew bounded
 # well under the 0.6 ns target, since the tree builder otherwise spends it
-# on timing and the kit's maximum RC rules add to it
+# on timing and the kit's maximum RC rules add to it. Repeaters stand up to
+# 800 um apart and the slew aim is relaxed by a load ratio of 1.2, which
+# halves the tree's depth; the root delay cells then restore the mean
+# insertion delay of release 1.1 (the plan, clock tree).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 100 -max_skew 0.25
+  -distance_between_buffers 800 -load_ratio 1.2 -max_skew 0.25
+export CLOCK_ROOT_DELAY_CELLS ?= sg13g2_dlygate4sd3_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
