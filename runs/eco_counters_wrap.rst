@@ -71,8 +71,10 @@ Equivalence
 ``make eco-equiv`` proves the ECO netlist equal to the patched RTL with the
 equivalence checker, with ``scan_en`` held low: EQUIVALENT, exit 0, in
 16 s. The same job with the release 1.0 netlist against the patched RTL
-found no proof within its budget (exit 2), so the target failed, as it
-must. The sign-off command's ``equiv`` check compares the ECO netlist with
+ended undecided within its budget (exit 2): the checker found no proof,
+and it gave no counterexample either. The target failed on it, since only
+exit 0 passes, but that run shows no more than that the job does not pass
+a netlist it cannot prove. The sign-off command's ``equiv`` check compares the ECO netlist with
 the patched RTL synthesized alone (``make eco-synth``), and its ``rtl``
 check with the patched RTL. The release 1.0 netlist keeps its proof
 against the release 1.0 RTL in the release 1.0 configuration.
