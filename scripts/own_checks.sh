@@ -124,7 +124,9 @@ stall_bcast() {
   bcast=$(pick '^bcast worst setup slack (.*) ns$' "$log")
   [[ $stall =~ ^-?[0-9.]+$ ]] && stall="$stall ns"
   [[ $bcast =~ ^-?[0-9.]+$ ]] && bcast="$bcast ns"
-  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, routed, slow corner"
+  local gates
+  gates=$(pick '^stall_en gate enable worst setup slack (.*)$' "$log")
+  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, clock gate enables from stall_en ${gates:-none}, routed, slow corner"
   [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]]
 }
 

@@ -47,9 +47,23 @@ set stall_pins [register_outputs stall_en]
 set bcast_pins [lsort -unique [concat [register_outputs bcast_] [net_drivers bcast_]]]
 
 set stall_slack [expr {[llength $stall_pins] ? [worst_path_slack $stall_pins] : ""}]
+
+# clock gates whose enable includes a stall enable copy
+# A gate's enable is timed at its clock pin, which sits upstream of the
+# registers behind it, so it is reported on its own.
+set gate_slack ""
+set stall_gates 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == GATE"] {
+  set paths [find_timing_paths -through $stall_pins -to $pin -path_delay max]
+  if {![llength $paths]} continue
+  incr stall_gates
+  set slack [get_property [lindex $paths 0] slack]
+  if {$gate_slack eq "" || $slack < $gate_slack} { set gate_slack $slack }
+}
 set bcast_slack [expr {[llength $bcast_pins] ? [worst_path_slack $bcast_pins] : ""}]
 puts "stall_en worst setup slack [slack_text $stall_slack] ns"
 puts "bcast worst setup slack [slack_text $bcast_slack] ns"
+puts "stall_en gate enable worst setup slack [slack_text $gate_slack] ns ($stall_gates gates)"
 set missing {}
 if {$stall_slack eq ""} { lappend missing "stall_en registers" }
 if {$bcast_slack eq ""} { lappend missing "bcast_ nets" }
