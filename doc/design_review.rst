@@ -192,3 +192,87 @@ every counter event is qualified by the stall enable; the reload copy
 after a main reset meets zeroed counters with the ports closed; no
 register is added, so the clock tree and the scan chains stay as
 released.
+
+Release 1.2
+-----------
+
+The first version of the release 1.2 power recovery plan was read once
+against the requirements, the plan, the released RTL and the SRAM Liberty.
+Its findings and the fixes now in the plan follow, numbered on from the
+rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - ``cancel_sum`` gated while no lane is in its window: its registers
+       carry the sample pair in every advancing cycle, so a pair at phase
+       900 of the workload's 4,000-pair period leaves as the last pair of
+       the previous window while ``cln_valid`` is high.
+     - high
+     - Left out. ``cancel_sum`` keeps its release 1.1 clocking.
+     - the ``directed``, ``gaps`` and ``workload`` runs, bit-exact, on
+       every power change (run ``signoff12``)
+   * - 19
+     - ``A_REN`` driven only on a read: the power check weights a macro's
+       clock states by independent pin duties, so on the noise power SRAM
+       the reported energy falls from 36.7 to 19.8 pJ a cycle while the
+       energy of the states that occur falls by 0.3 pJ. The goal would
+       pass on a modelling effect, and the hand-off power and IR currents
+       would understate the silicon.
+     - high
+     - The SRAM control pins keep their release 1.1 functions. The energy
+       of the access states that occur on the workload is reported beside
+       the check's SRAM figure, before and after, as an estimate.
+     - the power record: the check's SRAM figure and the access-state
+       estimate of each macro, before and after (runs ``merge12`` and
+       ``signoff12``)
+   * - 20
+     - The 2.04 mW has no budget: the whitener's stage registers are
+       already gated, the capture buffers give at most about 0.35 mW, and
+       the tree item already exists, so most of the target rests on
+       unestimated items. Sizing down to +0.5 ns also adds to the
+       re-closure that the magic-derived rules would need.
+     - medium
+     - Expected savings are tabulated from the breakdown before any RTL
+       change, the ring domain's ungated registers are a candidate, and
+       the slack with the magic-derived rules may not fall below release
+       1.1's -1.252 ns.
+     - the power record's expected and measured savings; the own check
+       ``rc_rules`` before and after (runs ``merge12`` and ``signoff12``)
+   * - 21
+     - A reworked tree moves the insertion delay at ``clk`` (2.36 ns
+       slow, 0.98 ns fast). The block's own sign-off reads its
+       constraints again after the tree and cannot see the move, while at
+       the top an 80 ps earlier fast arrival takes 80 ps of hold from the
+       FFT and the demapper at zero minimum output budgets.
+     - high
+     - The mean insertion delay stays within 50 ps of release 1.1 at the
+       slow and the fast corner, and the release note gives the figures.
+     - the own check ``skew``, which compares the mean arrival at both
+       corners with release 1.1's; the hand-off check (run ``signoff12``)
+   * - 22
+     - A scan-free spare register with a tied clock either stops the
+       scan stitch, which traces every register to a clock port, or stays
+       outside every chain, and a later ECO that uses it must wire a clock
+       into a frozen tree.
+     - medium
+     - Each spare register is a scan flop on a nearby ``clk`` leaf with
+       its data input tied, stitched into a chain.
+     - the own check ``scan_shift`` through every chain; the sign-off
+       run's structure check with the spares listed (run ``signoff12``)
+
+Checked and found to hold: 18.2 mW is 10.1% below 20.24 mW; the kit's SRAM
+Liberty charges 0.323 pJ (512x32) and 0.436 pJ (1024x64) for an idle edge
+with ``A_REN`` high; an enable timed at a gate about 0.6 ns upstream of
+its sinks still leaves about +1.8 ns against the worst stall path of
++2.572 ns; hold, the 4- and 6-cycle latencies and the twelve bench runs are
+untouched by the candidates; about 150 spare cells fit the cell limit and
+the 51.8% utilization; the noise power SRAM's clock stays ungated for the
+one-stage read.
