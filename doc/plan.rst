@@ -757,3 +757,13 @@ from the previous read-out must equal the events between them, which stay
 under 256. The run ends once every counter has been read on both sides of
 a wrap, after about 310,000 advancing cycles: each ``skipped`` wraps
 about 18 times, each ``missed`` and ``framing`` once.
+
+Known weaknesses of the testbench, which is locked for release 1.2 and so
+keeps them:
+
+- The ring shift task's abort, used once in each ``ring_reset`` run (a ring
+  reset in mid-shift after 100 bits), asserts ``ring_rst_n`` at the falling
+  edge of ``ring_clk`` at which ``ring_out`` is also sampled, so the
+  simulator's event order decides that sample. Both ``ring_reset`` runs
+  pass with the current order. The ``wrap`` run has its own abort, a
+  quarter period later, and does not depend on the order.
