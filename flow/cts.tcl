@@ -5,7 +5,26 @@ source $::env(FLOW_DIR)/clock_root_delay.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 estimate_parasitics -placement
+
+# port buffers
+# Buffer removal in the repair below can take out the buffer in front of a
+# port (scan_in[7] lost its own once the spare cells moved the placement),
+# so they are dont_touch through it and free again for the second pass.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend port_buffers $inst
+    }
+  }
+}
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
 repair_timing_helper
+foreach inst $port_buffers { $inst setDoNotTouch 0 }
 
 # scan mode reset paths
 # With scan_mode high the reset pins bypass their synchronizers and reach
