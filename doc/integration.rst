@@ -544,7 +544,9 @@ chain    clock         input           output           flip-flops
 =======  ============  ==============  ===============  ============
 
 Chains 1 and 5 hold 371 flip-flops and the other ``clk`` chains 370, which
-makes 2,592 in ``clk`` and 3,000 in all. ``scan_en`` selects the scan input
+makes 2,592 in ``clk`` and 3,000 in all. From release 1.2 the ``clk``
+chains also hold the 14 spare flip-flops (see Spare cells), 372 or 373
+each, 2,606 in ``clk`` and 3,014 in all. ``scan_en`` selects the scan input
 of each flip-flop and opens the test enable of each clock gate.
 ``scan_mode`` bypasses the reset synchronizers, so that ``rst_n`` and
 ``ring_rst_n`` reach the registers directly.
@@ -682,6 +684,143 @@ fast, 1.32 V, -40 C      25.32 mW
 (``make gating-report``). The workload drops ``afe_valid`` on a
 random 10% of cycles and shortens the mains period, so windows and updates
 come more often than at the real mains period.
+
+Spare cells
+-----------
+
+From release 1.2 the block contains 14 groups of spare cells for
+metal-only changes, 182 cells with 2,388 um2 of cell area, or 0.6% of the
+placed cells. Every group holds the same 13 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - cell
+     - count
+     - connections
+   * - ``sg13g2_nand2_1``
+     - 2
+     - inputs on the tie-high net, output open
+   * - ``sg13g2_and2_1``
+     - 1
+     - inputs on the tie-high net, output open
+   * - ``sg13g2_nor2_1``
+     - 2
+     - inputs on the first tie-low net, output open
+   * - ``sg13g2_xor2_1``
+     - 1
+     - inputs on the first tie-low net, output open
+   * - ``sg13g2_inv_2``
+     - 2
+     - input on the first tie-low net, output open
+   * - ``sg13g2_mux2_1``
+     - 1
+     - inputs and select on the second tie-low net, output open
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``D`` on the second tie-low net, ``RESET_B`` on the tie-high net,
+       ``CLK`` on a leaf of the ``clk`` tree, ``SCE`` on ``scan_en``,
+       ``SCD`` and ``Q`` in a ``clk`` scan chain
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the tie-high net, 7 loads
+   * - ``sg13g2_tielo``
+     - 2
+     - drive the first tie-low net (8 loads) and the second (4 loads)
+
+The kit limits every net to a fanout of 8, so a group needs three tie
+cells. The cells of group ``G`` are named ``spare_G_nand2_0`` to
+``spare_G_mux2``, ``spare_G_flop``, ``spare_G_tiehi``,
+``spare_G_tielo_0`` and ``spare_G_tielo_1``, and its nets
+``spare_G_high``, ``spare_G_low_0``, ``spare_G_low_1`` and ``spare_G_q``
+(flow/spare_cells.tcl). The gates, the tie cells and the tie nets are
+dont_touch, so timing repair neither removes nor resizes them, and the
+filler cells are placed around them. The flip-flop is not dont_touch,
+because the clock tree builder stops on a dont_touch sink, and the tree
+builder gives it a leaf like any other register.
+
+The groups are placed after the first global placement, before the scan
+chains are stitched. The core is divided into a grid of 6 columns by 3
+rows, and each grid cell takes one group at the free spot nearest its
+centre, searched in 10 um steps. A spot is free where a group of 24 by
+7.56 um with 10 um around it stands on rows and misses the SRAMs, their
+40 um placement halos, the two pin channel blockages and the notch
+keep-out. Four grid cells have no such spot, the two over the west column
+of SRAMs and the two in the notch. Detailed placement then legalizes the
+cells around their spot, so each group spreads over at most 37.0 by
+15.1 um. The centres of the groups in the final layout are:
+
+=====  ========  ========  =====
+group  x (um)    y (um)    arm
+=====  ========  ========  =====
+0      522       255       west
+1      873       257       west
+2      1,205     234       west
+3      1,557     406       south
+4      1,891     406       south
+5      178       692       west
+6      522       690       west
+7      868       692       west
+8      1,199     692       west
+9      1,557     662       south
+10     1,891     663       south
+11     527       1,125     west
+12     863       1,125     west
+13     1,209     1,147     west
+=====  ========  ========  =====
+
+The west arm is the part of the L west of the notch (x below 1,245.60 um)
+and the south arm the part under it. Half of the row area lies within
+183 um of a group centre and nine tenths within 301 um, counted as the
+sum of the x and y distances, against tie wires of up to 456 um in the
+release 1.1 change. The farthest points, at the west end of the pin
+channel under T0, lie about 570 um from a group.
+
+Each spare flip-flop is stitched into the ``clk`` chain of its stripe
+like any other register. With ``scan_en`` low it loads its tied ``D``,
+and its ``Q`` reaches only the scan input of the next flip-flop, so it
+cannot be observed in the functional mode and the equivalence checks need
+no setting for it. In the shift mode it is one more bit of its chain.
+
+A metal-only change takes its cells from the group nearest the logic that
+it changes. A gate is used by moving the inputs that it needs from the
+tie net to the nets of the change and taking its output from the open
+pin. An input that stays on its tie net keeps its value, so a nand2 with
+one input left high is an inverter. A new register uses the group's
+flip-flop: its ``D`` is moved from the tie net to the new logic, and its
+``Q`` also drives the loads of the change, while ``CLK``, ``SCE``,
+``SCD`` and the scan connection of ``Q`` stay as they are, so the clock
+tree and the chains do not change. ``RESET_B`` stays high unless the new
+register must be reset, in which case it moves to the synchronized reset
+of the main domain. A constant is taken from one of the group's tie nets
+within the fanout limit. Note that the database refuses to disconnect a
+pin from a dont_touch net, so the change must first clear dont_touch on
+the nets and cells that it edits.
+
+Against the same flow without spare cells (commit 07e4b5d), the final
+layout has 29,830 placed cells instead of 29,423 and 441,890 um2 of cell
+area instead of 435,071 um2 (placement check of the sign-off command).
+The spare cells account for 182 cells and 2,388 um2 of that, and the rest
+comes from timing and hold repair, which took other paths on the changed
+placement.
+Setup slack at the slow corner was +1.433 ns against +1.357 ns, and hold
+slack at the fast corner +0.071 ns against +0.038 ns.
+
+The spare flip-flops lengthen the ``clk`` tree, which has 2,613 sinks with
+them. With the flow's extraction its sinks were reached between 2.442 and
+2.589 ns at the slow corner and between 1.031 and 1.082 ns at the fast
+corner, against 1.933 to 2.126 ns and 0.831 to 0.911 ns without spare
+cells, and the tree builder placed 785 clock buffers against 673. Skew
+stayed within 0.147 ns. With the spare gates alone the slow arrivals were
+2.027 to 2.216 ns, so the flip-flops cause most of the difference. The
+tree builder gave several of them leaves whose farthest sink lies 300 to
+530 um from the leaf buffer, where half of the leaves of the ungated tree
+reach no farther than 44 um. Groups placed only where at least 8 or 24
+registers lie within 40 um gave 2.648 to 2.799 ns and 2.352 to 2.498 ns,
+so that rule was not kept. The clock latencies under Clocks and the mean
+arrival to which the port budgets refer are therefore those of release 1.1
+and must be measured again on the release 1.2 hand-off layout.
 
 Left to the top
 ---------------
