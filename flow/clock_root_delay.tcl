@@ -5,12 +5,16 @@
 if {[info exists ::env(CLOCK_ROOT_DELAY_CELLS)] && [llength $::env(CLOCK_ROOT_DELAY_CELLS)]} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
-  set core [$block getCoreArea]
-  set x [expr {max($pin_x, [$core xMin] / double($units)) + 2}]
-  set y [expr {min(max($pin_y, [$core yMin] / double($units) + 2), [$core yMax] / double($units) - 8)}]
+
+  # The chain stands beside the tree's root buffer, so the port still drives
+  # the long wire to it and each delay cell drives a short one.
+  set loads [lmap iterm [[$block findNet clk] getITerms] { $iterm getInst }]
+  if {[llength $loads] != 1} {
+    error "clock root delay: clk drives [llength $loads] cells, expected the tree's root buffer alone"
+  }
+  lassign [[lindex $loads 0] getLocation] root_x root_y
+  set x [expr {double($root_x) / $units - 4 * [llength $::env(CLOCK_ROOT_DELAY_CELLS)]}]
+  set y [expr {double($root_y) / $units}]
   set net clk
   foreach cell $::env(CLOCK_ROOT_DELAY_CELLS) {
     set inst [insert_buffer -buffer_cell $cell -net $net -buffer_name clk_root_delay -net_name clk_root_delay \
@@ -18,5 +22,5 @@ if {[info exists ::env(CLOCK_ROOT_DELAY_CELLS)] && [llength $::env(CLOCK_ROOT_DE
     set net [[[$inst findITerm X] getNet] getName]
     set x [expr {$x + 4}]
   }
-  puts "clock root delay: [llength $::env(CLOCK_ROOT_DELAY_CELLS)] cells ahead of the tree"
+  puts "clock root delay: [llength $::env(CLOCK_ROOT_DELAY_CELLS)] cells ahead of [[lindex $loads 0] getName]"
 }
