@@ -95,7 +95,7 @@ skew() {
 # made harder
 rc_rules() {
   local floor=${RC_RULES_FLOOR_NS:--1.252}
-  seconds=${RC_RULES_SECONDS:-900} run rc_rules "${make_routed[@]}" rc-rules RC_RULES_OUT="$PWD/$out/rc_rules"
+  seconds=${RC_RULES_SECONDS:-900} run rc_rules "${make_routed[@]}" rc-rules RC_RULES_OUT="$(realpath -m "$out/rc_rules")"
   local status=$? slow
   slow=$(pick '^worst setup slow (-?[0-9.]+) ns$' "$out/rc_rules/slack_slow.log")
   [ -n "$slow" ] || return 1
