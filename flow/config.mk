@@ -50,6 +50,13 @@ export CORE_AREA = $(OUTLINE_MARGIN_X) $(OUTLINE_MARGIN_Y) \
 # floorplan hooks
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# wires before global routing: a buffer on each wire over 300 um, and a
+# slew margin of 70% on data nets, so that the slack with the kit's
+# magic-derived rules stays at or above release 1.1's
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MAX_WIRE_LENGTH ?= 300
+export DATA_SLEW_MARGIN ?= 70
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
