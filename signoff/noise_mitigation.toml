@@ -193,6 +193,6 @@ needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "bui
 [[fault]]
 name = "magic_rules_resistance_high"
 build = "mkdir -p build/faults && awk '/RESOVER/ { res = 1 } /^Metal [0-9]+ (OVER|UNDER|DIAGUNDER|OVERUNDER)/ { res = 0 } res && NF == 4 && $1 ~ /^[0-9.]+$/ { $4 = $4 * 20 } { print }' $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules > build/faults/heavy_max.rules"
-command = "RC_RULES_slow=build/faults/heavy_max.rules scripts/own_checks.sh rc_rules"
+command = "RC_RULES_slow=$(test -f build/faults/heavy_max.rules && echo build/faults/heavy_max.rules || echo $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules) scripts/own_checks.sh rc_rules"
 says = "below the floor of -1.252 ns"
 needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb"]
