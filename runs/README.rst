@@ -141,6 +141,45 @@ without fill. The commit is the one the run was made from.
      - 0
      - 439,685
      - release_1_1.rst
+   * - ``merge12`` (release 1.1 merged into the main line, before the
+       power changes)
+     - 07e4b5d
+     - GDS, whole sign-off run, own checks, power breakdown
+     - 0.000 (worst +1.357)
+     - 0.000
+     - +0.038
+     - +3.000
+     - +6.547
+     - routed, no violation
+     - 0
+     - 435,071
+     - power_recovery.rst
+   * - ``tree``, ``gates``, ``both``, ``capture``, ``spare`` (trial layouts of
+       the power changes)
+     - 7067f6b to 97afcdb
+     - GDS, power check (``spare``: whole sign-off but DRC)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - power_recovery.rst
+   * - ``signoff12`` (release 1.2)
+     - 1532d8e
+     - clean checkout to GDS and views by ``make signoff``, whole sign-off
+       run with record, own checks
+     - 0.000 (worst +1.315)
+     - 0.000
+     - +0.059
+     - +2.338
+     - +6.311
+     - routed, no violation
+     - 0
+     - 438,497
+     - release_1_2.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the
@@ -160,7 +199,7 @@ The project's own checks on the layout of the last release 1.0 run, and
 the faults that each was seen to fail on, are recorded in own_checks.rst.
 The figures of the last recorded sign-off run of each configuration are in
 signoff.csv, which the sign-off command writes with ``--record``: those of
-``noise_mitigation`` from ``signoff10`` and those of
+``noise_mitigation`` from ``signoff12`` (release 1.2) and those of
 ``noise_mitigation-eco`` from ``signoff11``. The record check holds later
 runs to them.
 
