@@ -1,6 +1,99 @@
 Noise mitigation block: releases
 ================================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``noise_mitigation`` lowers the power on the sustained
+workload at the typical corner from 20.24 mW to 18.01 mW. Function,
+formats, latencies, modes, port budgets, pins and outline are those of
+release 1.1, whose wrapping status counters the RTL, model and testbench
+of the main line now carry. The changes:
+
+* Clock gates on the configuration ring (262 registers) and image (135)
+  in ``ring_clk``, with enables made in ``ring_clk``; on the tracker's
+  settings, period, ``seen`` and ``locked`` (129), enabled at a crossing;
+  and on the whitener's fill address and flags (12). Each gate's test
+  enable is ``scan_en`` (plan, RTL freeze).
+* A clock tree built for power, its repeaters up to 800 um apart and its
+  slew aim relaxed, with a root delay chain beside the root buffer that
+  keeps the mean insertion delay at ``clk`` within 50 ps of release 1.1
+  at the slow and the fast corner (plan, Clock tree).
+* Fourteen groups of spare cells (182 cells) across both arms of the L,
+  each with a scan flop on a nearby ``clk`` leaf in a chain (integration
+  notes, Spare cells).
+* Buffers on wires over 300 um and a slew margin on data nets before
+  global routing, which keep the slow-corner slack with the kit's
+  magic-derived rules at -1.025 ns, above release 1.1's -1.252 ns.
+
+Each change's expected and measured saving is in runs/power_recovery.rst.
+
+Release 1.2 is the layout and views built from commit 1532d8e. Its
+figures come from the whole sign-off run ``signoff12``, which ``make
+signoff SIGNOFF_FLAGS=--record`` made from a clean checkout of that commit
+with an empty home folder (runs/release_1_2.rst). Every check passed in it
+but ``faults``, where the project's own fault for the magic-rule check
+could not run its clean pass. Commit b79e6ff mends only that fault's
+command, and the fault check alone then passed 17 of 17 on the same
+layout. The release commit is the last documents-only commit after
+b79e6ff.
+
+================================  ===================  ==============  ==============
+figure                            limit or goal        release 1.1     ``signoff12``
+================================  ===================  ==============  ==============
+power, workload, typical          at most 18.2 mW      20.24 mW        18.01 mW
+power, slow and fast corner       none                 16.39,          14.61,
+                                                       25.32 mW        22.62 mW
+setup slack, func, slow           at least 0.5 ns      +1.492 ns       +1.315 ns
+hold slack, func, fast            >= 0                 +0.082 ns       +0.059 ns
+setup, hold slack, shift          >= 0, 40 ns period   +3.129,         +3.178,
+                                                       +0.082 ns       +0.059 ns
+stall enable, broadcast setup     >= 0                 +2.572,         +2.338,
+                                                       +6.450 ns       +6.311 ns
+``clk`` skew, slow and fast       0.6 ns               0.146,          0.238,
+                                                       0.051 ns        0.098 ns
+mean insertion delay at ``clk``   within 50 ps of      2.293,          2.289,
+(flow extraction), slow, fast     release 1.1          0.986 ns        0.972 ns
+the same, hand-off SPEF           within 50 ps         2.353,          2.359,
+                                                       0.964 ns        0.944 ns
+setup, magic-derived rules, slow  at least -1.252 ns   -1.252 ns       -1.025 ns
+clock slew at typical             150 ps               65 ps           138 ps
+static IR drop, worst rail        2%                   0.042%          0.030%
+utilization over the L            52% within 3         51.8%           51.8%
+DRC (kit's extra rules), LVS      clean                clean           clean
+line and branch coverage          90%                  99.4%, 97.7%    99.4%, 97.4%
+mutants, all modules and control  85%, 70%             26 of 30,       26 of 30,
+                                                       18 of 20        18 of 20
+sample, tone latency, symbol      4, 6, 4,096 cycles   4, 6, 4,096     4, 6, 4,096
+placed cells, cell area           none                 29,908,         30,181,
+                                                       439,685 um2     438,497 um2
+================================  ===================  ==============  ==============
+
+The SRAM share of every power figure here is the power check's, which
+weights each SRAM clock-pin state by independent pin duties, and is an
+estimate. ``make handoff`` writes the release 1.2 views into
+``build/handoff`` with the files listed under release 1.1, and the
+hand-off check passed on them in ``signoff12``.
+
+Open rows of release 1.2, each in the README and the record:
+
+* ``signoff12`` ended SIGNOFF FAIL on the magic-rule fault's command
+  alone (see above).
+* The capture buffer and update engine gates, 1.58 mW more, are left out
+  because the locked testbench then caught 25 of 30 mutants, under the
+  bar.
+* Most spare flops hang on gated leaves, with stubs up to 335 um, and set
+  the worst clock slew.
+* The testbench's ring shift abort races ``ring_out``'s sample (plan,
+  Verification).
+* The magic-derived extraction rules, the status counter read interval at
+  4 pairs, untimed capture mode and the shift-only scan simulation stay
+  open as in release 1.1.
+
+Releases 1.0 and 1.1 are rebuilt from their commits (2e063e4 and
+44a2d35); what follows describes them as released, at their own
+commits.
+
 Release 1.1
 -----------
 
