@@ -533,15 +533,15 @@ by unit after each whole sign-off run. After the change (run
 configuration registers draw 0.04 mW, and the block 20.24 mW, with 3.39 mW
 in the clock network.
 
-Release 1.1 leaves ``rtl/``, ``model/`` and ``tb/`` as released. Its one
-change, the wrapping status counters (see Status counters), removes the
-saturation term ``!= 8'hff`` from the load condition of ``skipped``,
-``missed`` and ``framing`` and nothing else, so no port, register, clock
-gate or enable changes. The RTL, model and testbench changes are the
-patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which
-``make eco-sources`` applies to copies in ``build/eco/src``. The release
-1.1 design description is ``eco/design.json``, checked by
-``signoff/noise_mitigation-eco.toml``.
+Release 1.1 made one change, the wrapping status counters (see Status
+counters). It removed the saturation term ``!= 8'hff`` from the load
+condition of ``skipped``, ``missed`` and ``framing`` and nothing else, so
+no port, register, clock gate or enable changed. It was built as an ECO of
+the release 1.0 layout. For release 1.2 the change was merged into
+``rtl/``, ``model/`` and ``tb/``, which now carry the wrapping counters,
+and the ECO's patches, configuration and make targets left the main line.
+Release 1.0 is rebuilt at its commit 2e063e4 and release 1.1 at commit
+44a2d35, whose layout is that of commit 4fa6b6c.
 
 Release 1.2 must draw at most 18.2 mW on the workload at the typical
 corner, against 20.24 mW for release 1.1, with nothing changed at the
@@ -585,8 +585,7 @@ would need an enable (``~ports_open``) that rests on the sequence after
 reset rather than on those conditions. The noise power SRAM's clock and
 the stage gating of the whitener are left as released.
 
-With the four gates the synthesized netlist changes as follows (the
-workload power is measured by the next whole sign-off run):
+With the four gates the synthesized netlist changes as follows:
 
 ================================  ===========  ===========
 figure                            release 1.1  release 1.2
@@ -594,6 +593,50 @@ figure                            release 1.1  release 1.2
 synthesized cells                 24,555       24,209
 gated registers of 3,000          1,975        2,513
 ================================  ===========  ===========
+
+The power check of the whole sign-off run ``signoff12`` measured the
+savings below, against those expected from the power breakdown of the
+merged main line before any change (run ``merge12``). The tracker's
+figure is that of its registers alone, without its leaves of the tree.
+
+=====================================  ========  =========
+gates                                  expected  measured
+=====================================  ========  =========
+``config_ring`` ring and image         0.50 mW   0.56 mW
+``mains_tracker`` settings and period  0.55 mW   0.54 mW
+``whitener`` fill                      0.05 mW   0.05 mW
+the three together                     1.10 mW   1.32 mW
+=====================================  ========  =========
+
+With the gates and the clock tree built for power (see Clock tree), the
+block draws 18.01 mW on the workload at the typical corner and meets the
+goal of 18.2 mW. In run ``signoff12`` 2,126 of the 2,606 registers of
+``clk`` (81.6%, the 14 spare flip-flops included) and 397 of the 408
+registers of ``ring_clk`` (97.3%) are behind a gate.
+
+==========================  ===========  ===========
+power on the workload       release 1.1  release 1.2
+==========================  ===========  ===========
+typical, 1.20 V, 25 C       20.24 mW     18.01 mW
+slow, 1.08 V, 125 C         16.39 mW     14.61 mW
+fast, 1.32 V, -40 C         25.32 mW     22.62 mW
+clock network, typical      3.39 mW      2.19 mW
+==========================  ===========  ===========
+
+The SRAM share of each figure is an estimate. The power check weights each
+state of an SRAM clock pin by the product of the duties of its pins, as if
+they were independent. Counting the states that occur on the workload
+(``make sram-states``, ``make power-breakdown``) gives 8.44 mW over the
+seven macros against the check's 5.41 mW, and 46.1 pJ a cycle on the noise
+power SRAM against 36.7 pJ, because its ``A_REN`` is the inverse of
+``A_WEN``.
+
+Clock gates on the capture buffers, in their free state and in stall
+cycles, and on the update engine stages that work in turn were also built
+and measured, and saved 1.58 mW more. They are left out of release 1.2.
+With them the testbench, which is locked for this release, catches 25 of
+the 30 mutants, under the bar of 26, and two of the survivors are new ones
+that it cannot see.
 
 ==  =======================  ===================================================
 #   change                   reason
@@ -696,18 +739,34 @@ Clock tree
 
 Both clock trees are rooted at their pins (``clk`` on the west edge,
 ``ring_clk`` on the south edge). Leaves are clustered by eight, the kit's
-fanout limit, with buffers at most 100 um apart, and the tree builder is
-bounded to 0.25 ns of skew. With a bound of 0.5 ns it spent skew on timing,
-and the tree that met 0.6 ns with the kit's nominal pattern rules (0.366 ns
-at the slow corner) read 0.635 ns with the kit's magic-derived maximum RC
-rules (``make rc-rules``). At 0.25 ns the same layout reads 0.148 ns and
-0.467 ns, and setup slack at the slow corner changed from +1.756 ns to
-+1.492 ns. The SRAM clock pins are sinks of the ``clk`` tree like the
-registers. The constraints are read again after the tree, so port budgets
-count from the mean clock arrival before timing repair. Clock gates sit at
-the head of each lane, the update engine, the whitener, the tracker and the
-configuration registers in ``clk``, and of the ring and the image in
-``ring_clk``, and are balanced as ordinary branches.
+fanout limit, and the tree builder is bounded to 0.25 ns of skew. The SRAM
+clock pins are sinks of the ``clk`` tree like the registers. Clock gates
+sit at the head of each lane, the update engine, the whitener and its
+fill, the tracker and the configuration registers in ``clk``, and of the
+ring and the image in ``ring_clk``, and are balanced as ordinary branches.
+
+From release 1.2 the tree is built for power. Repeaters may stand up to
+800 um apart and the slew aim is relaxed by a load ratio of 1.2
+(``CTS_ARGS`` ``-distance_between_buffers 800 -load_ratio 1.2``, against
+100 um and no load ratio before), which halves the depth of the tree and
+its cells. The shallower tree reaches the registers earlier, while the
+port budgets and the chip's clock balance were set on release 1.1's
+insertion delay. A delay chain of ``sg13g2_dlygate4sd3_1`` and
+``sg13g2_buf_2`` cells is therefore set beside the tree's root buffer,
+where each cell drives a short wire (flow/clock_root_delay.tcl), and brings
+the mean arrival at ``clk`` back within 50 ps of release 1.1 at both
+corners. The project's skew report fails where it moves further. The
+spare flip-flops are taken off ``clk`` before the tree and joined to a
+leaf after it (flow/spare_flops_detach.tcl, flow/spare_flops_attach.tcl),
+so the tree is not stretched to the spare groups (see "Noise mitigation
+block: integration", section Spare cells).
+
+Before global routing, after the tree, every wire over 300 um gets a
+buffer and data nets are repaired to a 70% slew margin
+(flow/global_route.tcl). Small gates driving long wires had taken the
+slow-corner setup slack with the kit's magic-derived maximum RC rules to
+-1.52 ns. It is now -1.025 ns, above release 1.1's -1.252 ns, which is the
+floor of the project's check.
 
 Timing repair after the tree runs twice. The second pass holds
 ``scan_mode`` high, where the reset pins bypass their synchronizers and
@@ -715,7 +774,9 @@ drive the ring's load enable, a net of about 260 loads. Only the shift mode
 times that path, against the 10 ns bound of an asynchronous input, and a
 func repair alone once left it a chain of 25 single-drive buffers and
 0.34 ns short at the slow corner. The second pass sees the func paths as
-well, and leaves buffer removal off so that the port buffers stay.
+well, and leaves buffer removal off so that the port buffers stay. The
+constraints are read again after the tree, so port budgets count from the
+mean clock arrival before timing repair.
 
 Skew is the spread of the clock arrivals over every register and SRAM clock
 pin of one clock at one corner, with the extracted parasitics and without the
@@ -723,16 +784,36 @@ OCV derate, since the derate is a margin that the slack of each path already
 carries. The project's skew report (``make skew``) measures it this way at
 the slow and the fast corner and fails above 0.6 ns in the main domain. It
 also lists every register or SRAM clock pin that no clock reaches, or that
-has no arrival, and fails when there is one. It reads the skew twice a
-corner, with the flow's extraction and with the hand-off views' SPEF (the
-same with its capacitance times 1.12 at the slow corner and 0.88 at the
-fast, as the sign-off run takes it), and the target holds for both.
-On the layout of release 1.0 (run ``signoff10``, commit 836aca2) it reads
-0.148 ns at the slow corner (arrivals from 2.225 ns to 2.373 ns) and
-0.143 ns with the hand-off SPEF. On the layout of commit d76c47a, before
-the 0.25 ns bound, it read 0.406 ns, and with the 5% derate applied late
-to the latest arrival and early to the earliest those arrivals would have
-lain 0.60 ns apart.
+has no arrival, and fails when there is one. It reads the skew and the
+mean arrival twice a corner, with the flow's extraction and with the
+hand-off views' SPEF (the same with its capacitance times 1.12 at the slow
+corner and 0.88 at the fast, as the sign-off run takes it), and the
+targets hold for both. The figures of ``clk`` in run ``signoff12``:
+
+=======================================  ===========  ===========
+figure                                   release 1.1  release 1.2
+=======================================  ===========  ===========
+mean arrival, slow, flow's extraction    2.293 ns     2.289 ns
+mean arrival, fast, flow's extraction    0.986 ns     0.972 ns
+mean arrival, slow, hand-off SPEF        2.353 ns     2.359 ns
+mean arrival, fast, hand-off SPEF        0.964 ns     0.944 ns
+skew, slow, flow's extraction            0.148 ns     0.238 ns
+skew, slow, hand-off SPEF                0.143 ns     0.252 ns
+skew, fast, hand-off SPEF                0.058 ns     0.095 ns
+sign-off clock latency, slow             2.362 ns     2.378 ns
+clock network power, typical             3.39 mW      2.19 mW
+=======================================  ===========  ===========
+
+The release 1.1 tree is that of release 1.0 (run ``signoff10``). In
+release 1.2 the skew at the fast corner with the flow's extraction is
+0.098 ns, the sign-off command's clock skew 0.208 ns and its clock slew
+138 ps at the typical corner, against a limit of 150 ps. The latest
+arrival is at a spare flip-flop at the end of a 313 um wire.
+
+The bound of 0.25 ns dates from release 1.0. With a bound of 0.5 ns the
+tree builder had spent skew on timing, and a tree that met 0.6 ns with the
+kit's pattern rules read 0.635 ns with the magic-derived maximum RC rules
+(``make rc-rules``). At 0.25 ns the same layout read 0.467 ns.
 
 Verification
 ------------
