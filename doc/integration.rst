@@ -11,17 +11,15 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views described here are those of release 1.1, written from the ECO
-database by ``make signoff`` in the whole sign-off run ``signoff11``
-(release notes). Release 1.1 has the ports, pins, outline, abstract pins,
-clock tree and constraint files of release 1.0, and differs only in the
-status counters' wrap. The figures below come from the release 1.0 run
-``signoff10`` unless another run is named. The release 1.1 timing views
-were measured again on the ECO database. They differ from those of
-release 1.0 by at most 0.11 ns, at the setup of ``rmd_last`` in the slow
-view, whose paths now reach the new cell of ``framing``, and the
-constraints' reference register for ``ring_in`` is another ring register
-near the mean arrival of the ring clock.
+The views described here are those of release 1.2, written by ``make
+signoff`` in the whole sign-off run ``signoff12`` from a clean checkout of
+commit 1532d8e (release notes). Its rerun ``signoff12b`` at commit b79e6ff
+changed only a fault command of the sign-off configuration and gives the
+same layout. Release 1.2 has the ports, pins and outline of releases 1.0
+and 1.1, and the wrapping status counters of release 1.1.
+It adds clock gates, a clock tree built for lower power and spare cells
+(see Clocks, Power and Spare cells). The figures below come from run
+``signoff12`` unless another run is named.
 
 Hand-off views
 --------------
@@ -78,7 +76,7 @@ leave, 12 ps (see Timing views).
        measured with the fast SPEF.
    * - netlist
      - ``noise_mitigation.v``
-     - Final gate-level netlist of 29,900 instances including the seven
+     - Final gate-level netlist of 30,183 instances including the seven
        SRAMs, for gate-level simulation and flat timing. It has no supply
        ports, and it leaves out the filler and antenna diode cells.
    * - netlist with supplies
@@ -115,9 +113,10 @@ capacitance of the pattern rules, net for net (median over the nets of
 over 10 fF, from 1.7 to 3.2 times between the 10th and 90th percentile),
 even at their nominal corner, so they are not corners of the pattern
 rules. With the maximum RC rules at the slow corner the block misses setup
-by 1.252 ns (lane 1's product registers) and its ``clk`` skew reads 0.467
-ns. With the minimum RC rules at the fast corner hold is met with +0.035
-ns (``make rc-rules``, on the layout of the final run). A hand estimate
+by 1.025 ns (``make rc-rules``), against 1.252 ns in release 1.1. On the
+release 1.0 layout (run ``signoff10``) its ``clk`` skew read 0.467 ns with
+those rules, and with the minimum RC rules at the fast corner hold was met
+with +0.035 ns. A hand estimate
 from the kit's typical layer stack (its ITF file: Metal2 to Metal5 0.49 um
 thick, each in a 1.03 um oxide layer, so 0.54 um of oxide between one
 metal and the next, as "SG13G2 Process Specification", section 2.16, also
@@ -238,7 +237,7 @@ and ``afe_valid`` a setup of 0.225 ns and a hold of 2.172 ns, against
 
 The hand-off check compares each view with the block's own session at
 that session's transitions and loads. The largest differences of the
-release views (run ``signoff10``), against those of the place and route
+release 1.0 views (run ``signoff10``), against those of the place and route
 tool's model in the hand-off build at commit 06c281d (with the SPEF of
 the kit's magic-derived rules), were:
 
@@ -417,8 +416,8 @@ orientation, moves the feed points, and the block's IR drop must then be
 computed again with the chip's grid. The generator takes the period as an
 option, while the 25 um offset of ``VDD`` is fixed in it.
 
-The static IR drop at these feed points was 0.042% on ``VDD`` and 0.031%
-on ``VSS`` at the workload's power, in run ``signoff10``. The
+The worst static IR drop at these feed points was 0.030% (0.363 mV) at
+the workload's power. The
 requirements give the block 2% per rail. The chip's drop from its supply to
 the feed points adds to the block's and is the top's to keep within the
 chip's limit.
@@ -427,10 +426,11 @@ Clocks
 ------
 
 Both clock trees are rooted at their pins and built inside the block
-(specification, Clock tree). ``clk`` has 2,599 sinks (2,592 flip-flops and
-the seven SRAMs) and ``ring_clk`` 408. The two clocks are asynchronous, and
-each crossing between them is synchronized or qualified inside the block.
-In the shift mode both run at 40 ns.
+(specification, Clock tree). ``clk`` has 2,613 sinks (2,606 flip-flops,
+the 14 spare ones included, and the seven SRAMs) and ``ring_clk`` 408. The
+two clocks are asynchronous, and each crossing between them is
+synchronized or qualified inside the block. In the shift mode both run at
+40 ns.
 
 .. list-table::
    :header-rows: 1
@@ -439,47 +439,67 @@ In the shift mode both run at 40 ns.
    * - clock
      - pin
      - period
-     - latency, slow (ns)
-     - latency, fast (ns)
+     - arrival, slow (ns)
+     - arrival, fast (ns)
      - mean arrival, slow and fast (ns)
      - skew, slow and fast (ns)
    * - ``clk``
      - west
      - 10 ns
-     - 2.26 to 2.41
-     - 0.92 to 0.98
-     - 2.36, 0.98
-     - 0.143, 0.058
+     - 2.18 to 2.42
+     - 0.93 to 1.02
+     - 2.38, 0.97
+     - 0.252, 0.095
    * - ``ring_clk``
      - south
      - 40 ns
-     - 0.80 to 0.81
-     - 0.34 to 0.35
-     - 0.87, 0.39
-     - 0.013, 0.005
+     - 0.80 to 0.84
+     - 0.34 to 0.36
+     - 0.87, 0.36
+     - 0.039, 0.024
 
-The latency range is the smallest and largest latency of a sink, as
-defined under Timing views, in the block's own session with the pin driven
-as in the constraints (0.059 ns of transition at ``clk`` and 0.069 ns at
-``ring_clk`` at the slow corner, 0.024 ns and 0.029 ns at the fast
-corner). The clock tree paths of the timing views give it within 1.9 ps.
-The mean arrival is the sign-off command's figure, the mean arrival at
-the registers from the clock pin with the pin's driver, to which the port
-budgets are referred. The skew is the spread of the mean early and late
-arrival over every register and SRAM clock pin, as ``make skew`` measures
-it with the corner's hand-off SPEF. All come from run ``signoff10``.
+The arrival range is the earliest and latest clock arrival over every
+register and SRAM clock pin, as ``make skew`` reads it with the flow's
+extraction. The mean arrival is the sign-off command's figure, the mean
+arrival at the registers from the clock pin with the pin's driver, to
+which the port budgets are referred. The skew is the spread of the mean
+early and late arrival over every register and SRAM clock pin, as ``make
+skew`` measures it, with the corner's hand-off SPEF for ``clk`` (0.238 ns
+and 0.098 ns with the flow's extraction) and with the flow's extraction for
+``ring_clk``. The latest ``clk`` arrival is at the spare flip-flop of group
+0 (see Spare cells).
 
 The skew of ``clk`` is within the 0.6 ns target of the requirements at
-both corners. With the kit's magic-derived maximum RC rules it reads
-0.467 ns at the slow corner (``make rc-rules``), also within the target.
+both corners. The sign-off command reads a clock skew of 0.208 ns and a
+clock slew of 138 ps at the typical corner, against its limit of 150 ps.
+
+The tree of release 1.2 has half the depth of release 1.1's, and a delay
+chain at its root holds its mean insertion delay at ``clk`` within 50 ps
+of release 1.1's at both corners. ``make skew`` fails beyond that. In run
+``signoff12`` the mean arrival moved as follows:
+
+==============================  ========  ========  ==========  ==========
+extraction                      1.1 slow  1.2 slow  1.1 fast    1.2 fast
+==============================  ========  ========  ==========  ==========
+flow's extraction               2.293 ns  2.289 ns  0.986 ns    0.972 ns
+hand-off SPEF                   2.353 ns  2.359 ns  0.964 ns    0.944 ns
+==============================  ========  ========  ==========  ==========
+
+The sign-off command's mean arrival at the slow corner is 2.378 ns against
+2.362 ns for release 1.1. A chip clock balance set for release 1.1 can
+therefore be kept for release 1.2, with at most 50 ps of difference at
+``clk`` at either corner, which the top's flat timing must confirm with
+the release 1.2 views. The spread of the arrivals grew, from 0.143 ns
+to 0.252 ns at the slow corner with the hand-off SPEF, and that is inside
+the block's own timing.
 
 The port budgets count from the mean arrival, so the top must treat the
-``clk`` pin as a clock sink with an insertion delay of 2.36 ns at the slow
-corner and 0.98 ns at the fast corner. The registers of the AFE, FFT,
+``clk`` pin as a clock sink with an insertion delay of 2.38 ns at the slow
+corner and 0.97 ns at the fast corner. The registers of the AFE, FFT,
 equalizer and re-modulator interfaces then see the clock at the same time
 as the block's registers. In the same way the ``ring_clk`` pin is balanced
-with 0.87 ns and 0.39 ns against the ring host's registers. The block's
-latency shrinks to 0.42 of its slow value at the fast corner. Where the
+with 0.87 ns and 0.36 ns against the ring host's registers. The block's
+latency shrinks to 0.41 of its slow value at the fast corner. Where the
 top's tree scales differently, the difference comes out of the hold margin
 of the ports, whose minimum budgets are zero, and it must be checked in the
 top's flat timing. The block was timed with 0.3 ns of setup uncertainty and
@@ -567,9 +587,8 @@ shift         1, 1               both clocks at 40 ns, all ports 16 ns
 ============  =================  =======================================
 
 ``scan_en`` and ``scan_mode`` are static in both modes and must be held
-low in functional operation. The shift mode met setup with +3.127 ns (a
-recovery check of ``rst_n``) at the slow corner and hold with +0.082 ns
-at the fast corner in run ``signoff10``. Capture, with ``scan_mode`` high and ``scan_en`` low, is not a
+low in functional operation. The shift mode met setup with +3.179 ns at
+the slow corner and hold with +0.059 ns at the fast corner. Capture, with ``scan_mode`` high and ``scan_en`` low, is not a
 mode of the block's constraints and was not timed. The chip's test clocking and the order of the chains at the top are
 left to the top.
 
@@ -658,32 +677,44 @@ period less the budget and the 0.3 ns setup uncertainty.
 Inputs are timed as driven by an ``sg13g2_buf_4`` and outputs as loaded
 with 10 fF, with 5% OCV on cells and nets. A weaker driver or a heavier
 load is timed at the top through the Liberty views, which also give each
-pin's capacitance and limits. In run ``signoff10`` the block met setup
-with +1.492 ns at the slow corner and hold with +0.082 ns at the fast
-corner in the functional mode.
+pin's capacitance and limits. In the functional mode the block met setup
+with +1.315 ns at the slow corner and hold with +0.059 ns at the fast
+corner.
 
 Power
 -----
 
-The block drew 20.24 mW in the functional mode on the testbench's
+The block drew 18.01 mW in the functional mode on the testbench's
 sustained workload at the 10 ns period, at the typical corner that the
-sign-off command takes by default (run ``signoff10``). By kind, 15.6 mW is
-internal power of the cells, 4.6 mW switching power of the nets and 8 uW
-leakage, and the clock network takes 3.4 mW. The same power check at the
-other corners (``make power-corners`` on the same layout) gave:
+sign-off command takes by default, and 2.19 mW of it in the clock network.
+The same power check at the other corners (``make power-corners`` on the
+same layout) gave:
 
-=======================  ========
-corner                   power
-=======================  ========
-slow, 1.08 V, 125 C      16.39 mW
-typical, 1.20 V, 25 C    20.24 mW
-fast, 1.32 V, -40 C      25.32 mW
-=======================  ========
+=======================  ===========  ===========
+corner                   release 1.1  release 1.2
+=======================  ===========  ===========
+slow, 1.08 V, 125 C      16.39 mW     14.61 mW
+typical, 1.20 V, 25 C    20.24 mW     18.01 mW
+fast, 1.32 V, -40 C      25.32 mW     22.62 mW
+=======================  ===========  ===========
 
-1,975 of the 2,592 registers of ``clk`` (76.2%) sit behind a clock gate
-(``make gating-report``). The workload drops ``afe_valid`` on a
-random 10% of cycles and shortens the mains period, so windows and updates
-come more often than at the real mains period.
+The SRAM share of every figure in the table is an estimate. The power
+check weights each state of an SRAM clock pin by the product of the duties
+of its pins, as if they were independent. Counting instead the states that
+occur at each clock edge of the workload (``make sram-states``, ``make
+power-breakdown``) gives 8.44 mW over the seven macros against the check's
+5.41 mW. On the noise power SRAM the states that occur take 46.1 pJ a
+cycle against the check's 36.7 pJ, because ``A_REN`` is the inverse of
+``A_WEN``, and on the lane SRAMs, whose clocks are gated, the check
+weights by the time duty of ``A_MEN`` while most edges that reach them are
+enabled. The block may therefore draw about 3 mW more in its SRAMs than
+the table gives.
+
+2,126 of the 2,606 registers of ``clk`` (81.6%) and 397 of the 408 of
+``ring_clk`` (97.3%) sit behind a clock gate (``make gating-report``).
+The workload drops ``afe_valid`` on a random 10% of cycles and shortens
+the mains period, so windows and updates come more often than at the real
+mains period.
 
 Spare cells
 -----------
@@ -736,9 +767,7 @@ cells. The cells of group ``G`` are named ``spare_G_nand2_0`` to
 ``spare_G_high``, ``spare_G_low_0``, ``spare_G_low_1`` and ``spare_G_q``
 (flow/spare_cells.tcl). The gates, the tie cells and the tie nets are
 dont_touch, so timing repair neither removes nor resizes them, and the
-filler cells are placed around them. The flip-flop is not dont_touch,
-because the clock tree builder stops on a dont_touch sink, and the tree
-builder gives it a leaf like any other register.
+filler cells are placed around them. The flip-flop is not dont_touch.
 
 The groups are placed after the first global placement, before the scan
 chains are stitched. The core is divided into a grid of 6 columns by 3
@@ -783,6 +812,39 @@ and its ``Q`` reaches only the scan input of the next flip-flop, so it
 cannot be observed in the functional mode and the equivalence checks need
 no setting for it. In the shift mode it is one more bit of its chain.
 
+The spare flip-flops are taken off ``clk`` before the clock tree is built
+(flow/spare_flops_detach.tcl), so the tree is not stretched to the spare
+groups. After the tree each is joined to the nearest leaf with room under
+the fanout of 8 (flow/spare_flops_attach.tcl): a free-running leaf within
+100 um where there is one, else the nearest leaf, which may lie behind a
+clock gate. The flow's clock tree log lists each one. In release 1.2:
+
+=====  ==========================  =========  =======================================
+group  leaf net                    wire (um)  clock
+=====  ==========================  =========  =======================================
+0      ``clknet_leaf_4__00263_``       313.0  behind ``lane_3.u_lane_3.u_clock_gate``
+1      ``clknet_leaf_62_clk``          145.1  free-running
+2      ``clknet_leaf_2__00269_``       182.2  behind ``u_whitener.u_clock_gate``
+3      ``clknet_leaf_1__00272_``        10.9  behind ``u_whitener.u_fill_gate``
+4      ``clknet_leaf_55__00269_``      154.6  behind ``u_whitener.u_clock_gate``
+5      ``clknet_leaf_18_clk``           94.4  free-running
+6      ``clknet_leaf_13__00260_``       58.5  behind ``u_lane_2.u_clock_gate``
+7      ``clknet_leaf_24_clk``           51.0  free-running
+8      ``clknet_leaf_24__00265_``       42.7  behind ``u_config_regs.u_clock_gate``
+9      ``clknet_leaf_24__00269_``       35.5  behind ``u_whitener.u_clock_gate``
+10     ``clknet_leaf_58__00269_``      129.8  behind ``u_whitener.u_clock_gate``
+11     ``clknet_leaf_2__00261_``       253.2  behind ``u_lane_1.u_clock_gate``
+12     ``clknet_leaf_37_clk``          152.5  free-running
+13     ``clknet_leaf_29__00265_``      334.8  behind ``u_config_regs.u_clock_gate``
+=====  ==========================  =========  =======================================
+
+The wire is the distance from the leaf buffer to the flip-flop. A
+flip-flop behind a gate is clocked only while that gate is open, so a
+change that needs a free-running register must use the flip-flop of group
+1, 5, 7 or 12. The flip-flop of group 0 has the latest ``clk`` arrival
+of the block, 2.418 ns at the slow corner with the flow's extraction,
+which is inside the skew given under Clocks.
+
 A metal-only change takes its cells from the group nearest the logic that
 it changes. A gate is used by moving the inputs that it needs from the
 tie net to the nets of the change and taking its output from the open
@@ -798,29 +860,9 @@ within the fanout limit. Note that the database refuses to disconnect a
 pin from a dont_touch net, so the change must first clear dont_touch on
 the nets and cells that it edits.
 
-Against the same flow without spare cells (commit 07e4b5d), the final
-layout has 29,830 placed cells instead of 29,423 and 441,890 um2 of cell
-area instead of 435,071 um2 (placement check of the sign-off command).
-The spare cells account for 182 cells and 2,388 um2 of that, and the rest
-comes from timing and hold repair, which took other paths on the changed
-placement.
-Setup slack at the slow corner was +1.433 ns against +1.357 ns, and hold
-slack at the fast corner +0.071 ns against +0.038 ns.
-
-The spare flip-flops lengthen the ``clk`` tree, which has 2,613 sinks with
-them. With the flow's extraction its sinks were reached between 2.442 and
-2.589 ns at the slow corner and between 1.031 and 1.082 ns at the fast
-corner, against 1.933 to 2.126 ns and 0.831 to 0.911 ns without spare
-cells, and the tree builder placed 785 clock buffers against 673. Skew
-stayed within 0.147 ns. With the spare gates alone the slow arrivals were
-2.027 to 2.216 ns, so the flip-flops cause most of the difference. The
-tree builder gave several of them leaves whose farthest sink lies 300 to
-530 um from the leaf buffer, where half of the leaves of the ungated tree
-reach no farther than 44 um. Groups placed only where at least 8 or 24
-registers lie within 40 um gave 2.648 to 2.799 ns and 2.352 to 2.498 ns,
-so that rule was not kept. The clock latencies under Clocks and the mean
-arrival to which the port budgets refer are therefore those of release 1.1
-and must be measured again on the release 1.2 hand-off layout.
+The final layout has 30,181 placed cells and 438,497 um2 of cell area,
+51.8% of the L (placement check of the sign-off command), of which the
+spare cells take 182 cells and 2,388 um2.
 
 Left to the top
 ---------------
@@ -850,7 +892,7 @@ The following was not checked at the block level:
   timing must confirm the inputs with long nets, such as ``ring_in``
   (95 fF at the slow corner).
 * DRC and LVS of the merged chip. The block's own DRC and LVS are clean
-  (run ``signoff10``), but the spacing to the FFT block and to
+  (run ``signoff12``), but the spacing to the FFT block and to
   the top's wires at the block's edges and in the notch is seen only on the
   merged GDS. The top's LVS compares against the netlist with supplies,
   which holds every physical cell of the block.
