@@ -14,8 +14,8 @@ mitigation block: interface".
 The views described here are those of release 1.2, written by ``make
 signoff`` in the whole sign-off run ``signoff12`` from a clean checkout of
 commit 1532d8e (release notes). Its rerun ``signoff12b`` at commit b79e6ff
-changed only a fault command of the sign-off configuration and gives the
-same layout. Release 1.2 has the ports, pins and outline of releases 1.0
+changed only a fault command of the sign-off configuration, rebuilt the
+same layout and ended SIGNOFF PASS. Release 1.2 has the ports, pins and outline of releases 1.0
 and 1.1, and the wrapping status counters of release 1.1.
 It adds clock gates, a clock tree built for lower power and spare cells
 (see Clocks, Power and Spare cells). The figures below come from run

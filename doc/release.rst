@@ -35,8 +35,11 @@ with an empty home folder (runs/release_1_2.rst). Every check passed in it
 but ``faults``, where the project's own fault for the magic-rule check
 could not run its clean pass. Commit b79e6ff mends only that fault's
 command, and the fault check alone then passed 17 of 17 on the same
-layout. The release commit is the last documents-only commit after
-b79e6ff.
+layout. The same ``make signoff`` from a clean checkout of b79e6ff with an
+empty home folder (run ``signoff12b``) rebuilt the same layout, every
+recorded figure equal, and ended SIGNOFF PASS with 30 checks passed, the
+seven own checks and the hand-off check passing. Release 1.2 is signed
+off at b79e6ff; the release commit adds documents and records only.
 
 ================================  ===================  ==============  ==============
 figure                            limit or goal        release 1.1     ``signoff12``
@@ -78,7 +81,7 @@ hand-off check passed on them in ``signoff12``.
 Open rows of release 1.2, each in the README and the record:
 
 * ``signoff12`` ended SIGNOFF FAIL on the magic-rule fault's command
-  alone (see above).
+  alone; ``signoff12b`` at b79e6ff passed (see above).
 * The capture buffer and update engine gates, 1.58 mW more, are left out
   because the locked testbench then caught 25 of 30 mutants, under the
   bar.

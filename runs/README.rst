@@ -180,6 +180,18 @@ without fill. The commit is the one the run was made from.
      - 0
      - 438,497
      - release_1_2.rst
+   * - ``signoff12b`` (release 1.2, SIGNOFF PASS)
+     - b79e6ff
+     - the same as ``signoff12`` with the fault command mended
+     - 0.000 (worst +1.315)
+     - 0.000
+     - +0.059
+     - +2.338
+     - +6.311
+     - routed, no violation
+     - 0
+     - 438,497
+     - release_1_2.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the

@@ -63,3 +63,20 @@ The own checks and the gating report of ``signoff12``::
 power, slack, cell and wire figures equal those of ``signoff12``, gave
 14.61 mW at the slow corner and 22.62 mW at the fast. ``make layout-picture`` on it drew
 doc/layout.png.
+
+Rerun at b79e6ff
+----------------
+
+The run ``signoff12b`` repeated ``make signoff SIGNOFF_FLAGS="--record -j 8"``
+from a clean checkout of commit b79e6ff, whose only change to the flow's
+inputs is the fault command above, with an empty home folder. It rebuilt
+the same layout: every figure it recorded in runs/signoff.csv equals
+``signoff12``'s, and so do its own checks. It gave::
+
+  PASS  drc          3 of 3 items passed, 3886 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       17 of 17 items passed, 205 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS noise_mitigation: 30 passed; not applicable: frozen, rebuilt, levels, record
+  checks: 7 passed, 0 failed
+  hand-off check (layout, timing, constraints): pass, 0 failures

@@ -28,10 +28,12 @@ signoff`, made from a clean checkout of commit 1532d8e with an empty home
 folder and recorded with `--record` (runs/release_1_2.rst). Every check
 passed in it but `faults`, where the project's own fault for the
 magic-rule check failed its clean run because its command named a file
-that only the fault writes. Commit b79e6ff mends that command, and the
-fault check alone then passed 17 of 17 on the same layout. The verdict of
-`signoff12` is therefore SIGNOFF FAIL, on that item only; see the release
-note for the run made at b79e6ff.
+that only the fault writes. Commit b79e6ff mends that command. The same
+`make signoff` from a clean checkout of b79e6ff with an empty home folder
+(run `signoff12b`) rebuilt the same layout, with every recorded figure
+equal, and ended **SIGNOFF PASS**, 30 checks passed (faults 17 of 17), with
+7 of 7 own checks and the hand-off check passing. Release 1.2 is signed
+off at b79e6ff.
 
 Earlier releases are rebuilt from their own commits, where `make signoff`
 builds and judges them as they were released:
@@ -86,10 +88,10 @@ check.
 None of these is a check of the sign-off command, and each is described
 where its figure is given.
 
-- **Recorded run.** `signoff12` ended SIGNOFF FAIL on the project's own
-  magic-rule fault, whose command could not run without the fault; the
-  layout and every other check passed. The mended configuration is at
-  b79e6ff (runs/release_1_2.rst).
+- **Recorded runs.** `signoff12` (1532d8e) ended SIGNOFF FAIL on the
+  project's own magic-rule fault, whose command could not run without the
+  fault; `signoff12b` at b79e6ff, with that command mended, ended SIGNOFF
+  PASS on the same layout (runs/release_1_2.rst).
 - **Capture buffer and engine gates.** They saved a further 1.58 mW on a
   trial layout but took the mutant count to 25 of 30 (bar 26) with two
   survivors that no output shows, and the testbench is locked, so they are
