@@ -27,7 +27,7 @@ uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 
@@ -70,11 +70,11 @@ modes = ["func"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
-# scan shift at 25 MHz
+# scan shift and stuck-at capture at 25 MHz
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
