@@ -43,6 +43,7 @@ set_output_delay {*}$ring_clock -max 16.0 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out]
 
 source constraints/crossings.sdc
+source constraints/asynchronous.sdc
 
 # scan ports in functional operation: scan_en is low, so no shift data is
 # captured and only the wire delay is bounded; hold stays checked, so that

@@ -29,3 +29,4 @@ set_output_delay {*}$ring_clock -max 16.0 [get_ports {ring_out scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out scan_out[7]}]
 
 source constraints/crossings.sdc
+source constraints/asynchronous.sdc

@@ -9,7 +9,7 @@ LANES ?= 4
 
 # sources: the list in design.json, else every file in rtl/
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))' 2>/dev/null),$(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
-SYNTH_SDC := $(addprefix $(PROJECT_DIR)/constraints/,func.sdc electrical.sdc crossings.sdc)
+SYNTH_SDC := $(addprefix $(PROJECT_DIR)/constraints/,func.sdc electrical.sdc crossings.sdc asynchronous.sdc)
 
 # settings given on the make command line are kept in a file that changes
 # only with them, so that the stages they touch are built again

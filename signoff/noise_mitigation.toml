@@ -20,6 +20,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # release 1.2 goals: power recovery of 10% against release 1.1's 20.24 mW
 # at the typical corner on the sustained workload, with setup margin kept
 [[goal]]
