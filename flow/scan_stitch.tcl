@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/outline.tcl
+
 # Chains are cut by clock domain, so none needs a lockup latch. Within a
 # domain the flops are split into vertical stripes of equal count, and each
 # chain runs north through the west half of its stripe and back south
@@ -348,6 +350,7 @@ foreach name [dict keys $old_nets] {
 # it gets its own tree here, within the kit's fanout limit of 8, and
 # dont_touch because repair_timing otherwise removes the buffers.
 set enable_fanout 8
+set notch_keepout [outline_notch_keepout]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set items {}
 foreach term [$enable_net getITerms] {
@@ -362,6 +365,16 @@ while {[llength $items] > $enable_fanout} {
   foreach group [scan_groups $items $enable_fanout] {
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+    # A group across the inner corner of the L has its mean in the notch,
+    # which only the placers keep clear of, so the buffer steps out of the
+    # notch keep-out by the shorter way.
+    set keepout_x [outline_to_dbu [lindex $notch_keepout 0]]
+    set keepout_y [outline_to_dbu [lindex $notch_keepout 1]]
+    set over_x [expr {$x + [$buffer_master getWidth] - $keepout_x}]
+    set over_y [expr {$y + [$buffer_master getHeight] - $keepout_y}]
+    if {$over_x > 0 && $over_y > 0} {
+      if {$over_x < $over_y} { set x [expr {$x - $over_x}] } else { set y [expr {$y - $over_y}] }
+    }
     set name "scan_en_${level}_$group_index"
     set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
     $buffer setLocation $x $y
