@@ -59,6 +59,7 @@ place-checks:
 	mkdir -p $(REPORTS)
 	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_check_func.log env $(STAGE_ENV) MODE=func $(PNR) -exit flow/check_place.tcl
 	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_check_shift.log env $(STAGE_ENV) MODE=shift $(PNR) -exit flow/check_place.tcl
+	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_check_capture.log env $(STAGE_ENV) MODE=capture $(PNR) -exit flow/check_place.tcl
 	cd $(PROJECT_DIR) && $(LOGGED) $(REPORTS)/3_timing.log env $(STAGE_ENV) $(PNR) -exit flow/report_place.tcl
 	cd $(PROJECT_DIR) && env $(STAGE_ENV) STAGE=3_3_place_gp $(PNR) -exit flow/write_def.tcl
 	grep -E '^(wns|tns|worst slack|stall_en|bcast)' $(REPORTS)/3_timing.log

@@ -13,7 +13,7 @@ from pathlib import Path
 import klayout.db as db
 
 CORNERS = ["slow", "fast"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 VIEWS = [
     "noise_mitigation.gds",
     "noise_mitigation.lef",

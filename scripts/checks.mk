@@ -152,7 +152,7 @@ rc-rules:
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_LOGS ?= $(REPORTS)/handoff
 HANDOFF_CORNERS := slow fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # The layout flow extracts once, with the kit's pattern rules, and the
@@ -215,7 +215,7 @@ handoff-views:
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,constraints_$(mode),MODE=$(mode) \
 	  SDC=$(HANDOFF_DIR)/noise_mitigation_$(mode).sdc,scripts/write_constraints.tcl))
 	# the port drivers name no library, so that the constraints read at either corner
-	sed -i -E '/^set_driving_cell /s/ -library \S+//' $(HANDOFF_DIR)/noise_mitigation_func.sdc $(HANDOFF_DIR)/noise_mitigation_shift.sdc
+	sed -i -E '/^set_driving_cell /s/ -library \S+//' $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/noise_mitigation_$(mode).sdc)
 
 	# timing views, measured a corner at a time without the port drivers, so
 	# that the chip's drivers are timed through the tables

@@ -163,14 +163,14 @@ name = "handoff_constraints_helper"
 build = "sed -i '1i set main_clock [at_mean_arrival clk]' build/handoff/noise_mitigation_func.sdc"
 command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff"
 says = "read_sdc says"
-needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc"]
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
 
 [[fault]]
 name = "handoff_port_unconstrained"
 build = "sed -i '/^set_input_delay .*\\[get_ports {afe_valid}\\]$/d' build/handoff/noise_mitigation_shift.sdc"
 command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff"
 says = "unconstrained port afe_valid"
-needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc"]
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
 
 [[fault]]
 name = "handoff_liberty_arc"
