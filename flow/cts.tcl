@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/clock_root_delay.tcl
-source $::env(FLOW_DIR)/spare_flops_attach.tcl
+source $::env(FLOW_DIR)/spare_flops_leaf.tcl
 
 # port budgets count from the mean clock arrival at the registers once the
 # tree is built, so the constraints are read again before timing repair

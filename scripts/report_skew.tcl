@@ -31,6 +31,41 @@ proc clock_arrivals {clock} {
   return [lsort -real -index 0 $arrivals]
 }
 
+# the clock gate between clk and a spare flop, if any
+proc spare_clock_gate {name} {
+  set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set net [$net getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match sg13g2_*lgcp* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# a spare flop's leaf net, its driver and the distance to it
+proc spare_leaf {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "none" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      lassign [$inst getLocation] x y
+      set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / [$block getDbUnitsPerMicron]}]
+      return [format "%s from %s, %.1f um" [$net getName] [[$iterm getInst] getName] $distance]
+    }
+  }
+  return "[$net getName], no driver"
+}
+
 # pins that no clock reaches
 # The ring's registers belong to ring_clk, every other register and SRAM
 # clock pin to clk, so a pin that neither clock reaches counts against the
@@ -85,6 +120,23 @@ foreach clock {clk ring_clk} {
     if {abs($shift) > $::env(INSERTION_TOLERANCE_NS)} {
       puts [format "clk mean arrival %s moved by more than %.3f ns" $corner $::env(INSERTION_TOLERANCE_NS)]
       set status 1
+    }
+  }
+
+  # spare flops
+  # A spare flop must hang on a free-running branch of clk and arrive with
+  # its neighbours, so that a metal-only change can use it in any unit.
+  if {$clock eq "clk"} {
+    foreach arrival $arrivals {
+      lassign $arrival time pin
+      if {![regexp {^(spare_[0-9]+_flop)/CLK$} $pin -> name]} continue
+      set gate [spare_clock_gate $name]
+      puts [format "clk spare %s %s %.3f ns, %+.3f ns against the mean, leaf %s, %s" $name $corner $time \
+        [expr {$time - $mean}] [spare_leaf $name] [expr {$gate eq "" ? "free-running" : "behind $gate"}]]
+      if {$gate ne ""} {
+        puts [format "clk spare %s is behind the clock gate %s" $name $gate]
+        set status 1
+      }
     }
   }
 
