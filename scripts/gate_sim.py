@@ -71,16 +71,19 @@ def instance(top, ports):
     return f"  {top} dut (\n{connections}\n  );"
 
 
-def simulate(work, netlist, bench, bench_top):
+def simulate(work, netlist, bench, bench_top, references=()):
     """Writes the file list and runs the simulator; returns its exit status.
 
     The simulator runs inside the work folder, so every path it is given
-    is absolute.
+    is absolute. References are further netlists that the bench
+    instantiates beside the one under test.
     """
     work = Path(work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     bench = Path(bench).resolve()
-    files = [cell_models(work), CLOCK_GATE_MODELS, *sram_models(netlist), Path(netlist).resolve(), bench]
+    netlists = [Path(path).resolve() for path in (netlist, *references)]
+    macros = list(dict.fromkeys(model for path in netlists for model in sram_models(path)))
+    files = [cell_models(work), CLOCK_GATE_MODELS, *macros, *netlists, bench]
     file_list = work / "files.f"
     file_list.write_text("+define+FUNCTIONAL\n" + "".join(f"{path}\n" for path in files))
     command = [str(PROJECT / "tools/simulate.sh"), str(file_list), bench_top]
