@@ -9,7 +9,7 @@ results=${OWN_RESULTS:-build/flow/results/ihp-sg13g2/noise_mitigation/base}
 handoff=${OWN_HANDOFF:-build/handoff}
 out=${OWN_CHECKS_DIR:-build/checks}
 seconds=${CHECK_SECONDS:-300}
-all=(scan_shift reset_x utilization skew bench_figures stall_bcast rc_rules)
+all=(scan_shift capture reset_x utilization skew bench_figures stall_bcast rc_rules)
 make_quiet=(make -s --no-print-directory)
 make_routed=(make -s --no-print-directory RESULTS="$PWD/$results" HANDOFF_DIR="$handoff")
 
@@ -46,6 +46,15 @@ scan_shift() {
   shifts=$(pick '.*SCAN SHIFT PASS: [0-9]+ chains, ([0-9]+) shifts.*' "$out/scan_shift.log")
   [ -n "$lengths" ] && [ -n "$shifts" ] || return 1
   figure="$(wc -w <<< "$lengths") chains of $(tr ' ' '\n' <<< "$lengths" | sort -n | sed -n '1p;$p' | paste -sd-) flops, $shifts shifts"
+}
+
+capture() {
+  run capture python3 scripts/capture_sim.py "${CAPTURE_NETLIST:-$results/6_final.v}" \
+    --reference "${CAPTURE_REFERENCE:-build/flow/synth/noise_mitigation.v}" \
+    ${SCAN_CHAINS:+--chains "$SCAN_CHAINS"} --work "$out/capture"
+  local status=$?
+  figure=$(sed -n -E 's/^CAPTURE (PASS|FAIL): (.*)$/\2/p' "$out/capture.log" | head -1)
+  [ "$status" -eq 0 ] && grep -q '^CAPTURE PASS: ' "$out/capture.log"
 }
 
 reset_x() {
