@@ -83,6 +83,13 @@ says = "wrong bits, first at chain 3"
 needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v"]
 
 [[fault]]
+name = "register_input_cut"
+build = "python3 tests/faults/tie_register_input.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v u_sample_input.stall_en_input 0"
+command = "scripts/own_checks.sh capture"
+says = "first mismatch u_sample_input.stall_en_input"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v", "build/flow/synth/noise_mitigation.v"]
+
+[[fault]]
 name = "request_reset_dropped"
 build = "python3 tests/faults/drop_reset.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.v u_engine.rmd_req"
 command = "scripts/own_checks.sh reset_x"
