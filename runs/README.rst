@@ -209,6 +209,8 @@ not have.
 
 The project's own checks on the layout of the last release 1.0 run, and
 the faults that each was seen to fail on, are recorded in own_checks.rst.
+The scan capture simulation on the release 1.2 netlist of ``signoff12b``
+is recorded in capture_sim.rst.
 The figures of the last recorded sign-off run of each configuration are in
 signoff.csv, which the sign-off command writes with ``--record``: those of
 ``noise_mitigation`` from ``signoff12`` (release 1.2) and those of

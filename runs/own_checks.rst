@@ -28,6 +28,16 @@ Checks
        ``scan_chains.txt`` (``SCAN_CHAINS``)
      - every ``scan_out`` repeats its ``scan_in`` one chain length later,
        on all eight chains, for the longest chain plus 100 shifts
+   * - ``capture``
+     - ``scripts/capture_sim.py`` in the simulator
+     - final netlist (``CAPTURE_NETLIST``), the netlist before scan
+       insertion ``build/flow/synth/noise_mitigation.v``
+       (``CAPTURE_REFERENCE``), ``scan_chains.txt`` (``SCAN_CHAINS``)
+     - after 64 random loads and one capture pulse of ``clk``, and 64 of
+       ``ring_clk``, every chain loaded and every unloaded bit equals the
+       reference's after one clock from the same state, with no unknown;
+       the SRAM read registers are masked and counted (Runs, Scan capture
+       simulation)
    * - ``reset_x``
      - ``scripts/reset_x_check.py`` in the simulator, in four states
      - final netlist (``RESET_NETLIST``)
@@ -243,6 +253,12 @@ The damaging scripts are in ``tests/faults/``.
    * - ``tone_latency_wrong``
      - tone latency 7 in ``tests/cases/bench_figures.log``
      - ``FAIL bench_figures tone_latency 7``
+   * - ``register_input_cut``
+     - data input of ``u_sample_input.stall_en_input`` tied low in the
+       final netlist (``tests/faults/tie_register_input.py``)
+     - ``FAIL capture ... 13 mismatches ...; first mismatch
+       u_sample_input.stall_en_input$_DFF_PP0_ expected 1, seen 0, clk
+       pattern 3`` (release 1.2 netlist of run ``signoff12b``)
 
 The run of commit 4286ec8 in ``build/signoff/checks_faults`` gave::
 
@@ -307,8 +323,11 @@ faults stand in the sign-off configuration:
 Not run and not checked
 -----------------------
 
-* The scan check shifts only. Capture through the scan multiplexers and
-  the shift mode's timing are left to the sign-off run.
+* The scan shift check shifts only. The capture check simulates capture
+  at the shift rate with zero delays and masks the 256 bits of the SRAM
+  read registers. It gives no stuck-at coverage, since no tool for test
+  pattern generation or fault simulation is installed. The timing of both
+  modes is left to the sign-off run.
 * The reset X check runs one configuration, with ``afe_valid`` held high
   after the release, and resets each domain once at power-up. Gaps in the
   sample valid, a reset of one domain in mid-traffic and junk on the

@@ -121,8 +121,12 @@ where its figure is given.
   foundry's data (doc/integration.rst, Hand-off views).
 - **Mutants.** Four survivors change no output; the sign-off command's
   proof limit does not follow `patience` (runs/mutant_patience.rst).
-- **Scan.** Capture mode is not timed, and the scan simulation shifts
-  only.
+- **Scan.** Capture mode is not timed. The own check `capture`
+  simulates capture at the shift rate against the netlist before scan
+  insertion, 64 patterns for each clock, with the 256 SRAM read register
+  bits masked; on the release 1.2 netlist it passes with no mismatch
+  (runs/capture_sim.rst). There is no stuck-at coverage figure, since no
+  tool for test pattern generation or fault simulation is installed.
 - **Skew figure.** It is the spread of the mean early and late arrival
   over every register and SRAM clock pin, not the skew of each path.
 - **Hand-off.** One extraction, scaled for the corners, serves both SPEF
