@@ -276,3 +276,81 @@ its sinks still leaves about +1.8 ns against the worst stall path of
 untouched by the candidates; about 150 spare cells fit the cell limit and
 the 51.8% utilization; the noise power SRAM's clock stays ungated for the
 one-stage read.
+
+Release 1.3
+-----------
+
+The release 1.3 plan for the scan capture mode, the spare flops and the
+testbench race was read once against the requirements, the plan, the
+release 1.2 netlist and its constraints. Its findings and the fixes now in
+the plan follow, numbered on from the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - SRAM read data in capture: ``A_MEN`` has no ``scan_en`` term, so
+       each macro reads and writes at shift edges with addresses and data
+       that are still shifting. At the capture edge a read register loads
+       the data of the last shift edge's access, not that of the loaded
+       state, and a reference with the same SRAM contents mismatches on
+       about half the patterns.
+     - high
+     - The macros are sources of unknowns for capture. The read
+       registers are masked and counted, and the integration notes say
+       so. ``A_MEN`` keeps its release 1.2 function.
+     - the own check ``capture``: bits masked for each clock, and its
+       fault (run ``signoff13``)
+   * - 24
+     - The spare flops are in the chains but neither in the RTL nor in
+       the netlist before scan insertion, so a capture check that
+       compares every bit fails on all 14 in every pattern.
+     - medium
+     - They are compared with their tied data input and listed in the
+       report.
+     - the own check ``capture`` (run ``signoff13``)
+   * - 25
+     - ``mains_zc`` in capture: with ``scan_en`` live its synchronizer
+       input is timed in a test mode for the first time, and the port
+       budget asks 16 ns. The functional crossing bound of one period
+       would fail setup, and dropping it leaves the zero-budget hold at the
+       fast corner unchecked.
+     - medium
+     - The capture mode times ``mains_zc`` from the port with the
+       tester's budget, 16 ns maximum and 0 ns minimum, with no exception.
+     - capture setup and hold at the slow and the fast corner (run
+       ``signoff13``)
+   * - 26
+     - Moving only the assertion of ``ring_rst_n`` in the ring shift task
+       leaves its release on a rising ``ring_clk`` edge, which races the
+       ring reset synchronizer and the request register that the raw
+       reset clears.
+     - medium
+     - The task asserts and releases the reset a quarter ``ring_clk``
+       period away from either edge.
+     - both ``ring_reset`` runs on the RTL and on the netlist (run
+       ``signoff13``)
+   * - 27
+     - A spare flop tapped upstream of a unit's clock gate arrives early
+       by the gate and its subtree, and inside a stalled unit it loads in
+       cycles that do not advance, so a metal-only change that uses it
+       meets a hold problem that the mean insertion delay cannot show.
+     - medium
+     - The spare flops are balanced sinks of free-running branches. A use
+       inside a gated or stalled unit adds a hold multiplexer from its
+       group. The skew report gives each spare flop's arrival against the
+       mean.
+     - the own check ``skew``, with every spare flop's arrival, leaf and
+       clock source (run ``signoff13``)
+
+Checked and found to hold: both clocks at 40 ns with 16 ns port budgets
+leave about 24 ns for the capture paths; the reset bypass already meets
+setup and hold in ``shift``, where ``scan_mode`` is also 1; the capture
+mode changes nothing in ``func``, so power and the functional slack goals
+are untouched by it.

@@ -1,6 +1,6 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: skew utilization stall-bcast gating-report power-corners power-breakdown sram-states rc-rules layout-picture
+.PHONY: skew capture-paths utilization stall-bcast gating-report power-corners power-breakdown sram-states rc-rules layout-picture
 
 # logs of the checks below; scripts/own_checks.sh keeps its own
 CHECK_LOGS ?= $(REPORTS)
@@ -39,6 +39,16 @@ skew:
 	  $(PNR) -exit scripts/report_skew.tcl > $(CHECK_LOGS)/6_skew_$(corner)_rc.log 2>&1 || status=1; \
 	  sed -n -E 's/^clk (skew|unjudged|mean arrival) /clk \1 (RC corner) /p' $(CHECK_LOGS)/6_skew_$(corner)_rc.log;) \
 	exit $$status
+
+# worst capture-mode paths by group at the slow and the fast corner, with
+# the flow's extraction: scan_en to the scan multiplexers and the clock gate
+# test enables, the gate enables, mains_zc, the resets and the crossings
+capture-paths:
+	test -f $(RESULTS)/6_final.odb && test -f $(RESULTS)/6_final.spef
+	mkdir -p $(CHECK_LOGS)
+	cd $(PROJECT_DIR) && $(foreach corner,slow fast,env $(STAGE_ENV) CORNER=$(corner) \
+	  $(PNR) -exit scripts/report_capture_paths.tcl > $(CHECK_LOGS)/6_capture_paths_$(corner).log 2>&1 && \
+	  grep '^capture ' $(CHECK_LOGS)/6_capture_paths_$(corner).log &&) true
 
 # the floorplan check, utilization over the L included, on any placed
 # database or DEF
