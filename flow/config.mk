@@ -57,6 +57,12 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MAX_WIRE_LENGTH ?= 300
 export DATA_SLEW_MARGIN ?= 70
+
+# after detailed routing, setup is repaired on the slow corner with the
+# kit's magic-derived rules down to the target below, with 0.25 ns in hand
+# against the floor of release 1.1 (-1.252 ns); only paths under it change
+export MAGIC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
+export MAGIC_SETUP_TARGET ?= -1.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl

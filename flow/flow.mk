@@ -37,7 +37,7 @@ synth: $(RESULTS)/1_synth.odb
 # the ORFS stages from here on rebuild when the netlist, the constraints,
 # the settings or the hooks change
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/noise_mitigation.v $(SYNTH_SDC) $(SETTINGS_STAMP) \
-  $(PROJECT_DIR)/flow/config.mk $(wildcard $(PROJECT_DIR)/flow/*.tcl)
+  $(PROJECT_DIR)/flow/config.mk $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(wildcard $(PROJECT_DIR)/tools/*.tcl)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/noise_mitigation.v $(RESULTS)/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
