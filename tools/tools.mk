@@ -2,6 +2,9 @@
 export OPENROAD_EXE := $(shell command -v laypnr)
 PNR := $(OPENROAD_EXE)
 
+# after detailed routing, the router's own repair on extracted wires
+export POST_DETAIL_ROUTE_TCL := $(PROJECT_DIR)/tools/routed_repair.tcl
+
 # synthesis
 SYNTH_TOOL := $(shell command -v gatesyn)
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
