@@ -54,6 +54,15 @@ capture-paths:
 # database or DEF
 UTILIZATION_DESIGN ?= $(RESULTS)/3_3_place_gp.odb
 
+# worst fast-corner hold as built, with the spare flops off the clock and
+# with the root delay chain bypassed; the changed nets are not extracted
+# again, so only the path's clock structure is compared
+hold-probe:
+	test -f $(RESULTS)/6_final.odb
+	cd $(PROJECT_DIR) && env $(STAGE_ENV) HOLD_DESIGN=$(RESULTS)/6_final.odb HOLD_SPEF=$(RESULTS)/6_final.spef \
+	  $(PNR) -exit scripts/hold_probe.tcl > $(REPORTS)/6_hold_probe.log 2>&1
+	grep -E '^(hold|spare flops|root buffer)' $(REPORTS)/6_hold_probe.log
+
 utilization:
 	test -f $(UTILIZATION_DESIGN)
 	mkdir -p $(CHECK_LOGS)
