@@ -1096,8 +1096,12 @@ module noise_mitigation_tb;
     for (int i = 0; i < RING_BITS; i++) begin
       if (i == abort_at) begin
         ring_shift = 1'b0;
+
+        // clear of the falling edge, where ring_out is checked
+        #(RING_PERIOD / 4.0);
         ring_reset_assert();
         ring_shifting = 1'b0;
+        @(negedge ring_clk);
         return;
       end
       seen[i] = ring_out;
@@ -1241,6 +1245,8 @@ module noise_mitigation_tb;
   // the ring ignores its inputs at the first two edges after the release, so a shift and an update sent there must
   // leave no trace
   task automatic ring_reset_release();
+    // a quarter period after the falling edge, since a release at a rising edge races the ring reset synchronizer
+    #(RING_PERIOD / 4.0);
     ring_rst_n = 1'b1;
     ring_shift = 1'b1;
     ring_in = 1'b1;
@@ -1864,7 +1870,7 @@ module noise_mitigation_tb;
     // ring reset in mid-shift, then an access in the first cycle after it ends
     @(negedge ring_clk);
     ring_shift_in(image_b, 100);
-    repeat (3) @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
     ring_reset_release();
     ring_shift_in(image_a);
 
@@ -1897,7 +1903,10 @@ module noise_mitigation_tb;
     while (!ring_edge_before_copy($realtime + period_ns))
       @(negedge clk);
     main_reset_release();
-    #(2.5 * period_ns + 0.9);
+    @(negedge ring_clk);
+    #(RING_PERIOD / 4.0);
+    if (on_clk_edge())
+      #(period_ns * 0.1);
     ring_reset_assert();
     image_mirror = image_reload;
     repeat (3) @(negedge ring_clk);
@@ -1915,13 +1924,14 @@ module noise_mitigation_tb;
   endtask
 
   // with the main reset released just after the falling clk edge at edge_time, the request's first stage samples at
-  // the third rising edge and the copy follows two edges later
+  // the third rising edge and the copy follows two edges later; the ring reset, a quarter period ahead of a rising
+  // ring_clk edge, must come after that first stage and the ring edge before the copy
   function automatic bit ring_edge_before_copy(real edge_time);
     real ring_edge;
     ring_edge = RING_OFFSET + RING_PERIOD / 2.0;
-    while (ring_edge <= edge_time + 2.5 * period_ns + 1.0)
+    while (ring_edge - RING_PERIOD / 4.0 < edge_time + 2.5 * period_ns - 0.01)
       ring_edge += RING_PERIOD;
-    return ring_edge < edge_time + 4.5 * period_ns - 1.0;
+    return ring_edge < edge_time + 4.5 * period_ns - 0.01;
   endfunction
 
   task automatic test_main_reset();
