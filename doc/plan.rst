@@ -839,12 +839,16 @@ under 256. The run ends once every counter has been read on both sides of
 a wrap, after about 310,000 advancing cycles: each ``skipped`` wraps
 about 18 times, each ``missed`` and ``framing`` once.
 
-Known weaknesses of the testbench, which is locked for release 1.2 and so
-keeps them:
-
-- The ring shift task's abort, used once in each ``ring_reset`` run (a ring
-  reset in mid-shift after 100 bits), asserts ``ring_rst_n`` at the falling
-  edge of ``ring_clk`` at which ``ring_out`` is also sampled, so the
-  simulator's event order decides that sample. Both ``ring_reset`` runs
-  pass with the current order. The ``wrap`` run has its own abort, a
-  quarter period later, and does not depend on the order.
+Every ring task starts and ends at a falling edge of ``ring_clk``, where
+``ring_out`` is checked. A ring reset is asserted and released a quarter
+period after a falling edge, clear of both edges, because a release at a
+rising edge would race the ring reset synchronizer and an assertion at the
+falling edge would race the check of ``ring_out``. This holds for the
+reset in mid-shift, the reset in mid-read-out of the ``wrap`` run, the
+reset after the reload request of the ``ring_reset`` run (1 ns later where
+the quarter point falls on a ``clk`` edge) and every release. Two kinds of
+assertion are placed otherwise. The power-up reset is asserted at 1 ns,
+before the first ``ring_clk`` edge. The reset points inside a transfer,
+from 0.7 to 210 ns after the update edge, test the asynchronous assertion
+at several phases of ``ring_clk``, and the testbench accepts either
+outcome of the transfer there.

@@ -192,6 +192,19 @@ without fill. The commit is the one the run was made from.
      - 0
      - 438,497
      - release_1_2.rst
+   * - ring reset placed clear of the ``ring_clk`` edges (testbench only)
+     - 85c10fc
+     - bench, mutants and coverage on the RTL, gate-level runs on a trial
+       layout of cab073e with the same RTL
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - not routed here
+     - not run
+     - not placed here
+     - ring_reset_race.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the

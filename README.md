@@ -20,8 +20,9 @@ within 50 ps of release 1.1, 14 groups of spare cells for metal-only
 changes, and buffers on long wires before global routing
 (doc/release.rst, runs/power_recovery.rst). The main line now carries the
 release 1.1 change (wrapping status counters) in `rtl/`, `model/` and
-`tb/`, and `tb/noise_mitigation_tb.sv` is the locked release 1.1
-testbench.
+`tb/`, and `tb/noise_mitigation_tb.sv` is the release 1.1 testbench,
+to which the main line adds only the placement of the ring reset clear of
+the `ring_clk` edges.
 
 Its figures come from the whole sign-off run `signoff12` of `make
 signoff`, made from a clean checkout of commit 1532d8e with an empty home
@@ -103,10 +104,12 @@ where its figure is given.
   fanout limit of 8, so most spare flops hang on gated leaves, with stubs
   up to 335 um, and they set the worst clock slew, 138 ps of 150
   (doc/integration.rst, Spare cells).
-- **Testbench race.** The ring shift task's abort asserts `ring_rst_n` at
-  the falling edge at which `ring_out` is sampled, so the simulator's event
-  order decides that sample in both `ring_reset` runs. The testbench is
-  locked and keeps it (doc/plan.rst, Verification).
+- **Testbench race.** In release 1.2 the ring shift task's abort asserts
+  `ring_rst_n` at the falling edge at which `ring_out` is sampled, so the
+  simulator's event order decides that sample in both `ring_reset` runs.
+  The main line asserts and releases the ring reset a quarter period after
+  a falling edge, and every run's output and figures are unchanged
+  (doc/plan.rst, Verification, and runs/ring_reset_race.rst).
 - **Status counter read interval.** At the tracker's shortest mains
   period, 4 pairs, a lane that the engine holds can count 256 skips
   between two snapshots of the fastest read-out. From 5 pairs on every
