@@ -205,6 +205,45 @@ without fill. The commit is the one the run was made from.
      - not run
      - not placed here
      - ring_reset_race.rst
+   * - capture mode drafts (``--only timing,crossings``)
+     - 1e423a9 and its drafts, on the release 1.2 layout rebuilt at 02108f3
+     - sign-off timing and crossings in three modes
+     - 0.000 (capture worst +8.912)
+     - 0.000
+     - -0.177 (capture, ``ring_clk`` copy of ``scan_en``), then +0.059
+     - not measured
+     - not measured
+     - routed, no violation
+     - not run
+     - not read
+     - capture_mode.rst
+   * - release 1.3 trial before the routed repair, with wire limits of 300,
+       250 and 200 um (magic-rule setup -1.464, -1.459, -1.391 ns)
+     - cab073e
+     - GDS, own checks, ``--only power,slack,clocks`` (300 um also
+       ``timing,crossings``)
+     - 0.000 (worst +1.176 at 300 um)
+     - 0.000
+     - +0.081
+     - +2.188
+     - +6.317
+     - routed, no violation
+     - not run
+     - not read
+     - magic_rules_repair.rst
+   * - ``signoff13`` (release 1.3, SIGNOFF PASS)
+     - 06333c1
+     - clean checkout to GDS and views by ``make signoff``, whole sign-off
+       run with record, own checks
+     - 0.000 (worst +1.176)
+     - 0.000
+     - +0.081
+     - +2.188
+     - +6.317
+     - routed, no violation
+     - 0
+     - 437,827
+     - release_1_3.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the
@@ -223,10 +262,11 @@ not have.
 The project's own checks on the layout of the last release 1.0 run, and
 the faults that each was seen to fail on, are recorded in own_checks.rst.
 The scan capture simulation on the release 1.2 netlist of ``signoff12b``
-is recorded in capture_sim.rst.
+is recorded in capture_sim.rst, and its result on the ``signoff13``
+netlist in release_1_3.rst.
 The figures of the last recorded sign-off run of each configuration are in
 signoff.csv, which the sign-off command writes with ``--record``: those of
-``noise_mitigation`` from ``signoff12`` (release 1.2) and those of
+``noise_mitigation`` from ``signoff13`` (release 1.3) and those of
 ``noise_mitigation-eco`` from ``signoff11``. The record check holds later
 runs to them.
 

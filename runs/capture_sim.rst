@@ -183,6 +183,20 @@ Other damage was tried by hand and is not committed:
      - 3,808 unknowns in the ``clk`` patterns, because the reference's
        SRAMs hold no data, and none in the ``ring_clk`` patterns
 
+Release 1.3 netlist
+-------------------
+
+On the final netlist of the release run ``signoff13`` the check gave::
+
+  PASS  capture        clk 64 patterns, 176512 bits compared, 16384 masked;
+                       ring_clk 64 patterns, 176512 bits compared, 16384 masked
+
+Every spare flop there hangs on a free-running leaf with no clock gate on
+its path (``spare spare_0_flop D tied 0, clock clk`` in the check's log),
+so in each ``clk`` pattern all 14 are compared with their tied input. The
+fault ``register_input_cut`` failed it in the fault check of that run
+(``faults`` 18 of 18).
+
 Not checked
 -----------
 
