@@ -11,15 +11,15 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views described here are those of release 1.2, written by ``make
-signoff`` in the whole sign-off run ``signoff12`` from a clean checkout of
-commit 1532d8e (release notes). Its rerun ``signoff12b`` at commit b79e6ff
-changed only a fault command of the sign-off configuration, rebuilt the
-same layout and ended SIGNOFF PASS. Release 1.2 has the ports, pins and outline of releases 1.0
-and 1.1, and the wrapping status counters of release 1.1.
-It adds clock gates, a clock tree built for lower power and spare cells
-(see Clocks, Power and Spare cells). The figures below come from run
-``signoff12`` unless another run is named.
+The views described here are those of release 1.3, written by ``make
+signoff`` in the whole sign-off run ``signoff13`` from a clean checkout of
+commit 06333c1, which ended SIGNOFF PASS (release notes). Release 1.3 has
+the ports, pins and outline of releases 1.0 to 1.2, the wrapping status
+counters of release 1.1 and the clock gates, power-built clock tree and
+spare cells of release 1.2 (see Clocks, Power and Spare cells). It adds a
+timed scan capture mode (see Scan), and its spare flip-flops are clocked
+from free-running leaves. The figures below come from run ``signoff13``
+unless another run is named.
 
 Hand-off views
 --------------
@@ -91,7 +91,8 @@ leave, 12 ps (see Timing views).
      - ``noise_mitigation_fast.spef``
      - The same with its capacitance times 0.88.
    * - constraints
-     - ``noise_mitigation_func.sdc``, ``noise_mitigation_shift.sdc``
+     - ``noise_mitigation_func.sdc``, ``noise_mitigation_shift.sdc``,
+       ``noise_mitigation_capture.sdc``
      - The constraints of each mode as the block was timed, with every
        sourced file, procedure and variable resolved. The port budgets are
        referred to the clock pin of the register nearest the mean clock
@@ -113,7 +114,9 @@ capacitance of the pattern rules, net for net (median over the nets of
 over 10 fF, from 1.7 to 3.2 times between the 10th and 90th percentile),
 even at their nominal corner, so they are not corners of the pattern
 rules. With the maximum RC rules at the slow corner the block misses setup
-by 1.025 ns (``make rc-rules``), against 1.252 ns in release 1.1. On the
+by 0.884 ns (``make rc-rules``, run ``signoff13``), after the flow's own
+setup repair with those rules down to -1.0 ns, against 1.025 ns in release
+1.2 and 1.252 ns in release 1.1. On the
 release 1.0 layout (run ``signoff10``) its ``clk`` skew read 0.467 ns with
 those rules, and with the minimum RC rules at the fast corner hold was met
 with +0.035 ns. A hand estimate
@@ -446,10 +449,10 @@ synchronized or qualified inside the block. In the shift mode both run at
    * - ``clk``
      - west
      - 10 ns
-     - 2.18 to 2.42
-     - 0.93 to 1.02
-     - 2.38, 0.97
-     - 0.252, 0.095
+     - 2.18 to 2.45
+     - 0.93 to 1.04
+     - 2.38, 1.00
+     - 0.269, 0.103
    * - ``ring_clk``
      - south
      - 40 ns
@@ -464,42 +467,46 @@ extraction. The mean arrival is the sign-off command's figure, the mean
 arrival at the registers from the clock pin with the pin's driver, to
 which the port budgets are referred. The skew is the spread of the mean
 early and late arrival over every register and SRAM clock pin, as ``make
-skew`` measures it, with the corner's hand-off SPEF for ``clk`` (0.238 ns
-and 0.098 ns with the flow's extraction) and with the flow's extraction for
+skew`` measures it, with the corner's hand-off SPEF for ``clk`` (0.263 ns
+and 0.105 ns with the flow's extraction) and with the flow's extraction for
 ``ring_clk``. The latest ``clk`` arrival is at the spare flip-flop of group
-0 (see Spare cells).
+5, behind its own leaf buffer, and the earliest at the noise power SRAM
+(see Spare cells).
 
 The skew of ``clk`` is within the 0.6 ns target of the requirements at
-both corners. The sign-off command reads a clock skew of 0.208 ns and a
-clock slew of 138 ps at the typical corner, against its limit of 150 ps.
+both corners. The sign-off command reads a clock slew of 94 ps at the
+typical corner, against its limit of 150 ps, at a leaf of the tree
+(``u_whitener.zero_word[5]``), and a skew of 0.060 ns over the ``clk`` port
+registers at the slow corner.
 
 The tree of release 1.2 has half the depth of release 1.1's, and a delay
 chain at its root holds its mean insertion delay at ``clk`` within 50 ps
-of release 1.1's at both corners. ``make skew`` fails beyond that. In run
-``signoff12`` the mean arrival moved as follows:
+of release 1.1's at both corners. ``make skew`` fails beyond that. The
+mean arrival moved as follows (runs ``signoff12`` and ``signoff13``):
 
-==============================  ========  ========  ==========  ==========
-extraction                      1.1 slow  1.2 slow  1.1 fast    1.2 fast
-==============================  ========  ========  ==========  ==========
-flow's extraction               2.293 ns  2.289 ns  0.986 ns    0.972 ns
-hand-off SPEF                   2.353 ns  2.359 ns  0.964 ns    0.944 ns
-==============================  ========  ========  ==========  ==========
+==================  ========  ========  ========  ========  ========  ========
+extraction          1.1 slow  1.2 slow  1.3 slow  1.1 fast  1.2 fast  1.3 fast
+==================  ========  ========  ========  ========  ========  ========
+flow's extraction   2.293 ns  2.289 ns  2.306 ns  0.986 ns  0.972 ns  0.988 ns
+hand-off SPEF       2.353 ns  2.359 ns  2.358 ns  0.964 ns  0.944 ns  0.967 ns
+==================  ========  ========  ========  ========  ========  ========
 
-The sign-off command's mean arrival at the slow corner is 2.378 ns against
-2.362 ns for release 1.1. A chip clock balance set for release 1.1 can
-therefore be kept for release 1.2, with at most 50 ps of difference at
-``clk`` at either corner, which the top's flat timing must confirm with
-the release 1.2 views. The spread of the arrivals grew, from 0.143 ns
-to 0.252 ns at the slow corner with the hand-off SPEF, and that is inside
+The sign-off command's mean arrival at the ``clk`` port registers is
+2.383 ns at the slow corner, against 2.378 ns in release 1.2 and 2.362 ns
+in release 1.1. A chip clock balance set for release 1.1 can therefore be
+kept for release 1.3, with at most 50 ps of difference at ``clk`` at
+either corner, which the top's flat timing must confirm with the release
+1.3 views. The spread of the arrivals grew, from 0.143 ns in release 1.1
+to 0.269 ns at the slow corner with the hand-off SPEF, and that is inside
 the block's own timing.
 
 The port budgets count from the mean arrival, so the top must treat the
 ``clk`` pin as a clock sink with an insertion delay of 2.38 ns at the slow
-corner and 0.97 ns at the fast corner. The registers of the AFE, FFT,
+corner and 1.00 ns at the fast corner. The registers of the AFE, FFT,
 equalizer and re-modulator interfaces then see the clock at the same time
 as the block's registers. In the same way the ``ring_clk`` pin is balanced
 with 0.87 ns and 0.36 ns against the ring host's registers. The block's
-latency shrinks to 0.41 of its slow value at the fast corner. Where the
+latency shrinks to 0.42 of its slow value at the fast corner. Where the
 top's tree scales differently, the difference comes out of the hold margin
 of the ports, whose minimum budgets are zero, and it must be checked in the
 top's flat timing. The block was timed with 0.3 ns of setup uncertainty and
@@ -584,13 +591,45 @@ shift         1, 1               both clocks at 40 ns, all ports 16 ns
                                  its clock, ``clk`` for chains 0 to 6
                                  and ``ring_clk`` for chain 7 and the
                                  ring ports
+capture       0, 1               as shift, with ``scan_en``, ``mains_zc``
+                                 and ``rst_n`` 16 ns in against ``clk``,
+                                 ``ring_rst_n`` against ``ring_clk``
 ============  =================  =======================================
 
-``scan_en`` and ``scan_mode`` are static in both modes and must be held
-low in functional operation. The shift mode met setup with +3.179 ns at
-the slow corner and hold with +0.059 ns at the fast corner. Capture, with ``scan_mode`` high and ``scan_en`` low, is not a
-mode of the block's constraints and was not timed. The chip's test clocking and the order of the chains at the top are
-left to the top.
+``scan_mode`` is static in every mode and ``scan_en`` in the functional
+mode, where both must be held low. The capture mode is a stuck-at capture
+at the tester's 25 MHz: after a load, ``scan_en`` falls, the tester pulses
+exactly one of the two clocks once, ``scan_en`` rises and the chains are
+unloaded. Paths between ``clk`` and ``ring_clk`` registers then never
+launch and capture on one pulse, and they keep the 10 ns bound that their
+crossings have in the functional mode. ``scan_en`` is timed from the port
+to every scan multiplexer and every clock gate's test enable against
+``clk``; its paths into the ring registers are timed against
+``ring_clk``, whose tree is the shorter. The resets reach the registers
+through the synchronizer bypass and are timed from the ports as recovery
+and removal, and ``mains_zc`` is timed into its synchronizer with the
+tester's budget. The clock gates follow their functional enables, which
+come from the loaded state. An at-speed (transition) capture would need an
+on-chip clock controller, which the block does not have.
+
+The SRAM enables have no ``scan_en`` term, so the macros read and write at
+every shift edge with addresses and data that are still shifting. A read
+register therefore captures the data of the last shift edge's access, not
+that of the loaded state, and the macros must be treated as sources of
+unknowns by the chip's pattern generation. The read registers are the 256
+bits of ``tpl_read_data`` in the four lanes (32 each), ``u_capture.read_word``
+(64) and ``u_whitener.fetched_word`` (64). The SRAM boundary is not
+observed in capture. The 14 spare flip-flops load their tied ``D``, 0.
+
+In release 1.3 the shift mode meets setup with +3.181 ns at the slow
+corner and hold with +0.081 ns at the fast corner, and the capture mode
+meets setup with +8.904 ns and hold with +0.081 ns (run
+``signoff13``). A capture simulation on the final netlist (own check
+``capture``) loads random states, pulses each clock once and compares every
+unloaded bit with the netlist before scan insertion; no tool for test
+pattern generation or fault simulation is installed, so there is no
+stuck-at coverage figure. The chip's test clocking and the order of the
+chains at the top are left to the top.
 
 Port budgets
 ------------
@@ -684,25 +723,25 @@ corner.
 Power
 -----
 
-The block drew 18.01 mW in the functional mode on the testbench's
+The block drew 18.13 mW in the functional mode on the testbench's
 sustained workload at the 10 ns period, at the typical corner that the
-sign-off command takes by default, and 2.19 mW of it in the clock network.
-The same power check at the other corners (``make power-corners`` on the
-same layout) gave:
+sign-off command takes by default, and 2.29 mW of it in the clock network.
+The same power check at the other corners (``make power-corners`` on a
+build with the same figures) gave:
 
-=======================  ===========  ===========
-corner                   release 1.1  release 1.2
-=======================  ===========  ===========
-slow, 1.08 V, 125 C      16.39 mW     14.61 mW
-typical, 1.20 V, 25 C    20.24 mW     18.01 mW
-fast, 1.32 V, -40 C      25.32 mW     22.62 mW
-=======================  ===========  ===========
+=======================  ===========  ===========  ===========
+corner                   release 1.1  release 1.2  release 1.3
+=======================  ===========  ===========  ===========
+slow, 1.08 V, 125 C      16.39 mW     14.61 mW     14.71 mW
+typical, 1.20 V, 25 C    20.24 mW     18.01 mW     18.13 mW
+fast, 1.32 V, -40 C      25.32 mW     22.62 mW     22.76 mW
+=======================  ===========  ===========  ===========
 
 The SRAM share of every figure in the table is an estimate. The power
 check weights each state of an SRAM clock pin by the product of the duties
 of its pins, as if they were independent. Counting instead the states that
 occur at each clock edge of the workload (``make sram-states``, ``make
-power-breakdown``) gives 8.44 mW over the seven macros against the check's
+power-breakdown``, on the release 1.2 layout) gives 8.44 mW over the seven macros against the check's
 5.41 mW. On the noise power SRAM the states that occur take 46.1 pJ a
 cycle against the check's 36.7 pJ, because ``A_REN`` is the inverse of
 ``A_WEN``, and on the lane SRAMs, whose clocks are gated, the check
@@ -710,7 +749,8 @@ weights by the time duty of ``A_MEN`` while most edges that reach them are
 enabled. The block may therefore draw about 3 mW more in its SRAMs than
 the table gives.
 
-2,126 of the 2,606 registers of ``clk`` (81.6%) and 397 of the 408 of
+2,116 of the 2,606 registers of ``clk`` (81.2%, the 14 spare flip-flops
+now free-running) and 397 of the 408 of
 ``ring_clk`` (97.3%) sit behind a clock gate (``make gating-report``).
 The workload drops ``afe_valid`` on a random 10% of cycles and shortens
 the mains period, so windows and updates come more often than at the real
@@ -778,25 +818,25 @@ centre, searched in 10 um steps. A spot is free where a group of 24 by
 keep-out. Four grid cells have no such spot, the two over the west column
 of SRAMs and the two in the notch. Detailed placement then legalizes the
 cells around their spot, so each group spreads over at most 37.0 by
-15.1 um. The centres of the groups in the final layout are:
+15.1 um. The centres of the groups' extent in the release 1.3 layout are:
 
 =====  ========  ========  =====
 group  x (um)    y (um)    arm
 =====  ========  ========  =====
-0      522       255       west
-1      873       257       west
-2      1,205     234       west
-3      1,557     406       south
-4      1,891     406       south
-5      178       692       west
-6      522       690       west
+0      525       259       west
+1      864       261       west
+2      1,208     236       west
+3      1,555     404       south
+4      1,893     404       south
+5      182       694       west
+6      523       690       west
 7      868       692       west
-8      1,199     692       west
-9      1,557     662       south
-10     1,891     663       south
-11     527       1,125     west
-12     863       1,125     west
-13     1,209     1,147     west
+8      1,208     690       west
+9      1,556     662       south
+10     1,893     663       south
+11     523       1,125     west
+12     867       1,125     west
+13     1,210     1,147     west
 =====  ========  ========  =====
 
 The west arm is the part of the L west of the notch (x below 1,245.60 um)
@@ -812,38 +852,46 @@ and its ``Q`` reaches only the scan input of the next flip-flop, so it
 cannot be observed in the functional mode and the equivalence checks need
 no setting for it. In the shift mode it is one more bit of its chain.
 
-The spare flip-flops are taken off ``clk`` before the clock tree is built
-(flow/spare_flops_detach.tcl), so the tree is not stretched to the spare
-groups. After the tree each is joined to the nearest leaf with room under
-the fanout of 8 (flow/spare_flops_attach.tcl): a free-running leaf within
-100 um where there is one, else the nearest leaf, which may lie behind a
-clock gate. The flow's clock tree log lists each one. In release 1.2:
+The spare flip-flops are ordinary sinks of ``clk`` when the tree is
+built, so each one hangs on a free-running leaf. Their groups stand apart
+from the logic, and the tree builder puts a spare flip-flop on a leaf
+that may lie a few hundred microns away. After the tree, each one whose
+leaf buffer is more than 50 um away gets a leaf buffer of its own
+(sg13g2_buf_2) beside it, driven from that leaf (flow/spare_flops_leaf.tcl),
+so that its clock pin sees a short wire and it arrives with the leaves
+around it. The flow's clock tree log lists each one. In release 1.3 (run
+``signoff13``, arrivals from ``make skew`` with the flow's extraction):
 
-=====  ==========================  =========  =======================================
-group  leaf net                    wire (um)  clock
-=====  ==========================  =========  =======================================
-0      ``clknet_leaf_4__00263_``       313.0  behind ``lane_3.u_lane_3.u_clock_gate``
-1      ``clknet_leaf_62_clk``          145.1  free-running
-2      ``clknet_leaf_2__00269_``       182.2  behind ``u_whitener.u_clock_gate``
-3      ``clknet_leaf_1__00272_``        10.9  behind ``u_whitener.u_fill_gate``
-4      ``clknet_leaf_55__00269_``      154.6  behind ``u_whitener.u_clock_gate``
-5      ``clknet_leaf_18_clk``           94.4  free-running
-6      ``clknet_leaf_13__00260_``       58.5  behind ``u_lane_2.u_clock_gate``
-7      ``clknet_leaf_24_clk``           51.0  free-running
-8      ``clknet_leaf_24__00265_``       42.7  behind ``u_config_regs.u_clock_gate``
-9      ``clknet_leaf_24__00269_``       35.5  behind ``u_whitener.u_clock_gate``
-10     ``clknet_leaf_58__00269_``      129.8  behind ``u_whitener.u_clock_gate``
-11     ``clknet_leaf_2__00261_``       253.2  behind ``u_lane_1.u_clock_gate``
-12     ``clknet_leaf_37_clk``          152.5  free-running
-13     ``clknet_leaf_29__00265_``      334.8  behind ``u_config_regs.u_clock_gate``
-=====  ==========================  =========  =======================================
+=====  ======================  ==============  ===========  ===========  ===========
+group  leaf driven from        wire to the     wire to the  arrival      arrival
+                               own buffer      flip-flop    against the  against the
+                               (um)            (um)         mean, slow   mean, fast
+=====  ======================  ==============  ===========  ===========  ===========
+0      ``clkbuf_leaf_78_clk``           241.4          3.8  +0.080 ns    +0.033 ns
+1      ``clkbuf_leaf_78_clk``           162.2          8.0  +0.080 ns    +0.033 ns
+2      ``clkbuf_leaf_63_clk``           167.2          5.7  +0.043 ns    +0.016 ns
+3      ``clkbuf_leaf_65_clk``           320.2          2.4  +0.035 ns    +0.014 ns
+4      ``clkbuf_leaf_65_clk``           193.0          7.6  +0.033 ns    +0.012 ns
+5      ``clkbuf_leaf_17_clk``           117.1          4.7  +0.139 ns    +0.051 ns
+6      ``clkbuf_leaf_25_clk``            57.8          3.8  +0.121 ns    +0.044 ns
+7      ``clkbuf_leaf_48_clk``       no own buffer     29.3  -0.012 ns    -0.006 ns
+8      ``clkbuf_leaf_59_clk``           123.1          7.6  +0.108 ns    +0.042 ns
+9      ``clkbuf_leaf_61_clk``           338.5          4.3  +0.071 ns    +0.029 ns
+10     ``clkbuf_leaf_65_clk``           272.3          4.3  +0.033 ns    +0.013 ns
+11     ``clkbuf_leaf_41_clk``           251.1          3.8  +0.114 ns    +0.044 ns
+12     ``clkbuf_leaf_51_clk``           134.3          3.8  +0.115 ns    +0.042 ns
+13     ``clkbuf_leaf_54_clk``           400.0          4.3  +0.078 ns    +0.028 ns
+=====  ======================  ==============  ===========  ===========  ===========
 
-The wire is the distance from the leaf buffer to the flip-flop. A
-flip-flop behind a gate is clocked only while that gate is open, so a
-change that needs a free-running register must use the flip-flop of group
-1, 5, 7 or 12. The flip-flop of group 0 has the latest ``clk`` arrival
-of the block, 2.418 ns at the slow corner with the flow's extraction,
-which is inside the skew given under Clocks.
+Every leaf in the table is free-running, so each spare flip-flop is
+clocked in every cycle. The mean ``clk`` arrival is 2.306 ns at the slow
+corner and 0.988 ns at the fast. The own buffer adds one stage, and the
+flip-flop of group 5 has the latest ``clk`` arrival of the block at both
+corners, 2.445 and 1.038 ns, inside the skew given under Clocks. A spare
+flip-flop used inside a unit that a clock gate or a stall holds must get
+a hold multiplexer from its group (its ``Q`` fed back through the mux2
+under that unit's enable), since its own clock keeps running while the
+unit's registers stand.
 
 A metal-only change takes its cells from the group nearest the logic that
 it changes. A gate is used by moving the inputs that it needs from the
@@ -860,9 +908,9 @@ within the fanout limit. Note that the database refuses to disconnect a
 pin from a dont_touch net, so the change must first clear dont_touch on
 the nets and cells that it edits.
 
-The final layout has 30,181 placed cells and 438,497 um2 of cell area,
-51.8% of the L (placement check of the sign-off command), of which the
-spare cells take 182 cells and 2,388 um2.
+The final layout has 30,216 placed cells and 437,827 um2 of cell area,
+51.8% of the L (own check ``utilization``), of which the spare cells take
+182 cells and 2,388 um2 and the spare flip-flops' leaf buffers 13 cells.
 
 Left to the top
 ---------------
@@ -875,10 +923,10 @@ The following was not checked at the block level:
 * Flat timing across the hierarchy, with the top's clock tree, its real
   drivers and loads, and minimum RC at the fast corner. No crosstalk
   analysis was made at the block level.
-* Timing of the shift mode through the Liberty views, which model the
-  functional mode only, and timing of capture, which has no constraints
-  of the block. At the top the shift is timed on the netlist and the SPEF
-  with ``noise_mitigation_shift.sdc``.
+* Timing of the shift and capture modes through the Liberty views, which
+  model the functional mode only. At the top both test modes are timed on
+  the netlist and the SPEF with ``noise_mitigation_shift.sdc`` and
+  ``noise_mitigation_capture.sdc``.
 * The ports without arcs in the timing views (the scan ports, ``mains_zc``,
   ``rst_n`` and ``ring_rst_n``), whose path bounds hold only in the
   block's constraints, the falling edge of either clock, for which the
@@ -892,7 +940,7 @@ The following was not checked at the block level:
   timing must confirm the inputs with long nets, such as ``ring_in``
   (95 fF at the slow corner).
 * DRC and LVS of the merged chip. The block's own DRC and LVS are clean
-  (run ``signoff12``), but the spacing to the FFT block and to
+  (run ``signoff13``), but the spacing to the FFT block and to
   the top's wires at the block's edges and in the notch is seen only on the
   merged GDS. The top's LVS compares against the netlist with supplies,
   which holds every physical cell of the block.

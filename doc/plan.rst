@@ -751,22 +751,28 @@ From release 1.2 the tree is built for power. Repeaters may stand up to
 100 um and no load ratio before), which halves the depth of the tree and
 its cells. The shallower tree reaches the registers earlier, while the
 port budgets and the chip's clock balance were set on release 1.1's
-insertion delay. A delay chain of ``sg13g2_dlygate4sd3_1`` and
+insertion delay. A delay chain of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and
 ``sg13g2_buf_2`` cells is therefore set beside the tree's root buffer,
 where each cell drives a short wire (flow/clock_root_delay.tcl), and brings
 the mean arrival at ``clk`` back within 50 ps of release 1.1 at both
-corners. The project's skew report fails where it moves further. The
-spare flip-flops are taken off ``clk`` before the tree and joined to a
-leaf after it (flow/spare_flops_detach.tcl, flow/spare_flops_attach.tcl),
-so the tree is not stretched to the spare groups (see "Noise mitigation
-block: integration", section Spare cells).
+corners. The project's skew report fails where it moves further. From
+release 1.3 the spare flip-flops are ordinary sinks of the tree, on
+free-running leaves, and one whose leaf buffer is over 50 um away gets a
+leaf buffer of its own beside it (flow/spare_flops_leaf.tcl). The skew
+report lists each spare flip-flop's arrival against the mean and fails on
+one behind a clock gate (see "Noise mitigation block: integration",
+section Spare cells).
 
 Before global routing, after the tree, every wire over 300 um gets a
 buffer and data nets are repaired to a 70% slew margin
 (flow/global_route.tcl). Small gates driving long wires had taken the
 slow-corner setup slack with the kit's magic-derived maximum RC rules to
--1.52 ns. It is now -1.025 ns, above release 1.1's -1.252 ns, which is the
-floor of the project's check.
+-1.52 ns, and release 1.2 reached -1.025 ns, above release 1.1's
+-1.252 ns, which is the floor of the project's check. In release 1.3 the
+placement moved with the spare flops' leaves and that slack fell to
+-1.464 ns, so after detailed routing the router extracts the design with
+those rules, sizes up the cells of paths under -1.0 ns and routes their
+nets again (MAGIC_SETUP_TARGET, runs/magic_rules_repair.rst).
 
 Timing repair after the tree runs twice. The second pass holds
 ``scan_mode`` high, where the reset pins bypass their synchronizers and

@@ -1,6 +1,108 @@
 Noise mitigation block: releases
 ================================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``noise_mitigation`` adds a timed and simulated scan
+capture mode, puts every spare flip-flop on a free-running branch of the
+clock tree and fixes the testbench's ring reset race. Function, formats,
+latencies, port budgets, pins and outline in the functional mode are
+those of release 1.2. The changes:
+
+* The capture mode (``constraints/capture.sdc``): ``scan_mode`` held at 1,
+  both clocks at 40 ns, 16 ns port budgets, ``scan_en`` timed from its
+  port to every scan multiplexer and clock gate test enable, the resets
+  through the synchronizer bypass with recovery and removal, ``mains_zc``
+  into its synchronizer with the tester's budget, and the crossings under
+  their functional 10 ns bound. The asynchronous inputs' constraints moved
+  to a file of their own, which the functional and shift modes read too
+  (integration notes, Scan).
+* The own check ``capture``, a scan capture simulation of the final
+  netlist against the netlist before scan insertion, with the 256 SRAM
+  read register bits masked (runs/capture_sim.rst).
+* Spare flip-flops as ordinary sinks of ``clk`` on free-running leaves, 13
+  of them behind a leaf buffer of their own beside them, and a third cell
+  in the root delay chain (integration notes, Spare cells).
+* A setup repair after detailed routing with the kit's magic-derived
+  rules, aimed at -1.0 ns, which sized up seven cells
+  (runs/magic_rules_repair.rst).
+* The ring reset asserted and released a quarter ``ring_clk`` period from
+  either edge in the testbench (runs/ring_reset_race.rst), and the
+  ``scan_en`` tree buffers kept out of the notch (runs/release_1_3.rst).
+
+Release 1.3 is the layout and views built from commit 06333c1. Its
+figures come from the whole sign-off run ``signoff13``, which ``make
+signoff SIGNOFF_FLAGS="--record -j 7"`` made from a clean checkout of that
+commit with an empty home folder (runs/release_1_3.rst). It ended SIGNOFF
+PASS with 30 checks passed, the eight own checks and the hand-off check
+passing.
+
+================================  ===================  ==============  ==============
+figure                            limit or goal        ``signoff12``   ``signoff13``
+================================  ===================  ==============  ==============
+power, workload, typical          at most 18.2 mW      18.01 mW        18.13 mW
+power, slow and fast corner       none                 14.61,          14.71,
+                                                       22.62 mW        22.76 mW
+setup slack, func, slow           at least 0.5 ns      +1.315 ns       +1.176 ns
+hold slack, every mode, fast      >= 0                 +0.059 ns       +0.081 ns
+setup slack, shift, slow          >= 0, 40 ns period   +3.178 ns       +3.181 ns
+setup slack, capture, slow,       >= 0, 40 ns period   not timed       +8.904,
+typical, fast                                                          +9.327,
+                                                                       +9.576 ns
+hold slack, capture, slow,        >= 0                 not timed       +0.308,
+typical, fast                                                          +0.165,
+                                                                       +0.081 ns
+removal, capture, fast            >= 0                 not timed       +0.167 ns
+capture simulation, each clock    no mismatch          not run         64 patterns,
+                                                                       176,512 bits,
+                                                                       16,384 masked
+stall enable, broadcast setup     >= 0                 +2.338,         +2.188,
+                                                       +6.311 ns       +6.317 ns
+``clk`` skew, slow and fast       0.6 ns               0.238,          0.263,
+                                                       0.098 ns        0.105 ns
+mean insertion delay at ``clk``   within 50 ps of      2.289,          2.306,
+(flow extraction), slow, fast     release 1.1          0.972 ns        0.988 ns
+the same, hand-off SPEF           within 50 ps         2.359,          2.358,
+                                                       0.944 ns        0.967 ns
+spare flip-flops against the      free-running         10 of 14        -0.012 to
+mean, slow                                             gated           +0.139 ns
+setup, magic-derived rules, slow  at least -1.252 ns   -1.025 ns       -0.884 ns
+clock slew at typical             150 ps               138 ps          94 ps
+static IR drop, worst rail        2%                   0.030%          0.027%
+utilization over the L            52% within 3         51.8%           51.8%
+DRC (kit's extra rules), LVS      clean                clean           clean
+line and branch coverage          90%                  99.4%, 97.4%    99.4%, 97.4%
+mutants, all modules and control  85%, 70%             26 of 30,       26 of 30,
+                                                       18 of 20        18 of 20
+sample, tone latency, symbol      4, 6, 4,096 cycles   4, 6, 4,096     4, 6, 4,096
+placed cells, cell area           none                 30,181,         30,216,
+                                                       438,497 um2     437,827 um2
+================================  ===================  ==============  ==============
+
+The SRAM share of every power figure here is the power check's, and is an
+estimate. ``make handoff`` writes the release 1.3 views into
+``build/handoff``, with the SDC of the ``func``, ``shift`` and ``capture``
+modes; the Liberty views stay functional. The hand-off check passed on
+them in ``signoff13``.
+
+Open rows of release 1.3, each in the README and the record:
+
+* No stuck-at coverage figure, since no tool for test pattern generation
+  or fault simulation is installed; the SRAM boundary is not observed in
+  capture, and no at-speed capture is timed.
+* The capture buffer and update engine gates stay out (1.58 mW on a trial
+  layout, with two survivors under the release 1.2 testbench).
+* The spare flip-flops' own buffers make them the latest ``clk`` sinks,
+  up to +0.139 ns against the mean at the slow corner.
+* The magic-derived extraction rules, whose slow-corner setup stays
+  0.884 ns short, and the status counter read interval at 4 pairs stay
+  open as in release 1.2.
+
+Release 1.2 is rebuilt from commit b79e6ff (``git checkout b79e6ff &&
+make signoff``); what follows describes releases 1.2 to 1.0 as released,
+at their own commits.
+
 Release 1.2
 -----------
 
@@ -94,8 +196,7 @@ Open rows of release 1.2, each in the README and the record:
   open as in release 1.1.
 
 Releases 1.0 and 1.1 are rebuilt from their commits (2e063e4 and
-44a2d35); what follows describes them as released, at their own
-commits.
+44a2d35).
 
 Release 1.1
 -----------
