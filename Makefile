@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all bench mutants coverage ci signoff handoff clean
 
