@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/layout.mk
 
 .PHONY: all bench mutants coverage ci signoff handoff clean
 

@@ -1,0 +1,41 @@
+LAYOUT_ECO_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# release 1.4: the template hold, made in metal on the routed release 1.3
+# database from its spare cells; the patched sources come from eco-sources
+# (eco/eco.mk)
+ECO_BUILD := $(PROJECT_DIR)/build/eco
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RTL_FILES = $(patsubst rtl/%,build/eco/src/rtl/%,$(RTL_FILES))
+ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/noise_mitigation/eco
+ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/noise_mitigation/eco
+
+.PHONY: eco eco-synth eco-equiv
+
+eco: final $(ECO_RESULTS)/6_final.gds eco-synth
+
+# the patched RTL through the same synthesis: the reference of the
+# equivalence check, of the capture simulation and of the rtl check
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" \
+	  $(ECO_FLOW)/synth/noise_mitigation.v
+
+# the spare cells reconnected and the touched nets routed again on the
+# release 1.3 database, written as the fill stage of the eco variant; the
+# final report and the GDS follow as in the flow
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(PROJECT_DIR)/eco/template_hold.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cd $(PROJECT_DIR) && $(LOGGED) $(ECO_REPORTS)/6_eco.log env $(STAGE_ENV) ECO_START=$(RESULTS)/6_final.odb \
+	  ECO_RESULT=$@ ECO_REPORTS=$(ECO_REPORTS) NUM_CORES=$(NUM_CORES) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(PNR) -exit eco/template_hold.tcl
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	grep -E '^(ECO|cells|nets|spare|  )' $(ECO_REPORTS)/6_eco.log | head -80
+
+# equivalence of the ECO netlist with the patched RTL
+eco-equiv: eco
+	$(MAKE) --no-print-directory equiv EQUIV_DESIGN=$(ECO_RESULTS)/6_final.odb RTL_FILES="$(ECO_RTL_FILES)" \
+	  SYNTH_DIR=$(ECO_FLOW)/synth EQUIV_DIR=$(shell readlink -f $(PROJECT_DIR)/build)/eco/equiv
+
+.DEFAULT_GOAL := $(LAYOUT_ECO_DEFAULT_GOAL)
