@@ -35,7 +35,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 # equivalence of the ECO netlist with the patched RTL
 eco-equiv: eco
-	$(MAKE) --no-print-directory equiv EQUIV_DESIGN=$(ECO_RESULTS)/6_final.odb RTL_FILES="$(ECO_RTL_FILES)" \
+	$(MAKE) --no-print-directory equiv FLOW_BUILD=$(ECO_FLOW) EQUIV_DESIGN=$(ECO_RESULTS)/6_final.odb RTL_FILES="$(ECO_RTL_FILES)" \
 	  SYNTH_DIR=$(ECO_FLOW)/synth EQUIV_DIR=$(shell readlink -f $(PROJECT_DIR)/build)/eco/equiv
 
 .DEFAULT_GOAL := $(LAYOUT_ECO_DEFAULT_GOAL)

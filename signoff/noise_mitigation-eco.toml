@@ -55,10 +55,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# nets whose wiring the change script destroys and routes again
+# nets whose wiring changes: the 68 that the change script reconnects (the
+# 32 new nets, the 12 step registers' outputs, four write, four gain-write
+# and four enable-term nets, and the 12 tie nets of the four groups) and the
+# one neighbour that the router moves (eco_nets_moved.txt of its report)
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 69
 
 # scan added by the layout flow
 [[inserted]]
