@@ -38,4 +38,15 @@ eco-equiv: eco
 	$(MAKE) --no-print-directory equiv FLOW_BUILD=$(ECO_FLOW) EQUIV_DESIGN=$(ECO_RESULTS)/6_final.odb RTL_FILES="$(ECO_RTL_FILES)" \
 	  SYNTH_DIR=$(ECO_FLOW)/synth EQUIV_DIR=$(shell readlink -f $(PROJECT_DIR)/build)/eco/equiv
 
+
+# the change's wires over the ECO layout: new nets yellow, reconnected ones white
+.PHONY: eco-picture
+eco-picture:
+	test -f $(ECO_RESULTS)/6_final.def && test -f $(ECO_REPORTS)/eco_nets.txt
+	cd $(PROJECT_DIR) && env QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(ECO_REPORTS)/eco_die.ppm \
+	  openroad -no_splash -threads 4 -exit scripts/eco_picture.tcl > $(ECO_REPORTS)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_REPORTS)/eco_picture.log; exit 1; }
+	cd $(PROJECT_DIR)/scripts && python3 eco_picture.py $(ECO_REPORTS)/eco_die.ppm $(ECO_RESULTS)/6_final.def \
+	  $(ECO_REPORTS)/eco_nets.txt $(PROJECT_DIR)/doc/eco_nets.png
+
 .DEFAULT_GOAL := $(LAYOUT_ECO_DEFAULT_GOAL)
