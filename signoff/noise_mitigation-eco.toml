@@ -101,3 +101,28 @@ reason = "held from the request until the acknowledge is seen, copied once the s
 scheme = "qualified"
 from = ["u_config_regs.snapshot"]
 reason = "written only while the request is high, read by an update when no transfer is in flight"
+
+# template hold mutants
+# The hold gates both the enable and the write of the lane macro in an
+# engine write cycle, and either gate alone stops the write, so taking the
+# hold out of one of them changes no port (the cycle becomes a read at the
+# write address, or stays no access). The macro fault takes it out of both.
+[[fault]]
+name = "hold_ignored_at_macro"
+build = '''sed -i -e 's/engine_access \& bcast_tpl_write \& ~hold;/engine_access \& bcast_tpl_write;/' -e 's/engine_access \& ~(bcast_tpl_write \& hold);/engine_access;/' build/eco/src/rtl/template_lane.sv'''
+fails = "bench"
+
+[[fault]]
+name = "hold_ignored_at_gain"
+build = '''sed -i -e "s/stall_en_lane \&\& gain_load)/stall_en_lane \&\& gain_write)/" -e "s/trained <= 1'b1;/trained <= trained | ~hold;/" build/eco/src/rtl/template_lane.sv'''
+fails = "bench"
+
+[[fault]]
+name = "hold_ignored_at_trained_flag"
+build = '''sed -i -e "s/stall_en_lane \&\& gain_load)/stall_en_lane \&\& gain_write)/" -e "s/gain <= bcast_gain;/gain <= hold ? gain : bcast_gain;/" build/eco/src/rtl/template_lane.sv'''
+fails = "bench"
+
+[[fault]]
+name = "hold_from_written_step"
+build = '''sed -i "s/assign hold = step_active == 3'd7;/assign hold = step_shadow == 3'd7;/" build/eco/src/rtl/template_lane.sv'''
+fails = "bench"
