@@ -45,3 +45,14 @@
        gain <= bcast_gain;
        trained <= 1'b1;
      end
+@@ -169,4 +184,10 @@
+     stall_en_lane && in_window |-> !(engine_access || gain_write)
+   );
+ 
++  // a held engine write cycle is no access, neither a write nor a read
++  held_write_no_access: assert property (
++    @(posedge clk)
++    engine_access && bcast_tpl_write && hold |-> !(sram_enable || sram_write)
++  );
++
+ endmodule

@@ -108,11 +108,18 @@ reason = "written only while the request is high, read by an update when no tran
 # template hold mutants
 # The hold gates both the enable and the write of the lane macro in an
 # engine write cycle, and either gate alone stops the write, so taking the
-# hold out of one of them changes no port (the cycle becomes a read at the
-# write address, or stays no access). The macro fault takes it out of both.
+# hold out of one of them changes no port: the cycle becomes a read at the
+# write address that the read register never loads, or stays no access.
+# The lane's assertion held_write_no_access, which states the specified
+# no-access, fails the bench on each.
 [[fault]]
-name = "hold_ignored_at_macro"
-build = '''sed -i -e 's/engine_access \& bcast_tpl_write \& ~hold;/engine_access \& bcast_tpl_write;/' -e 's/engine_access \& ~(bcast_tpl_write \& hold);/engine_access;/' build/eco/src/rtl/template_lane.sv'''
+name = "hold_ignored_at_macro_write"
+build = '''sed -i -e 's/engine_access \& bcast_tpl_write \& ~hold;/engine_access \& bcast_tpl_write;/' build/eco/src/rtl/template_lane.sv'''
+fails = "bench"
+
+[[fault]]
+name = "hold_ignored_at_macro_enable"
+build = '''sed -i -e 's/engine_access \& ~(bcast_tpl_write \& hold);/engine_access;/' build/eco/src/rtl/template_lane.sv'''
 fails = "bench"
 
 [[fault]]
