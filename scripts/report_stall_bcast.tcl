@@ -67,6 +67,51 @@ puts "stall_en gate enable worst setup slack [slack_text $gate_slack] ns ($stall
 set missing {}
 if {$stall_slack eq ""} { lappend missing "stall_en registers" }
 if {$bcast_slack eq ""} { lappend missing "bcast_ nets" }
+
+# lane enables that carry the stall enable: the template macro's A_MEN, and
+# the gain and trained registers, whose load enable reaches their D pins
+set lanes {}
+foreach macro [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_512x32*" *] {
+  if {[regexp {^(.*u_lane_([0-9]+)[.])u_sram[.]u_macro$} [get_full_name $macro] -> prefix lane]} {
+    lappend lanes [list $lane $prefix $macro]
+  }
+}
+set lane_slack ""
+set lane_macros 0
+set lane_loads 0
+foreach entry [lsort -integer -index 0 $lanes] {
+  lassign $entry lane prefix macro
+  incr lane_macros
+  set loads {}
+  foreach cell [get_cells -quiet [list ${prefix}gain* ${prefix}trained*]] {
+    if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+    lappend loads {*}[get_pins -quiet -of_objects $cell -filter "name == D"]
+  }
+  incr lane_loads [llength $loads]
+  set enable [get_pins -quiet -of_objects $macro -filter "name == A_MEN"]
+  foreach {kind pins count} [list "macro enable" $enable "" "gain and trained load" $loads " ([llength $loads] registers)"] {
+    set slack ""
+    set endpoint ""
+    if {[llength $stall_pins] && [llength $pins]} {
+      foreach path [find_timing_paths -through $stall_pins -to $pins -path_delay max -group_path_count 1] {
+        set path_slack [get_property $path slack]
+        if {$path_slack eq "" || abs($path_slack) > 1e20} continue
+        if {$slack eq "" || $path_slack < $slack} {
+          set slack $path_slack
+          set endpoint [get_full_name [get_property $path endpoint]]
+        }
+      }
+    }
+    if {$slack eq ""} {
+      lappend missing "stall_en registers to the $kind of lane $lane"
+      continue
+    }
+    puts "stall_en lane $lane $kind setup slack [slack_text $slack] ns at $endpoint$count"
+    if {$lane_slack eq "" || $slack < $lane_slack} { set lane_slack $slack }
+  }
+}
+puts "stall_en lane enable worst setup slack [slack_text $lane_slack] ns ($lane_macros macro enables, $lane_loads load registers)"
+if {$lane_macros == 0} { lappend missing "stall_en registers to the lane macro enables" }
 if {[llength $missing]} {
   puts "no timed path through the [join $missing { or the }]"
   exit 1
