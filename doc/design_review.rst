@@ -354,3 +354,69 @@ leave about 24 ns for the capture paths; the reset bypass already meets
 setup and hold in ``shift``, where ``scan_mode`` is also 1; the capture
 mode changes nothing in ``func``, so power and the functional slack goals
 are untouched by it.
+
+
+Release 1.4
+-----------
+
+The release 1.4 plan for the template hold, a metal-only change on release
+1.3, was read before its patches and change script were written. Its
+findings, numbered on from the rows above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - Code 7 is not free: the specification gives it k = 8, and the
+       testbench uses it (the overlap run set lane 3 to 7 and checked that
+       its template and gain change; the configuration run set lane 2 to
+       7). Under the hold that check fails, and host firmware written for
+       release 1.3 that uses 7 would freeze its lanes, an untrained one for
+       good. The model's step function is shared with the noise power
+       step, whose 7 must stay k = 8.
+     - medium
+     - The plan states the change of a documented setting; the interface,
+       the integration notes and the release notes tell hosts to write 6
+       for k = 8; the overlap and configuration runs become hold cases; the
+       model's step function is split, and the noise power step keeps 7 as
+       k = 8.
+     - ``overlap`` and ``config`` on the patched RTL and on the ECO
+       netlist (run ``signoff14``)
+   * - 29
+     - The bench has twelve runs, the sign-off command's maximum, so an
+       added run fails the bench, gate-level, mutant and coverage checks of
+       the ECO configuration. Holding a lane in the workload run would also
+       move the activity behind the 18.2 mW goal, so the two releases'
+       power would not compare.
+     - medium
+     - The hold cases go into existing runs (``gaps``, ``overlap``,
+       ``config``, ``overrun``, ``main_reset``), twelve runs are kept, and
+       the workload stimulus is unchanged.
+     - bench check of the ECO configuration; power on the unchanged
+       workload (run ``signoff14``)
+   * - 30
+     - The hold follows the code at claim time: lane 0 held, window W1
+       captured in the disturbance, the engine a period behind, the host
+       writes 3, W2 opens with 3, and the engine then claims W1's buffer
+       and writes the disturbed template and gain. A metal-only change
+       cannot add the register that would tag a buffer with its code.
+     - low
+     - The specification gives the host rule: keep 7 until ``updates`` has
+       counted the update of every window captured while held.
+     - the directed case in ``overrun`` (a held window's buffer claimed
+       after the step changed is written, as specified), run ``signoff14``
+
+Checked and found to hold: ``step_active`` is constant from a claim to the
+gain write, since a claim needs an idle lane and a window opens only on an
+unclaimed lane; reads, transfers and counts go on under the hold; a held
+engine write cycle leaves the macro without access, which the lane asserts;
+the spare groups nearest the lanes' logic have the gates that a lane needs
+(eight of nine); the new wires stay within the slew and capacitance limits
+at both corners; no register is added, so the scan chains and the clock
+tree stay as released.

@@ -11,15 +11,46 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views described here are those of release 1.3, written by ``make
-signoff`` in the whole sign-off run ``signoff13`` from a clean checkout of
-commit 06333c1, which ended SIGNOFF PASS (release notes). Release 1.3 has
-the ports, pins and outline of releases 1.0 to 1.2, the wrapping status
-counters of release 1.1 and the clock gates, power-built clock tree and
-spare cells of release 1.2 (see Clocks, Power and Spare cells). It adds a
-timed scan capture mode (see Scan), and its spare flip-flops are clocked
-from free-running leaves. The figures below come from run ``signoff13``
-unless another run is named.
+The views that ``make handoff`` writes are those of release 1.4, the
+template hold, made as a metal-only change on the release 1.3 layout and
+signed off in the whole sign-off run ``signoff14`` of ``make signoff`` from
+a clean checkout (release notes). Release 1.4 keeps the ports, pins, pin
+order, outline, base layers, placement and clock tree of release 1.3, which
+the sign-off command's frozen check holds to 0 changes; it reconnects 32
+spare gates in metal and routes 69 nets again (see Release 1.4). Release
+1.3 has the ports, pins and outline of releases 1.0 to 1.2, the wrapping
+status counters of release 1.1 and the clock gates, power-built clock tree
+and spare cells of release 1.2 (see Clocks, Power and Spare cells). It adds
+a timed scan capture mode (see Scan), and its spare flip-flops are clocked
+from free-running leaves. The figures below come from run ``signoff13`` of
+release 1.3 unless another run is named; those that release 1.4 changes
+are given under Release 1.4. ``make handoff-1.3`` writes the release 1.3
+views into ``build/handoff-1.3``.
+
+Release 1.4
+-----------
+
+At the ports a lane whose template step is 7 is held: its windows open at
+its phase and subtract its products from ``cln_*``, its full buffers raise
+``rmd_req``, the engine takes the 512 transfers, and ``framing``,
+``skipped``, ``missed`` and ``updates`` count as before, but its template,
+gain and trained flag stay as they were, and an untrained held lane's
+products stay zero. A step written to or from 7 acts at the lane's next
+window opening. Release 1.3 gave code 7 the shift k = 8, as code 6 does, so
+a host written for release 1.3 that used 7 for k = 8 must write 6; the
+noise power step ``power_step`` keeps 7 as k = 8. The host keeps 7 until
+``updates`` has counted the update of every window captured while the hold
+was wanted ("Noise mitigation block: interface", Template hold). Nothing
+else changes at the ports, in timing budgets, latencies or reset behaviour.
+
+Inside, each lane decodes the hold from its ``step_active`` register with
+spare gates and gates the engine's terms of its template macro's enable and
+write and of its gain and trained load, ahead of the gates where the stall
+enable joins them (see Spare cells). The held engine write cycle is no
+access at the macro. The figures of release 1.4 that differ from release
+1.3 (run ``signoff14``):
+
+@RELEASE14_TABLE@
 
 Hand-off views
 --------------
@@ -907,6 +938,29 @@ of the main domain. A constant is taken from one of the group's tie nets
 within the fanout limit. Note that the database refuses to disconnect a
 pin from a dont_touch net, so the change must first clear dont_touch on
 the nets and cells that it edits.
+
+Release 1.4 uses 32 spare gates, eight in each of groups 6, 7, 11 and 12
+(eco/template_hold.tcl, runs/template_hold_eco.rst):
+
+=====  ====  ===============================================  ==========================
+group  lane  cells used                                       left in the group
+=====  ====  ===============================================  ==========================
+6      2     nand2_0, nand2_1, and2, nor2_0, xor2, inv_0,     nor2_1, flip-flop
+             inv_1, mux2
+7      3     as group 6                                       nor2_1, flip-flop
+11     0     as group 6                                       nor2_1, flip-flop
+12     1     as group 6                                       nor2_1, flip-flop
+=====  ====  ===============================================  ==========================
+
+The mux2's ``A0`` stays on its tie-low net, which gives the constant 0.
+Groups 0 to 5, 8, 9, 10 and 13 are as release 1.2 placed them, with all
+nine gates and the flip-flop free. All 14 spare flip-flops stay unused, so
+no hold multiplexer was needed. The used gates stay dont_touch, and so do
+the tie nets, which now carry fewer loads. Left for later changes: 10 full
+groups (90 gates, 10 flip-flops), and a nor2 and a flip-flop in each of
+the four used groups. Around the lanes' logic (about x 760, y 700 um) the
+nearest full groups are 8 (about 460 um, as the sum of the x and y
+distances), 1 (540 um), 5 (580 um), 0 (680 um) and 13 (900 um).
 
 The final layout has 30,216 placed cells and 437,827 um2 of cell area,
 51.8% of the L (own check ``utilization``), of which the spare cells take

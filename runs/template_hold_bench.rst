@@ -147,11 +147,11 @@ its later held updates write nothing. Its first written update then
 averages from a template that was never written, where the model replaces
 it. The ``gaps`` run is the one that sets an untrained held lane back.
 
-Survivors
----------
+Survivors and the assertion
+---------------------------
 
-Two mutants of the RTL patch survive all twelve runs, and no test at the
-ports can catch them:
+Two mutants of the first RTL patch survived all twelve runs, and no test
+at the ports can catch them:
 
 =====================================  =========================================
 mutant                                 reason
@@ -167,11 +167,29 @@ alone (``engine_enable`` =             becomes a read at the write address. Its
                                        replaces it
 =====================================  =========================================
 
-Either gate alone keeps the template, so each is redundant while the other
-is there. The enable gate is the one that saves the access energy. For
-that reason the faults check has a single macro fault that takes the hold
-out of both, and the fourth fault is the hold decided from the written
-step, which the mid-update cases of the ``config`` run were written for.
+Either gate alone keeps the template, so each is redundant at the ports
+while the other is there; the enable gate saves the access energy, and the
+specification asks for no access. The first faults check therefore had a
+single macro fault that took the hold out of both (failing runs gaps,
+config, overrun, as in the table above).
+
+The RTL patch now asserts in each lane that a held engine write cycle is no
+access (``held_write_no_access``: with ``engine_access``, the template
+write and the hold, neither the macro enable nor its write is high). The
+faults check carries the two single faults in place of the double one, and
+each fails the bench in the ``gaps`` run on that assertion
+(``signoff run signoff/noise_mitigation-eco.toml --only faults --out
+build/signoff/eco_faults -j 4`` at 8fa8d73)::
+
+  PASS  faults       5 of 5 items passed, 1504 s
+  hold_ignored_at_macro_enable: Assertion failed in noise_mitigation_tb.dut.u_lane_1.held_write_no_access
+  hold_ignored_at_macro_write: Assertion failed in noise_mitigation_tb.dut.u_lane_1.held_write_no_access
+
+The assertion is in the RTL, so it catches these faults on the RTL only;
+the netlists carry no assertion, and the equivalence check of the ECO
+netlist against the patched RTL (runs/template_hold_eco.rst) covers the
+macro pins there. The bench passed 16 of 16 with the assertion (``make
+eco-bench SIGNOFF_JOBS=4`` at 8fa8d73, 369 s).
 
 Weaknesses and what was not run
 -------------------------------
@@ -182,6 +200,5 @@ Weaknesses and what was not run
 * The host rule is stated in the specification and shown in its failing
   direction (the written update of the ``overrun`` case). No run checks
   that a host following the rule keeps a disturbed window out.
-* The gate-level runs of the ECO netlist, and the bench check inside a full
-  sign-off run of the ECO configuration, were not run here, since they need
-  the ECO layout.
+* The gate-level runs of the ECO netlist are in the release run
+  (runs/template_hold_eco.rst, Release run).
