@@ -33,6 +33,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(REP
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	grep -E '^(ECO|cells|nets|spare|  )' $(ECO_REPORTS)/6_eco.log | head -80
 
 # equivalence of the ECO netlist with the patched RTL
