@@ -167,9 +167,12 @@ rc-rules:
 	done; \
 	exit $$status
 
-# views for chip integration, from the final layout of a release
+# views for chip integration, from the final layout of a release; an ECO
+# names its patched copy of the sources, whose specification and model
+# replace the main line's
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_LOGS ?= $(REPORTS)/handoff
+HANDOFF_PATCHED ?=
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift capture
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
@@ -223,6 +226,7 @@ handoff-views:
 	cd $(PROJECT_DIR) && $(PYTHON_EXE) scripts/shape_gds.py $(RESULTS)/6_final.gds $(HANDOFF_DIR)/noise_mitigation.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/noise_mitigation.v
 	cd $(PROJECT_DIR) && cp -r doc model $(HANDOFF_DIR)/
+	$(if $(HANDOFF_PATCHED),cd $(PROJECT_DIR) && test -d $(HANDOFF_PATCHED)/doc && cp -r $(HANDOFF_PATCHED)/doc $(HANDOFF_PATCHED)/model $(HANDOFF_DIR)/)
 
 	$(call handoff_session,abstract,,scripts/write_abstract.tcl)
 	cd $(PROJECT_DIR) && python3 scripts/shape_abstract.py $(HANDOFF_DIR)/noise_mitigation.lef
@@ -259,7 +263,7 @@ HANDOFF_PARTS ?= layout timing constraints
 
 handoff-check:
 	cd $(PROJECT_DIR) && python3 scripts/check_handoff.py $(HANDOFF_DIR) --parts $(HANDOFF_PARTS) --flow-gds $(RESULTS)/6_final.gds \
-	  --timing $(HANDOFF_LOGS) --sta $(PNR) --work build/checks/handoff \
+	  --timing $(HANDOFF_LOGS) --sta $(PNR) --work build/checks/$(notdir $(HANDOFF_DIR)) \
 	  --libs slow $(KIT_LIBS_slow) --libs fast $(KIT_LIBS_fast)
 
 # picture of the routed block for the README; the layout viewer reads the

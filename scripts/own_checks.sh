@@ -3,10 +3,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# the routed main line by default; OWN_RESULTS and OWN_HANDOFF name another routed
-# database and its views
+# the routed main line and its views by default; OWN_RESULTS and OWN_HANDOFF
+# name another routed database and its views, whose reports (the scan chains)
+# stand beside it
 results=${OWN_RESULTS:-build/flow/results/ihp-sg13g2/noise_mitigation/base}
-handoff=${OWN_HANDOFF:-build/handoff}
+reports=${results/\/results\//\/reports\/}
+handoff=${OWN_HANDOFF:-build/handoff-1.3}
+chains=${SCAN_CHAINS:-$reports/scan_chains.txt}
 out=${OWN_CHECKS_DIR:-build/checks}
 seconds=${CHECK_SECONDS:-300}
 all=(scan_shift capture reset_x utilization skew bench_figures stall_bcast rc_rules)
@@ -35,7 +38,7 @@ pick() {
 
 scan_shift() {
   run scan_shift python3 scripts/scan_shift_sim.py "${SCAN_NETLIST:-$results/6_final.v}" \
-    ${SCAN_CHAINS:+--chains "$SCAN_CHAINS"} --work "$out/scan_shift"
+    --chains "$chains" --work "$out/scan_shift"
   local status=$? lengths shifts wrong
   wrong=$(pick '.*SCAN SHIFT FAIL: ([0-9]+ wrong bits).*' "$out/scan_shift.log")
   if [ -n "$wrong" ]; then
@@ -51,7 +54,7 @@ scan_shift() {
 capture() {
   run capture python3 scripts/capture_sim.py "${CAPTURE_NETLIST:-$results/6_final.v}" \
     --reference "${CAPTURE_REFERENCE:-build/flow/synth/noise_mitigation.v}" \
-    ${SCAN_CHAINS:+--chains "$SCAN_CHAINS"} --work "$out/capture"
+    --chains "$chains" --work "$out/capture"
   local status=$?
   figure=$(sed -n -E 's/^CAPTURE (PASS|FAIL): (.*)$/\2/p' "$out/capture.log" | head -1)
   [ "$status" -eq 0 ] && grep -q '^CAPTURE PASS: ' "$out/capture.log"
@@ -65,10 +68,15 @@ reset_x() {
   [ "$status" -eq 0 ] && grep -q 'RESET X PASS: ' "$out/reset_x.log"
 }
 
+# at global placement where the results hold it; an ECO has only its final
+# database, which holds the tree and the repairs too
 utilization() {
-  run utilization "${make_quiet[@]}" utilization CHECK_LOGS="$out/utilization"
+  local design=${UTILIZATION_DESIGN:-$results/3_3_place_gp.odb}
+  [ -n "${UTILIZATION_DESIGN:-}" ] || [ -f "$design" ] || design=$results/6_final.odb
+  run utilization "${make_quiet[@]}" utilization UTILIZATION_DESIGN="$design" CHECK_LOGS="$out/utilization"
   local log=$out/utilization/3_utilization.log
   figure=$(sed -n -E 's/^(pass|FAIL): utilization over the L ([0-9.]+%).*(target [^)]*)\)$/\2 over the L, \3/p' "$log" | head -1)
+  [ -n "$figure" ] && figure="$figure, $(basename "$design")"
   local others
   others=$(grep -c '^FAIL: ' "$log" 2>/dev/null)
   grep -q '^pass: utilization' "$log" && grep -q '^floorplan check:' "$log" || return 1
@@ -133,10 +141,11 @@ stall_bcast() {
   bcast=$(pick '^bcast worst setup slack (.*) ns$' "$log")
   [[ $stall =~ ^-?[0-9.]+$ ]] && stall="$stall ns"
   [[ $bcast =~ ^-?[0-9.]+$ ]] && bcast="$bcast ns"
-  local gates
+  local gates lanes
   gates=$(pick '^stall_en gate enable worst setup slack (.*)$' "$log")
-  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, clock gate enables from stall_en ${gates:-none}, routed, slow corner"
-  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]]
+  lanes=$(pick '^stall_en lane enable worst setup slack (.*)$' "$log")
+  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, clock gate enables from stall_en ${gates:-none}, lane macro enables and gain loads ${lanes:-none}, routed, slow corner"
+  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]] && [[ $lanes =~ ^[0-9.]+\ ns ]]
 }
 
 mkdir -p "$out"
