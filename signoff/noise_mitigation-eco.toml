@@ -101,3 +101,136 @@ reason = "held from the request until the acknowledge is seen, copied once the s
 scheme = "qualified"
 from = ["u_config_regs.snapshot"]
 reason = "written only while the request is high, read by an update when no transfer is in flight"
+
+# the project's own checks (scripts/own_checks.sh) on the ECO layout, each on
+# a damaged copy of its input
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_scan_chain.py build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.v build/flow/reports/ihp-sg13g2/noise_mitigation/eco/scan_chains.txt 3"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_CHECKS_DIR=build/checks/eco scripts/own_checks.sh scan_shift"
+says = "wrong bits, first at chain 3"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.v"]
+
+[[fault]]
+name = "register_input_cut"
+build = "python3 tests/faults/tie_register_input.py build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.v u_sample_input.stall_en_input 0"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_CHECKS_DIR=build/checks/eco CAPTURE_REFERENCE=build/eco/flow/synth/noise_mitigation.v scripts/own_checks.sh capture"
+says = "first mismatch u_sample_input.stall_en_input"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.v", "build/eco/flow/synth/noise_mitigation.v"]
+
+[[fault]]
+name = "request_reset_dropped"
+build = "python3 tests/faults/drop_reset.py build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.v u_engine.rmd_req"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_CHECKS_DIR=build/checks/eco scripts/own_checks.sh reset_x"
+says = "unknown: rmd_req"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.v"]
+
+[[fault]]
+name = "inverters_upsized"
+build = "sed -i -E 's/^( *- [^ ]+ )sg13g2_inv_1 /\\1sg13g2_inv_16 /' build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_CHECKS_DIR=build/checks/eco UTILIZATION_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def scripts/own_checks.sh utilization"
+says = "FAIL: utilization over the L"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def"]
+
+[[fault]]
+name = "clock_leaf_late"
+build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef 'clknet_leaf_*' 10000 --count 1"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_HANDOFF=build/handoff OWN_CHECKS_DIR=build/checks/eco scripts/own_checks.sh skew"
+says = "over the limit of"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
+
+[[fault]]
+name = "clock_pin_detached"
+build = "python3 tests/faults/detach_clock_pin.py build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def 'u_config_regs.snapshot*'"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_HANDOFF=build/handoff OWN_CHECKS_DIR=build/checks/eco SKEW_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def scripts/own_checks.sh skew"
+says = "clock pins with no clock arrival"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
+
+[[fault]]
+name = "stall_wires_slow"
+build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef 'u_sample_input.stall_en_*' 10000"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_CHECKS_DIR=build/checks/eco scripts/own_checks.sh stall_bcast"
+says = "setup violated on the stall enable or the broadcast"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef"]
+
+# the bench figures are read from a testbench log, which the ECO does not change
+[[fault]]
+name = "tone_latency_wrong"
+build = "sed -i 's/^FIGURE tone_latency 6/FIGURE tone_latency 7/' tests/cases/bench_figures.log"
+command = "BENCH_FIGURES=tests/cases/bench_figures.log OWN_CHECKS_DIR=build/checks/eco scripts/own_checks.sh bench_figures"
+says = "tone_latency: 7, goal 1 to 6, FAIL"
+
+[[fault]]
+name = "broadcast_renamed"
+build = "sed -i 's/bcast_/bcst_/g' build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_CHECKS_DIR=build/checks/eco STALL_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def scripts/own_checks.sh stall_bcast"
+says = "no timed path through the bcast_ nets"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef"]
+
+[[fault]]
+name = "clock_root_slow"
+build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef 'clk' 150"
+command = "OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_HANDOFF=build/handoff OWN_CHECKS_DIR=build/checks/eco scripts/own_checks.sh skew"
+says = "moved by more than"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
+
+[[fault]]
+name = "magic_rules_resistance_high"
+build = "mkdir -p build/faults && awk '/RESOVER/ { res = 1 } /^Metal [0-9]+ (OVER|UNDER|DIAGUNDER|OVERUNDER)/ { res = 0 } res && NF == 4 && $1 ~ /^[0-9.]+$/ { $4 = $4 * 20 } { print }' $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules > build/faults/heavy_max.rules"
+command = "RC_RULES_slow=$(test -f build/faults/heavy_max.rules && echo build/faults/heavy_max.rules || echo $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules) OWN_RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco OWN_CHECKS_DIR=build/checks/eco scripts/own_checks.sh rc_rules"
+says = "below the floor of -1.252 ns"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.odb"]
+
+# the hand-off check of the release 1.4 views (make handoff), each part on a
+# damaged view
+
+[[fault]]
+name = "handoff_boundary_rectangle"
+build = "cp build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds build/handoff/noise_mitigation.gds"
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+says = "not the L"
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds"]
+
+[[fault]]
+name = "handoff_shape_in_notch"
+build = "python3 -c \"import klayout.db as db; path = 'build/handoff/noise_mitigation.gds'; layout = db.Layout(); layout.read(path); layout.top_cell().shapes(layout.layer(10, 0)).insert(db.Box(1500000, 1000000, 1501000, 1001000)); layout.write(path)\""
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+says = "GDS shape on 10/0 in the notch"
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds"]
+
+[[fault]]
+name = "handoff_pin_layer"
+build = "sed -i '/^  PIN clk$/,/^  END clk$/s/^      LAYER Metal3 ;/      LAYER Metal4 ;/' build/handoff/noise_mitigation.lef"
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+says = "pin clk on Metal4, planned Metal3"
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds"]
+
+[[fault]]
+name = "handoff_constraints_helper"
+build = "sed -i '1i set main_clock [at_mean_arrival clk]' build/handoff/noise_mitigation_func.sdc"
+command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+says = "read_sdc says"
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
+
+[[fault]]
+name = "handoff_port_unconstrained"
+build = "sed -i '/^set_input_delay .*\\[get_ports {afe_valid}\\]$/d' build/handoff/noise_mitigation_shift.sdc"
+command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+says = "unconstrained port afe_valid"
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
+
+[[fault]]
+name = "handoff_liberty_arc"
+build = '''python3 -c "import re; path = 'build/handoff/noise_mitigation_slow.lib'; text = open(path).read(); start = text.index('cell_rise', text.index('pin (\"cln_valid\")')); end = text.index(');', start); text = text[:start] + re.sub(r'-?[0-9]+[.][0-9]+', lambda match: f'{float(match[0]) + 0.1:.5f}', text[start:end]) + text[end:]; open(path, 'w').write(text)"'''
+command = "make -s handoff-check HANDOFF_PARTS=timing HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+says = "clock to output max, worst cln_valid"
+needs = ["build/handoff/noise_mitigation_slow.lib", "build/flow/reports/ihp-sg13g2/noise_mitigation/eco/handoff/port_timing_slow.log"]
+
+# the status counters wrap at 255; the saturation of one counter put back
+# into the patched copy fails the wrap run, which reads 255 where the model
+# has wrapped
+[[fault]]
+name = "missed_held_at_255"
+build = '''sed -i "s/if (new_miss\[l\]) begin/if (new_miss[l] \&\& miss_count[l] != 8'hff) begin/" build/eco/src/rtl/capture_buffer.sv'''
+fails = "bench"
