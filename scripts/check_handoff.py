@@ -508,6 +508,8 @@ def main():
     parser.add_argument("--sta", nargs=1, required=True, help="the timer, run as STA -exit SCRIPT")
     parser.add_argument("--libs", nargs="+", action="append", required=True, metavar=("CORNER", "LIB"))
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--sources", type=Path, default=Path("."),
+                        help="patched copy of the sources whose doc/ and model/ files replace the project's")
     args = parser.parse_args()
     folder = args.folder
     libraries = {entry[0]: entry[1:] for entry in args.libs}
@@ -520,11 +522,19 @@ def main():
         if not size:
             failures.append(f"{name} missing or empty")
     for name in COPIED:
-        match, mismatch, errors = filecmp.cmpfiles(name, folder / name, [
-            str(path.relative_to(name)) for path in Path(name).rglob("*") if path.is_file()], shallow=False)
-        print(f"{name}/: {len(match)} files as in the project")
-        for path in mismatch + errors:
-            failures.append(f"{name}/{path} missing or not as in the project")
+        match, patched = 0, 0
+        for path in sorted(p for p in Path(name).rglob("*") if p.is_file()):
+            relative = path.relative_to(name)
+            expected = args.sources / name / relative
+            if not expected.is_file():
+                expected = path
+            view = folder / name / relative
+            if view.is_file() and filecmp.cmp(expected, view, shallow=False):
+                match += 1
+                patched += expected != path
+            else:
+                failures.append(f"{name}/{relative} missing or not as in the project")
+        print(f"{name}/: {match} files as in the project ({patched} of them from the patched copy)")
     if failures:
         for failure in failures:
             print(f"handoff: {failure}")

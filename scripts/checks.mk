@@ -263,7 +263,7 @@ HANDOFF_PARTS ?= layout timing constraints
 
 handoff-check:
 	cd $(PROJECT_DIR) && python3 scripts/check_handoff.py $(HANDOFF_DIR) --parts $(HANDOFF_PARTS) --flow-gds $(RESULTS)/6_final.gds \
-	  --timing $(HANDOFF_LOGS) --sta $(PNR) --work build/checks/$(notdir $(HANDOFF_DIR)) \
+	  --timing $(HANDOFF_LOGS) --sta $(PNR) --work build/checks/$(notdir $(HANDOFF_DIR)) $(if $(HANDOFF_PATCHED),--sources $(HANDOFF_PATCHED)) \
 	  --libs slow $(KIT_LIBS_slow) --libs fast $(KIT_LIBS_fast)
 
 # picture of the routed block for the README; the layout viewer reads the

@@ -191,42 +191,42 @@ needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.odb"]
 [[fault]]
 name = "handoff_boundary_rectangle"
 build = "cp build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds build/handoff/noise_mitigation.gds"
-command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff HANDOFF_PATCHED=build/eco/src RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
 says = "not the L"
 needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds"]
 
 [[fault]]
 name = "handoff_shape_in_notch"
 build = "python3 -c \"import klayout.db as db; path = 'build/handoff/noise_mitigation.gds'; layout = db.Layout(); layout.read(path); layout.top_cell().shapes(layout.layer(10, 0)).insert(db.Box(1500000, 1000000, 1501000, 1001000)); layout.write(path)\""
-command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff HANDOFF_PATCHED=build/eco/src RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
 says = "GDS shape on 10/0 in the notch"
 needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds"]
 
 [[fault]]
 name = "handoff_pin_layer"
 build = "sed -i '/^  PIN clk$/,/^  END clk$/s/^      LAYER Metal3 ;/      LAYER Metal4 ;/' build/handoff/noise_mitigation.lef"
-command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff HANDOFF_PATCHED=build/eco/src RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
 says = "pin clk on Metal4, planned Metal3"
 needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/eco/6_final.gds"]
 
 [[fault]]
 name = "handoff_constraints_helper"
 build = "sed -i '1i set main_clock [at_mean_arrival clk]' build/handoff/noise_mitigation_func.sdc"
-command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff HANDOFF_PATCHED=build/eco/src RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
 says = "read_sdc says"
 needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
 
 [[fault]]
 name = "handoff_port_unconstrained"
 build = "sed -i '/^set_input_delay .*\\[get_ports {afe_valid}\\]$/d' build/handoff/noise_mitigation_shift.sdc"
-command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff HANDOFF_PATCHED=build/eco/src RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
 says = "unconstrained port afe_valid"
 needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
 
 [[fault]]
 name = "handoff_liberty_arc"
 build = '''python3 -c "import re; path = 'build/handoff/noise_mitigation_slow.lib'; text = open(path).read(); start = text.index('cell_rise', text.index('pin (\"cln_valid\")')); end = text.index(');', start); text = text[:start] + re.sub(r'-?[0-9]+[.][0-9]+', lambda match: f'{float(match[0]) + 0.1:.5f}', text[start:end]) + text[end:]; open(path, 'w').write(text)"'''
-command = "make -s handoff-check HANDOFF_PARTS=timing HANDOFF_DIR=build/handoff RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
+command = "make -s handoff-check HANDOFF_PARTS=timing HANDOFF_DIR=build/handoff HANDOFF_PATCHED=build/eco/src RESULTS=build/flow/results/ihp-sg13g2/noise_mitigation/eco REPORTS=build/flow/reports/ihp-sg13g2/noise_mitigation/eco"
 says = "clock to output max, worst cln_valid"
 needs = ["build/handoff/noise_mitigation_slow.lib", "build/flow/reports/ihp-sg13g2/noise_mitigation/eco/handoff/port_timing_slow.log"]
 
