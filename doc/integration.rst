@@ -50,13 +50,37 @@ enable joins them (see Spare cells). The held engine write cycle is no
 access at the macro. The figures of release 1.4 that differ from release
 1.3 (run ``signoff14``):
 
-@RELEASE14_TABLE@
+=========================================  ==================  ==================
+figure                                     release 1.3         release 1.4
+=========================================  ==================  ==================
+power, workload, typical corner            18.13 mW            18.14 mW
+hold slack, every mode, fast               +0.081 ns           +0.082 ns
+capture setup, typical                     +9.327 ns           +9.326 ns
+capture hold, typical                      +0.165 ns           +0.166 ns
+``clk`` skew, slow and fast                0.263, 0.105 ns     0.264, 0.106 ns
+mean ``clk`` arrival, slow and fast        2.306, 0.988 ns     2.308, 0.989 ns
+(flow extraction)
+the same, hand-off SPEF                    2.358, 0.967 ns     2.361, 0.968 ns
+spare flip-flops against the mean, slow    -0.012 to +0.139    -0.008 to +0.139
+                                           ns                  ns
+broadcast setup, slow                      +6.317 ns           +5.226 ns
+stall enable setup, slow                   +2.188 ns           +2.174 ns
+setup, magic-derived rules, slow           -0.884 ns           -0.925 ns
+=========================================  ==================  ==================
+
+Setup slack (+1.176 ns), shift setup (+3.181 ns), capture setup at the
+slow and fast corners, capture hold at the slow corner and the clock slew
+(94 ps) are as in release 1.3 to the last digit given; the port timing of
+the views was not compared with release 1.3's. The hand-off views of
+release 1.4 passed the hand-off check in ``signoff14``.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-layout, and ``make handoff-check`` holds them to the routed block:
+layout (release 1.4's from the ECO layout, with the patched plan, interface
+and model, which the check compares with the patched copy), and ``make
+handoff-check`` holds them to the routed block:
 
 * the GDS boundary and the abstract's OVERLAP layer give the L, the notch
   holds no shape in the GDS and no obstruction in the abstract, and the

@@ -1,6 +1,96 @@
 Noise mitigation block: releases
 ================================
 
+Release 1.4
+-----------
+
+Release 1.4 of ``noise_mitigation`` gives a lane's template step code 7 the
+hold. A lane whose step, as copied at its latest window opening, is 7 keeps
+opening its windows and cancelling with its template and gain; the engine
+still claims its full buffers, takes the 512 transfers, counts framing
+errors and ``updates`` and releases the buffer, but writes no template
+word, no gain and no trained flag. An untrained lane at 7 stays untrained.
+A step written to or from 7 acts at the lane's next window opening.
+
+**Change of a documented setting.** Release 1.3 gave the template step's
+code 7 the shift k = 8, as code 6 does. A host written for release 1.3 that
+uses 7 for k = 8 must write 6. The noise power step ``power_step`` keeps 7
+as k = 8. The hold follows the step at the engine's claim, so the host
+keeps 7 until ``updates`` has counted the update of every window captured
+while the hold was wanted ("Noise mitigation block: interface", Template
+hold). Every other code, port, format, latency, counter and reset
+behaviour is release 1.3's.
+
+Release 1.4 is a metal-only change on the release 1.3 layout, so a chip
+whose base layers come from release 1.3 can take it:
+
+* The RTL, model, testbench and specification changes are patches in
+  ``eco/`` on the release 1.3 sources, which stay in ``rtl/``, ``model/``,
+  ``tb/`` and ``doc/`` (``make eco-sources``). The hold cases are folded
+  into five of the twelve bench runs; the workload run is unchanged
+  (runs/template_hold_bench.rst).
+* ``eco/template_hold.tcl`` reconnects 32 spare gates of groups 6, 7, 11
+  and 12 on the rebuilt release 1.3 routed database and routes only the
+  68 nets it touches. No cell is added, removed, moved or resized; the
+  router moved one further net (runs/template_hold_eco.rst).
+* Its own sign-off configuration, ``signoff/noise_mitigation-eco.toml``,
+  with the locked limits, a frozen table on the release 1.3 layout and
+  goals of 0 cells added, removed, resized and moved, 69 nets rerouted,
+  18.2 mW and +0.5 ns.
+
+Release 1.4 is the layout and views built from commit 4d6edc6. Its
+figures come from the whole sign-off run ``signoff14``, which ``make
+signoff SIGNOFF_FLAGS="--record -j 6"`` made from a clean checkout of that
+commit with an empty home folder; it ran both configurations. It ended SIGNOFF PASS for both: the release 1.3 configuration with 31 checks passed (faults 18 of 18, record 18 of 18), and the release 1.4 configuration with 31 checks passed (frozen 7 of 7, goals 15 of 15, faults 23 of 23; record not applicable, since it recorded). The own checks passed 8 of 8 on each layout, the hand-off check passed on both sets of views, and ``make eco-nets`` passed (runs/template_hold_eco.rst, Release run). Release 1.4 is signed off at 4d6edc6; later commits add documents, records, runs/signoff.csv and pictures only.
+
+================================  ===================  ==============  ==============
+figure                            limit or goal        ``signoff13``   ``signoff14``
+================================  ===================  ==============  ==============
+power, workload, typical          at most 18.2 mW      18.13 mW        18.14 mW
+setup slack, func, slow           at least 0.5 ns      +1.176 ns       +1.176 ns
+hold slack, every mode, fast      >= 0                 +0.081 ns       +0.082 ns
+capture setup, slow, typical,     >= 0, 40 ns period   +8.904,         +8.904,
+fast                                                   +9.327,         +9.326,
+                                                       +9.576 ns       +9.576 ns
+stall enable, broadcast setup     >= 0                 +2.188,         +2.174,
+                                                       +6.317 ns       +5.226 ns
+lane macro and gain load          >= 0                 +6.972 ns       +6.968 ns
+enables from the stall enable
+``clk`` skew, slow and fast       0.6 ns               0.263,          0.264,
+                                                       0.105 ns        0.106 ns
+setup, magic-derived rules, slow  at least -1.252 ns   -0.884 ns       -0.925 ns
+cells added, removed, resized,    0                    (release)       0, 0, 0, 0
+moved
+nets rerouted                     69                   (release)       69
+frozen ports, pins, outline,      no change            (release)       0 changes
+clock tree, placement, base
+layers
+new nets, worst setup and hold    >= 0                 none            +4.951 (slow),
+                                                                       +0.151 ns (fast)
+capture simulation, each clock    no mismatch          pass            pass, patched
+                                                                       reference
+line and branch coverage          90%                  99.4%, 97.4%    99.4%, 97.4%
+mutants, all modules and control  85%, 70%             26 of 30,       26 of 30,
+                                                       18 of 20        18 of 20
+================================  ===================  ==============  ==============
+
+``make handoff`` writes the release 1.4 views into ``build/handoff`` from
+the ECO layout, with the patched plan, interface and model, and ``make
+handoff-1.3`` the release 1.3 views into ``build/handoff-1.3``. The
+hand-off check passed on both in ``signoff14``. The stall enable figure
+of ``signoff13`` for the lane enables comes from the release 1.3 layout
+in the same run, whose report names them from this release on.
+
+Open rows of release 1.4, each in the README and the records: the host
+rule, which the bench shows only in its failing direction; the two macro
+hold faults that only the RTL assertion catches; the long nets to the
+spare groups and the remaining spare inventory; and the open rows of
+release 1.3.
+
+Release 1.3 is rebuilt from commit 2364976 (``git checkout 2364976 &&
+make signoff``), and by ``make final handoff-1.3`` at the release 1.4
+commit.
+
 Release 1.3
 -----------
 

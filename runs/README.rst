@@ -244,6 +244,34 @@ without fill. The commit is the one the run was made from.
      - 0
      - 437,827
      - release_1_3.rst
+   * - ECO build of the release 1.4 change, with sign-off checks limited by
+       ``--only`` (``eco_frozen``, ``eco_timing``, ``eco_pre``)
+     - 5315abb (layout), 8fa8d73 (bench)
+     - change on the routed release 1.3 database, frozen, timing, power,
+       equivalence, own checks
+     - 0.000 (worst +1.176)
+     - 0.000
+     - +0.082
+     - +2.174
+     - +5.226
+     - 68 nets routed again, no violation
+     - 0
+     - 437,827
+     - template_hold_eco.rst
+   * - ``signoff14`` (release 1.4, SIGNOFF PASS in both configurations)
+     - 4d6edc6
+     - clean checkout: release 1.3 to GDS, the change, both sets of views,
+       whole sign-off runs of both configurations, ECO run with record, own
+       checks on both layouts
+     - 0.000 (worst +1.176)
+     - 0.000
+     - +0.082
+     - +2.174
+     - +5.226
+     - routed, no violation
+     - 0
+     - 437,827
+     - template_hold_eco.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the
@@ -267,7 +295,8 @@ netlist in release_1_3.rst.
 The figures of the last recorded sign-off run of each configuration are in
 signoff.csv, which the sign-off command writes with ``--record``: those of
 ``noise_mitigation`` from ``signoff13`` (release 1.3) and those of
-``noise_mitigation-eco`` from ``signoff11``. The record check holds later
+``noise_mitigation-eco`` from ``signoff14`` (release 1.4, which replaced
+release 1.1's of ``signoff11``). The record check holds later
 runs to them.
 
 The testbench's runs at other phases between ``clk`` and ``ring_clk``, and

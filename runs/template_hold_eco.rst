@@ -244,3 +244,95 @@ later than in release 1.3: new wires lie beside the clock root net
 (0.068 to 0.076 pF) on that path. The capture simulation of the ECO netlist
 against the release 1.3 netlist fails, as it should, at the first clk
 pattern that loads a held lane's gain (``u_lane_1.gain[0]``, pattern 2).
+
+Release run
+-----------
+
+``signoff14``: a clean clone of commit 4d6edc6 beside the lock, with an
+empty home folder and an empty ``build/``, ran ``make signoff
+SIGNOFF_FLAGS="--record -j 6"`` in 3 h 24 min. It rebuilt release 1.3
+(every stage's database with the same hash as the earlier builds), made
+the change (the same ECO DEF, byte for byte, as the build of 5315abb),
+wrote both sets of views, and ran both configurations side by side. The
+kit's latch-up deck took most of the DRC check's 10,903 s and 10,636 s.
+An earlier start at the same commit stopped: the hand-off check compared
+the release 1.4 views' plan, interface and model with the release 1.3
+files and failed (``doc/plan.rst missing or not as in the project``), and
+4d6edc6 gives it the patched copy; a second start found files of the
+stopped run's sign-off processes in its output folder, and was begun again
+from an empty clone.
+
+Release 1.4 configuration (recorded)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 9 s
+  PASS  structure    6 of 6 items passed, 31 s
+  PASS  equiv        6 of 6 items passed, 355 s
+  PASS  placement    3 of 3 items passed, 398 s
+  PASS  grid         7 of 7 items passed, 435 s
+  PASS  antenna      1 of 1 items passed, 484 s
+  PASS  crossings    10 of 10 items passed, 495 s
+  PASS  frozen       7 of 7 items passed, 838 s
+  PASS  coverage     3 of 3 items passed, 890 s
+  PASS  routing      6 of 6 items passed, 1193 s
+  PASS  parasitics   3 of 3 items passed, 1258 s
+  PASS  electrical   28 of 28 items passed, 1258 s
+  PASS  slack        60 of 60 items passed, 1261 s
+  PASS  corners      15 of 15 items passed, 1264 s
+  PASS  bench        16 of 16 items passed, 1269 s
+  PASS  lvs          11 of 11 items passed, 1563 s
+  PASS  macros       11 of 11 items passed, 1732 s
+  PASS  power        4 of 4 items passed, 1788 s
+  PASS  clocks       24 of 24 items passed, 1883 s
+  PASS  constrained  26 of 26 items passed, 1884 s
+  PASS  exceptions   3 of 3 items passed, 1884 s
+  PASS  sdc          30 of 30 items passed, 1885 s
+  PASS  gatesim      24 of 24 items passed, 2263 s
+  PASS  ir           2 of 2 items passed, 2349 s
+  PASS  rtl          7 of 7 items passed, 2655 s
+  PASS  mutants      2 of 2 items passed, 2900 s
+  PASS  drc          3 of 3 items passed, 10903 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        15 of 15 items passed, 0 s
+  PASS  faults       23 of 23 items passed, 819 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS noise_mitigation-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Release 1.3 configuration, last lines::
+
+  PASS  drc          3 of 3 items passed, 10636 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       18 of 18 items passed, 640 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS noise_mitigation: 31 passed; not applicable: frozen, rebuilt, levels
+
+Own checks, release 1.4 layout::
+
+  PASS  scan_shift     8 chains of 372-408 flops, 508 shifts
+  PASS  capture        clk 64 patterns, 176512 bits compared, 16384 masked; ring_clk 64 patterns, 176512 bits compared, 16384 masked
+  PASS  reset_x        6 control outputs known through reset and 6082 cycles after, ...
+  PASS  utilization    52.7% over the L, target 52% within 3, 6_final.odb; note: 1 other floorplan items failed, ...
+  PASS  skew           clk 0.264 ns slow, 0.106 ns fast; 0.270 and 0.104 ns with the corners' capacitance; mean arrival against release 1.1 +0.008 ns slow, +0.004 ns fast
+  PASS  bench_figures  symbol cycles 4096, sample latency 4, tone latency 6 (build/signoff/noise_mitigation-eco/report.json)
+  PASS  stall_bcast    stall_en 2.174 ns, bcast 5.226 ns, clock gate enables from stall_en 7.074 ns (4 gates), lane macro enables and gain loads 6.968 ns (4 macro enables, 44 load registers), routed, slow corner
+  PASS  rc_rules       setup -0.925 ns at the slow corner, floor -1.252 ns
+  checks: 8 passed, 0 failed
+
+The release 1.3 layout passed its eight own checks with the figures of
+``signoff13`` (lane macro and gain load enables +6.972 ns, newly
+reported). The utilization note is the floorplan check's scan item on a
+final database: three chains start behind a port buffer, as on release
+1.3's final database. ``make eco-nets`` in the same run::
+
+  eco nets slow: 68 listed, worst setup 4.951 ns, worst hold 0.444 ns, slew up to 33% and capacitance up to 40% of their limits, 0 failed
+  eco nets fast: 68 listed, worst setup 8.000 ns, worst hold 0.151 ns, slew up to 11% and capacitance up to 33% of their limits, 0 failed
+
+Release 1.4 against release 1.3 in this run: power 18.139 against
+18.127 mW, setup +1.176 ns in both, hold +0.082 against +0.081 ns, IR
+drop 0.027% in both, removal in capture +0.166 against +0.167 ns, clock
+slew 94 ps in both, 30,216 placed cells in both, DRC and router
+violations 0. The capture simulation of the ECO netlist used the patched
+synthesis as its reference. The ECO run's figures are in runs/signoff.csv
+under ``noise_mitigation-eco``, where they replace release 1.1's.
