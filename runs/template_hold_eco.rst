@@ -251,7 +251,7 @@ Release run
 ``signoff14``: a clean clone of commit 4d6edc6 beside the lock, with an
 empty home folder and an empty ``build/``, ran ``make signoff
 SIGNOFF_FLAGS="--record -j 6"`` in 3 h 24 min. It rebuilt release 1.3
-(every stage's database with the same hash as the earlier builds), made
+(its 6_final DEF byte for byte the same as the earlier build at 5315abb), made
 the change (the same ECO DEF, byte for byte, as the build of 5315abb),
 wrote both sets of views, and ran both configurations side by side. The
 kit's latch-up deck took most of the DRC check's 10,903 s and 10,636 s.
