@@ -3,12 +3,14 @@ module capture_buffer #(
 ) (
   input  logic               clk,
   input  logic               main_rst_n,
+  input  logic               scan_en,
   input  logic               stall_en_capture,
   input  logic [LANES-1:0]   lane_open,
   input  logic [23:0]        pair_count,
   input  logic [31:0]        bcast_cap_data,
   input  logic               crossing,
   input  logic [LANES-1:0]   lane_enable_shadow,
+  input  logic [LANES*3-1:0] step_active,
   input  logic               capture_claim,
   input  logic               capture_release,
   input  logic               capture_read,
@@ -17,6 +19,7 @@ module capture_buffer #(
   output logic               full_valid,
   output logic [2:0]         full_lane,
   output logic [23:0]        full_start,
+  output logic [2:0]         full_step,
   output logic [LANES*8-1:0] missed
 );
 
@@ -43,6 +46,7 @@ module capture_buffer #(
   logic [2:0]    owner [2];
   logic [23:0]   start [2];
   logic [9:0]    count [2];
+  logic [2:0]    step_tag [2];
   logic          newest;
 
   buffer_state_t state_next [2];
@@ -85,6 +89,13 @@ module capture_buffer #(
   logic [LANES-1:0] resolved;
   logic [1:0]       opened;
   logic [2:0]       opened_lane [2];
+  logic [1:0]       window_enable;
+  logic [1:0]       window_clk;
+  logic [1:0]       read_enable;
+  logic [1:0]       read_clk;
+  logic             data_enable;
+  logic             data_clk;
+  logic [2:0]       owner_step [2];
 
   // oldest full buffer for the engine
   always_comb begin
@@ -98,6 +109,7 @@ module capture_buffer #(
   assign full_valid = (state[0] == FULL) || (state[1] == FULL);
   assign full_lane = owner[oldest_full];
   assign full_start = start[oldest_full];
+  assign full_step = step_tag[oldest_full];
 
   assign dropped = crossing ? ~lane_enable_shadow : '0;
 
@@ -272,9 +284,6 @@ module capture_buffer #(
       for (int b = 0; b < 2; b++) begin
         state[b] <= FREE;
         owner[b] <= '0;
-        start[b] <= '0;
-        count[b] <= '0;
-        write_address[b] <= '0;
       end
       newest <= 1'b0;
       waiting <= '0;
@@ -289,9 +298,6 @@ module capture_buffer #(
       for (int b = 0; b < 2; b++) begin
         state[b] <= state_next[b];
         owner[b] <= owner_next[b];
-        start[b] <= start_next[b];
-        count[b] <= count_next[b];
-        write_address[b] <= write_address_next[b];
       end
       newest <= newest_next;
       waiting <= waiting_next;
@@ -313,8 +319,60 @@ module capture_buffer #(
     end
   end
 
+  // window registers and step tag
+  // The tag loads in the first advancing cycle of the capture rather than at
+  // the opening edge, because step_active takes the new window's step at
+  // that same edge. It has no reset, since a claim reads it only after the
+  // window has filled.
+  for (genvar b = 0; b < 2; b++) begin : g_window
+    assign window_enable[b] = stall_en_capture & (opened[b] | (state[b] == CAPTURING));
+
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (window_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk[b])
+    );
+
+    always_ff @(posedge window_clk[b] or negedge main_rst_n) begin
+      if (!main_rst_n) begin
+        start[b] <= '0;
+        count[b] <= '0;
+        write_address[b] <= '0;
+      end else if (stall_en_capture) begin
+        start[b] <= start_next[b];
+        count[b] <= count_next[b];
+        write_address[b] <= write_address_next[b];
+      end
+    end
+
+    always_comb begin
+      owner_step[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (owner[b] == 3'(l)) begin
+          owner_step[b] = step_active[l*3 +: 3];
+        end
+      end
+    end
+
+    always_ff @(posedge window_clk[b]) begin
+      if (stall_en_capture && state[b] == CAPTURING && count[b] == '0) begin
+        step_tag[b] <= owner_step[b];
+      end
+    end
+  end
+
   // capture data is retimed once near the macros
-  always_ff @(posedge clk) begin
+  assign data_enable = stall_en_capture & ((state[0] == CAPTURING) | (state[1] == CAPTURING));
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (stall_en_capture) begin
       write_data <= bcast_cap_data;
     end
@@ -323,8 +381,16 @@ module capture_buffer #(
   // macros and read registers
   for (genvar b = 0; b < 2; b++) begin : g_port
     assign reading[b] = capture_read && (state[b] == PROCESSING);
+    assign read_enable[b] = stall_en_capture & read_pending[b];
 
-    always_ff @(posedge clk) begin
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[b])
+    );
+
+    always_ff @(posedge read_clk[b]) begin
       if (stall_en_capture && read_pending[b]) begin
         read_word[b] <= macro_data[b];
       end

@@ -101,6 +101,7 @@ module noise_mitigation #(
   logic full_valid;
   logic [2:0] full_lane;
   logic [23:0] full_start;
+  logic [2:0] full_step;
   logic capture_claim;
   logic capture_release;
   logic capture_read;
@@ -314,12 +315,14 @@ module noise_mitigation #(
   ) u_capture (
     .clk                (clk),
     .main_rst_n         (main_rst_n),
+    .scan_en            (scan_en),
     .stall_en_capture   (stall_en_capture),
     .lane_open          (lane_open),
     .pair_count         (pair_count),
     .bcast_cap_data     (bcast_cap_data),
     .crossing           (crossing),
     .lane_enable_shadow (lane_enable_shadow),
+    .step_active        (step_active),
     .capture_claim      (capture_claim),
     .capture_release    (capture_release),
     .capture_read       (capture_read),
@@ -328,6 +331,7 @@ module noise_mitigation #(
     .full_valid         (full_valid),
     .full_lane          (full_lane),
     .full_start         (full_start),
+    .full_step          (full_step),
     .missed             (missed)
   );
 
@@ -351,7 +355,6 @@ module noise_mitigation #(
     .due               (due),
     .gain              (gain),
     .trained           (trained),
-    .step_active       (step_active),
     .tpl_read_data     (tpl_read_data),
     .claim             (claim),
     .engine_access     (engine_access),
@@ -363,6 +366,7 @@ module noise_mitigation #(
     .full_valid        (full_valid),
     .full_lane         (full_lane),
     .full_start        (full_start),
+    .full_step         (full_step),
     .capture_claim     (capture_claim),
     .capture_release   (capture_release),
     .capture_read      (capture_read),

@@ -19,7 +19,6 @@ module update_engine #(
   input  logic [LANES-1:0]    due,
   input  logic [LANES*10-1:0] gain,
   input  logic [LANES-1:0]    trained,
-  input  logic [LANES*3-1:0]  step_active,
   input  logic [LANES*32-1:0] tpl_read_data,
   output logic [LANES-1:0]    claim,
   output logic [LANES-1:0]    engine_access,
@@ -32,6 +31,7 @@ module update_engine #(
   input  logic               full_valid,
   input  logic [2:0]         full_lane,
   input  logic [23:0]        full_start,
+  input  logic [2:0]         full_step,
   output logic               capture_claim,
   output logic               capture_release,
   output logic               capture_read,
@@ -58,12 +58,15 @@ module update_engine #(
   localparam logic [5:0] RELEASE_CYCLE = 6'd32;
 
   logic engine_clk;
+  logic [3:0] stage_enable;
+  logic [3:0] stage_clk;
 
   engine_state_t state;
   logic [5:0]    finish_count;
   logic [2:0]    lane;
   logic [9:0]    lane_gain;
   logic          lane_trained;
+  logic          hold;
   logic [3:0]    shift;
   logic [7:0]    half_step;
   logic [8:0]    transfers;
@@ -116,7 +119,6 @@ module update_engine #(
   logic        selected_due;
   logic [9:0]  selected_gain;
   logic        selected_trained;
-  logic [2:0]  selected_step;
   logic [31:0] lane_template;
 
   logic               second;
@@ -149,7 +151,6 @@ module update_engine #(
     selected_due = 1'b0;
     selected_gain = '0;
     selected_trained = 1'b0;
-    selected_step = '0;
     lane_template = '0;
     for (int l = 0; l < LANES; l++) begin
       if (full_lane == 3'(l)) begin
@@ -157,7 +158,6 @@ module update_engine #(
         selected_due = due[l];
         selected_gain = gain[l*10 +: 10];
         selected_trained = trained[l];
-        selected_step = step_active[l*3 +: 3];
       end
       if (lane == 3'(l)) begin
         lane_template = tpl_read_data[l*32 +: 32];
@@ -186,6 +186,7 @@ module update_engine #(
       lane <= '0;
       lane_gain <= '0;
       lane_trained <= 1'b0;
+      hold <= 1'b0;
       shift <= 4'd2;
       half_step <= 8'd2;
       transfers <= '0;
@@ -214,11 +215,12 @@ module update_engine #(
       pipe <= {pipe[6:0], accept};
 
       // port access for the next cycle
+      // A held update keeps its write schedule but makes no access in it.
       for (int l = 0; l < LANES; l++) begin
         engine_access[l] <= (access_lane == 3'(l)) &&
-                            ((read_next && access_trained) || write_next);
+                            ((read_next && access_trained) || (write_next && !hold));
       end
-      bcast_tpl_write <= write_next;
+      bcast_tpl_write <= write_next && !hold;
       capture_read <= read_next;
       if (read_next) begin
         bcast_tpl_address <= read_address_next;
@@ -240,8 +242,10 @@ module update_engine #(
             lane <= full_lane;
             lane_gain <= selected_gain;
             lane_trained <= selected_trained;
-            shift <= (selected_step >= 3'd6) ? 4'd8 : {1'b0, selected_step} + 4'd2;
-            half_step <= (selected_step >= 3'd6) ? 8'd128 : 8'd2 << selected_step;
+            // step of the claimed window, code 7 holds the lane
+            hold <= full_step == 3'd7;
+            shift <= (full_step >= 3'd6) ? 4'd8 : {1'b0, full_step} + 4'd2;
+            half_step <= (full_step >= 3'd6) ? 8'd128 : 8'd2 << full_step;
             transfers <= '0;
             ready <= 1'b1;
             framing_error <= 1'b0;
@@ -279,7 +283,7 @@ module update_engine #(
             bcast_gain <= gain_result;
             capture_release <= 1'b1;
             for (int l = 0; l < LANES; l++) begin
-              gain_write[l] <= (lane == 3'(l));
+              gain_write[l] <= (lane == 3'(l)) && !hold;
             end
           end
           if (finish_count == RELEASE_CYCLE) begin
@@ -304,6 +308,21 @@ module update_engine #(
     end
   end
 
+  // stage clock gates
+  assign stage_enable[0] = stall_en_engine & pipe[1];
+  assign stage_enable[1] = stall_en_engine & (pipe[2] | pipe[3]);
+  assign stage_enable[2] = stall_en_engine & (pipe[3] | pipe[4] | pipe[5]);
+  assign stage_enable[3] = stall_en_engine & (pipe[5] | pipe[6]);
+
+  for (genvar g = 0; g < 4; g++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[g])
+    );
+  end
+
   // decisions of the accepted transfer
   always_ff @(posedge engine_clk) begin
     if (stall_en_engine && accept) begin
@@ -315,7 +334,7 @@ module update_engine #(
   // registers still hold it, and its two samples then pass one after the
   // other through stages 2 to 6. Transfers are at least two cycles apart,
   // so the stages never hold two words.
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     if (stall_en_engine && pipe[1]) begin
       s1_template <= lane_trained ? lane_template : '0;
       s1_capture <= capture_data;
@@ -326,7 +345,7 @@ module update_engine #(
   // stage 2: template times gain
   assign second = pipe[3];
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     if (stall_en_engine && (pipe[2] || pipe[3])) begin
       s2_product <= $signed(s1_template[second*16 +: 16]) * $signed(lane_gain);
       s2_template <= s1_template[second*16 +: 16];
@@ -346,7 +365,7 @@ module update_engine #(
     residual = sat16(total);
   end
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     if (stall_en_engine && (pipe[3] || pipe[4])) begin
       s3_residual <= residual;
       s3_template <= s2_template;
@@ -364,7 +383,7 @@ module update_engine #(
     template_new = lane_trained ? sat16(total) : s3_residual;
   end
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     if (stall_en_engine && (pipe[4] || pipe[5])) begin
       s4_template <= template_new;
       s4_residual <= s3_residual;
@@ -375,7 +394,7 @@ module update_engine #(
   end
 
   // stage 5: correlation products
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (stall_en_engine && (pipe[5] || pipe[6])) begin
       s5_cross <= $signed(s4_residual) * $signed(s4_template);
       s5_square <= $signed(s4_template) * $signed(s4_template);
@@ -450,6 +469,18 @@ module update_engine #(
       gain_result = {~quotient[9], quotient[8:0]};
     end
   end
+
+  // a held update makes no template access in its write cycles
+  held_write_no_access: assert property (
+    @(posedge clk)
+    stall_en_engine && state != IDLE && hold && write_next |=> engine_access == '0
+  );
+
+  // a held update writes no gain
+  held_no_gain_write: assert property (
+    @(posedge clk)
+    state != IDLE && hold |-> gain_write == '0
+  );
 
   // a delayed template write must be gone before the next word is ready
   no_write_overrun: assert property (
