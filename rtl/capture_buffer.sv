@@ -46,7 +46,7 @@ module capture_buffer #(
   logic [2:0]    owner [2];
   logic [23:0]   start [2];
   logic [9:0]    count [2];
-  logic [2:0]    step_tag [2];
+  logic [1:0][2:0] step_tag;
   logic          newest;
 
   buffer_state_t state_next [2];
@@ -71,7 +71,7 @@ module capture_buffer #(
 
   logic [1:0]  reading;
   logic [1:0]  read_pending;
-  logic [31:0] read_word [2];
+  logic [1:0][31:0] read_word;
   logic [31:0] macro_data [2];
 
   logic             oldest_full;
