@@ -470,10 +470,10 @@ module update_engine #(
     end
   end
 
-  // a held update makes no template access in its write cycles
+  // a held update raises no template write and makes no access in its write cycles
   held_write_no_access: assert property (
     @(posedge clk)
-    stall_en_engine && state != IDLE && hold && write_next |=> engine_access == '0
+    stall_en_engine && state != IDLE && hold && write_next |=> engine_access == '0 && !bcast_tpl_write
   );
 
   // a held update writes no gain
