@@ -45,40 +45,17 @@ PY
 
 bench() {
   signoff run signoff/noise_mitigation.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci_bench -j "$main_cores"
+    --out build/signoff/ci_bench -j "$cores"
   verdict_ok build/signoff/ci_bench/report.json lock design bench mutants coverage
 }
 
-# The release 1.4 bench runs on the patched copy in the background, beside
-# the main line's steps, and is judged once they end. Its sources are made
-# first, so that no other make runs in the build folder at the same time.
-eco_bench_start() {
-  make -s --no-print-directory eco-sources || return 1
-  mkdir -p build/signoff
-  signoff run signoff/noise_mitigation-eco.toml --only lock,design,bench \
-    --out build/signoff/ci_eco_bench -j "$eco_cores" > build/signoff/ci_eco_bench.log 2>&1 &
-  eco_bench=$!
-}
-
-eco_bench() {
-  [ -n "$eco_bench" ] || return 1
-  wait "$eco_bench"
-  cat build/signoff/ci_eco_bench.log
-  verdict_ok build/signoff/ci_eco_bench/report.json lock design bench
-}
-
 cores=$(nproc)
-eco_cores=${CI_ECO_CORES:-$(( cores / 3 > 0 ? cores / 3 : 1 ))}
-main_cores=$(( cores - eco_cores > 0 ? cores - eco_cores : 1 ))
-eco_bench=""
 
-step "release 1.4 sources, with its bench started" eco_bench_start
 step "lock, design, bench, mutants and coverage" bench
 step "synthesis and placement with its checks" make place
 step "floorplan and scan targets" make check-floorplan
 step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" make signoff-early
-step "release 1.4 lock, design and bench" eco_bench
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 # stand beside it
 results=${OWN_RESULTS:-build/flow/results/ihp-sg13g2/noise_mitigation/base}
 reports=${results/\/results\//\/reports\/}
-handoff=${OWN_HANDOFF:-build/handoff-1.3}
+handoff=${OWN_HANDOFF:-build/handoff}
 chains=${SCAN_CHAINS:-$reports/scan_chains.txt}
 out=${OWN_CHECKS_DIR:-build/checks}
 seconds=${CHECK_SECONDS:-300}

@@ -112,14 +112,14 @@ name = "clock_leaf_late"
 build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'clknet_leaf_*' 10000 --count 1"
 command = "scripts/own_checks.sh skew"
 says = "over the limit of"
-needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff-1.3/noise_mitigation_slow.spef", "build/handoff-1.3/noise_mitigation_fast.spef"]
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
 
 [[fault]]
 name = "clock_pin_detached"
 build = "python3 tests/faults/detach_clock_pin.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def 'u_config_regs.snapshot*'"
 command = "SKEW_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def scripts/own_checks.sh skew"
 says = "clock pins with no clock arrival"
-needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff-1.3/noise_mitigation_slow.spef", "build/handoff-1.3/noise_mitigation_fast.spef"]
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
 
 [[fault]]
 name = "stall_wires_slow"
@@ -141,50 +141,50 @@ command = "STALL_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/6_fi
 says = "no timed path through the bcast_ nets"
 needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.def", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef"]
 
-# the hand-off check of the release 1.3 views (make handoff-1.3), each part
+# the hand-off check of the views (make handoff), each part
 # on a damaged view
 
 [[fault]]
 name = "handoff_boundary_rectangle"
-build = "cp build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds build/handoff-1.3/noise_mitigation.gds"
-command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff-1.3"
+build = "cp build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds build/handoff/noise_mitigation.gds"
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff"
 says = "not the L"
-needs = ["build/handoff-1.3/noise_mitigation.gds", "build/handoff-1.3/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
 
 [[fault]]
 name = "handoff_shape_in_notch"
-build = "python3 -c \"import klayout.db as db; path = 'build/handoff-1.3/noise_mitigation.gds'; layout = db.Layout(); layout.read(path); layout.top_cell().shapes(layout.layer(10, 0)).insert(db.Box(1500000, 1000000, 1501000, 1001000)); layout.write(path)\""
-command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff-1.3"
+build = "python3 -c \"import klayout.db as db; path = 'build/handoff/noise_mitigation.gds'; layout = db.Layout(); layout.read(path); layout.top_cell().shapes(layout.layer(10, 0)).insert(db.Box(1500000, 1000000, 1501000, 1001000)); layout.write(path)\""
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff"
 says = "GDS shape on 10/0 in the notch"
-needs = ["build/handoff-1.3/noise_mitigation.gds", "build/handoff-1.3/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
 
 [[fault]]
 name = "handoff_pin_layer"
-build = "sed -i '/^  PIN clk$/,/^  END clk$/s/^      LAYER Metal3 ;/      LAYER Metal4 ;/' build/handoff-1.3/noise_mitigation.lef"
-command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff-1.3"
+build = "sed -i '/^  PIN clk$/,/^  END clk$/s/^      LAYER Metal3 ;/      LAYER Metal4 ;/' build/handoff/noise_mitigation.lef"
+command = "make -s handoff-check HANDOFF_PARTS=layout HANDOFF_DIR=build/handoff"
 says = "pin clk on Metal4, planned Metal3"
-needs = ["build/handoff-1.3/noise_mitigation.gds", "build/handoff-1.3/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
+needs = ["build/handoff/noise_mitigation.gds", "build/handoff/noise_mitigation.lef", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.gds"]
 
 [[fault]]
 name = "handoff_constraints_helper"
-build = "sed -i '1i set main_clock [at_mean_arrival clk]' build/handoff-1.3/noise_mitigation_func.sdc"
-command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff-1.3"
+build = "sed -i '1i set main_clock [at_mean_arrival clk]' build/handoff/noise_mitigation_func.sdc"
+command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff"
 says = "read_sdc says"
-needs = ["build/handoff-1.3/noise_mitigation.v", "build/handoff-1.3/noise_mitigation_func.sdc", "build/handoff-1.3/noise_mitigation_shift.sdc", "build/handoff-1.3/noise_mitigation_capture.sdc"]
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
 
 [[fault]]
 name = "handoff_port_unconstrained"
-build = "sed -i '/^set_input_delay .*\\[get_ports {afe_valid}\\]$/d' build/handoff-1.3/noise_mitigation_shift.sdc"
-command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff-1.3"
+build = "sed -i '/^set_input_delay .*\\[get_ports {afe_valid}\\]$/d' build/handoff/noise_mitigation_shift.sdc"
+command = "make -s handoff-check HANDOFF_PARTS=constraints HANDOFF_DIR=build/handoff"
 says = "unconstrained port afe_valid"
-needs = ["build/handoff-1.3/noise_mitigation.v", "build/handoff-1.3/noise_mitigation_func.sdc", "build/handoff-1.3/noise_mitigation_shift.sdc", "build/handoff-1.3/noise_mitigation_capture.sdc"]
+needs = ["build/handoff/noise_mitigation.v", "build/handoff/noise_mitigation_func.sdc", "build/handoff/noise_mitigation_shift.sdc", "build/handoff/noise_mitigation_capture.sdc"]
 
 [[fault]]
 name = "handoff_liberty_arc"
-build = '''python3 -c "import re; path = 'build/handoff-1.3/noise_mitigation_slow.lib'; text = open(path).read(); start = text.index('cell_rise', text.index('pin (\"cln_valid\")')); end = text.index(');', start); text = text[:start] + re.sub(r'-?[0-9]+[.][0-9]+', lambda match: f'{float(match[0]) + 0.1:.5f}', text[start:end]) + text[end:]; open(path, 'w').write(text)"'''
-command = "make -s handoff-check HANDOFF_PARTS=timing HANDOFF_DIR=build/handoff-1.3"
+build = '''python3 -c "import re; path = 'build/handoff/noise_mitigation_slow.lib'; text = open(path).read(); start = text.index('cell_rise', text.index('pin (\"cln_valid\")')); end = text.index(');', start); text = text[:start] + re.sub(r'-?[0-9]+[.][0-9]+', lambda match: f'{float(match[0]) + 0.1:.5f}', text[start:end]) + text[end:]; open(path, 'w').write(text)"'''
+command = "make -s handoff-check HANDOFF_PARTS=timing HANDOFF_DIR=build/handoff"
 says = "clock to output max, worst cln_valid"
-needs = ["build/handoff-1.3/noise_mitigation_slow.lib", "build/flow/reports/ihp-sg13g2/noise_mitigation/base/handoff/port_timing_slow.log"]
+needs = ["build/handoff/noise_mitigation_slow.lib", "build/flow/reports/ihp-sg13g2/noise_mitigation/base/handoff/port_timing_slow.log"]
 
 # the status counters wrap at 255; the saturation of one counter put back
 # into a copy of the RTL fails the wrap run, which reads 255 where the model
@@ -199,7 +199,7 @@ name = "clock_root_slow"
 build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'clk' 150"
 command = "scripts/own_checks.sh skew"
 says = "moved by more than"
-needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff-1.3/noise_mitigation_slow.spef", "build/handoff-1.3/noise_mitigation_fast.spef"]
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb", "build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef", "build/handoff/noise_mitigation_slow.spef", "build/handoff/noise_mitigation_fast.spef"]
 
 [[fault]]
 name = "magic_rules_resistance_high"
