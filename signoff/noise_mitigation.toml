@@ -34,6 +34,12 @@ max = 18.2
 figure = "setup_slack_ns"
 min = 0.5
 
+# pin compatibility with release 1.4
+[frozen]
+start = "build/release-1.3/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 is a drop-in for release 1.4 at the chip, and release 1.4 kept the ports, pins, pin order and outline of release 1.3, which its floorplan stage fixes and its floorplan DEF holds"
+
 # scan added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
