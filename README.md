@@ -9,7 +9,7 @@ and seven SRAMs inside an L-shaped outline of 2,076 x 1,383 um.
 
 ![layout](doc/layout.png)
 
-Release 1.4 layout (`make layout-picture` on the ECO database); doc/eco_nets.png shows the wires of the release 1.4 change.
+Release 1.4 layout (`make layout-picture` on the ECO database of commit 4d6edc6).
 
 ## Release 1.4
 
@@ -25,12 +25,12 @@ release 1.3's.
 It is a metal-only change on the release 1.3 layout. `rtl/`, `model/`,
 `tb/`, constraints and flow stay at release 1.3, so that `make final`
 rebuilds its database; the RTL, model, testbench and specification changes
-are patches in `eco/` that `make eco-sources` applies to a copy in
-`build/eco/src`. `eco/template_hold.tcl` then takes 32 spare gates of
-groups 6, 7, 11 and 12, decodes the hold in each lane from `step_active`
+are patches in `eco/` of commit 4d6edc6, which its `make eco-sources`
+applies to a copy in `build/eco/src`. `eco/template_hold.tcl` then takes
+32 spare gates of groups 6, 7, 11 and 12, decodes the hold in each lane from `step_active`
 and gates the engine's terms of the template macro's enable and write and
 of the gain and trained load ahead of the stall enable, and routes only the
-68 nets that it touches (runs/template_hold_eco.rst, doc/eco_nets.png). No
+68 nets that it touches (runs/template_hold_eco.rst). No
 cell is added, removed, moved or resized: the sign-off command's frozen
 check reads 0 changes to ports, pins, pin order, outline, clock tree,
 placement and base layers, and 69 nets rerouted (the 68 and one neighbour
@@ -51,10 +51,10 @@ flop on a free-running branch of the clock tree, and fixes the
 testbench's ring reset race (doc/release.rst). It was signed off in run
 `signoff13` at 06333c1 (runs/release_1_3.rst). The main line's `rtl/`,
 `model/`, `tb/`, constraints and flow are still release 1.3's: `make final`
-builds its layout, `make handoff-1.3` its views, and `make signoff` judges
-it with `signoff/noise_mitigation.toml` beside release 1.4.
+builds its layout, `make handoff` its views, and `make signoff` judges it
+with `signoff/noise_mitigation.toml`.
 
-Earlier releases are rebuilt from their own commits, where `make signoff`
+Releases 1.0 to 1.4 are rebuilt from their own commits, where `make signoff`
 builds and judges them as they were released:
 
 | release | commit | rebuild |
@@ -62,7 +62,8 @@ builds and judges them as they were released:
 | 1.0 | 2e063e4 | `git checkout 2e063e4 && make signoff` |
 | 1.1 | 44a2d35 (layout of 4fa6b6c) | `git checkout 44a2d35 && make signoff` (release 1.0 and the ECO, both configurations) |
 | 1.2 | b79e6ff (layout of 1532d8e, run `signoff12b`) | `git checkout b79e6ff && make signoff` |
-| 1.3 | 2364976 (layout of 06333c1, run `signoff13`) | `git checkout 2364976 && make signoff`, or `make final handoff-1.3` at this commit |
+| 1.3 | 2364976 (layout of 06333c1, run `signoff13`) | `git checkout 2364976 && make signoff` |
+| 1.4 | 4d6edc6 (run `signoff14`) | `git checkout 4d6edc6 && make signoff` (release 1.3 and the ECO, both configurations) |
 
 The lock check (`signoff lock`, also the first check of every run) holds
 the current release to the locked limits and testbench; an older commit
@@ -110,7 +111,7 @@ rebuilt release 1.3 layout in `signoff14`:
 | ports, pins, pin order, outline, clock tree, placement, base layers | no change | 0 changes each | met |
 | power, workload, typical corner | 18.2 mW | 18.14 mW | met |
 | setup slack, func, slow | >= 0.5 ns | +1.176 ns | met |
-| new nets, worst setup slow / fast (`make eco-nets`) | >= 0 | +4.951, +8.000 ns | met |
+| new nets, worst setup slow / fast (`make eco-nets` at 4d6edc6) | >= 0 | +4.951, +8.000 ns | met |
 | new nets, worst hold slow / fast | >= 0 | +0.444, +0.151 ns | met |
 | new nets, slew and capacitance, slow | kit limits | up to 33% and 40% of the limit | met |
 
@@ -158,8 +159,6 @@ where its figure is given.
   starting at `scan_in`, since port buffers stand before three of them; the
   same holds on release 1.3's final database. The cells are release 1.3's,
   51.8% at placement.
-- **Release 1.3 views.** `make handoff-1.3` copies the current `doc/`
-  into the release 1.3 views, so they carry the release 1.4 notes too.
 - **Sign-off time.** The kit's latch-up rules took about 3 hours of the
   DRC check on this machine, against 70 minutes for the whole check in
   `signoff13`; `make signoff` takes 3 h 24 min (`signoff14`).
@@ -221,12 +220,11 @@ where its figure is given.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, bench, mutants and coverage, synthesis and placement with their checks, floorplan check, equivalence, early sign-off, and the release 1.4 bench beside them |
+| `make ci` | the test command: lock, bench, mutants and coverage, synthesis and placement with their checks, floorplan check, equivalence, early sign-off |
 | `make place` / `make final` | flow through global placement / to GDS |
-| `make signoff` | from a clean checkout: release 1.3 to GDS, the release 1.4 change, both sets of hand-off views, both sign-off configurations side by side, the project's own checks and the clock gating report on both layouts, and the new nets' report (`SIGNOFF_FLAGS=--record` records the release 1.4 run's figures) |
-| `make handoff` / `make handoff-1.3` | release 1.4 / 1.3 views: GDS with the L boundary, L-shaped LEF, Liberty and SPEF at both corners, netlists with and without supplies, SDC of the three modes, documents and model (release 1.4's patched) in build/handoff / build/handoff-1.3, then the hand-off check |
-| `make eco-sources`, `make eco-bench`, `make eco-mutants`, `make eco-coverage` | the patched release 1.4 sources in build/eco/src, and its bench, mutants and coverage |
-| `make eco`, `make eco-equiv`, `make eco-nets`, `make eco-picture` | the release 1.4 change on the release 1.3 layout; its equivalence with the patched RTL; each new net's slack, slew, capacitance, length and layers at both corners; doc/eco_nets.png |
+| `make signoff` | from a clean checkout: the block to GDS, its hand-off views, the release 1.3 floorplan, the sign-off run with its frozen check against that floorplan, the project's own checks and the clock gating report (`SIGNOFF_FLAGS=--record` records the run's figures) |
+| `make handoff` | views of the routed block: GDS with the L boundary, L-shaped LEF, Liberty and SPEF at both corners, netlists with and without supplies, SDC of the three modes, documents and model in build/handoff, then the hand-off check |
+| `make frozen-start` | release 1.3 from its commit 2364976 through its floorplan stage in build/release-1.3, and its floorplan DEF, which the frozen check holds the ports, pins, pin order and outline to |
 | `make skew`, `make equiv`, `make rc-rules` | clock skew and mean insertion delay on the routed block, equivalence of the placed netlist, slack and skew with the kit's magic-derived extraction rules |
 | `make power-breakdown`, `make sram-states` | the sign-off run's power by unit, kind, clock gate, register and SRAM state; the SRAM control states counted on the workload |
 | `make capture-paths`, `make hold-probe` | the capture mode's paths by group at both corners; the worst fast hold path as built, without the spare flops and without the root delay chain |
@@ -243,7 +241,5 @@ doc/plan.rst (specification, floorplan, clocking, RTL freeze),
 doc/interface.rst (ports, registers, requests that meet),
 doc/integration.rst (hand-off views, outline, power feed, clocks, spare
 cells and port budgets for chip integration), doc/release.rst (releases
-1.4, 1.3, 1.2, 1.1 and 1.0), eco/ (the release 1.4 patches to the plan,
-interface, RTL, model and testbench, and the change script),
-doc/design_review.rst, runs/ (every run that decided something, with its
-record).
+1.4, 1.3, 1.2, 1.1 and 1.0), doc/design_review.rst, runs/ (every run that
+decided something, with its record).
