@@ -93,6 +93,34 @@ Between requests ``rmd_req_lane`` and ``rmd_req_start`` hold their last
 values. The re-modulator may take as long as it needs, and the block keeps
 cancelling meanwhile with the lane's old template.
 
+Template hold
+-------------
+
+A lane is held while its template step, as copied at its latest window
+opening, is 7. At the ports a held lane is seen as any other lane. Its
+windows open at its phase and subtract its products from ``cln_*``, its
+full buffers raise ``rmd_req`` with its lane and window start, the engine
+takes the 512 transfers at the usual ``rmd_ready`` rate, and ``framing``,
+``skipped``, ``missed`` and ``updates`` count as usual. An update claimed
+while the lane is held leaves its template, gain and trained flag as they
+were, so the lane's later windows cancel with the template and gain that it
+had, and an untrained lane's products stay zero.
+
+In release 1.3 code 7 gave the shift k = 8, as code 6 does. A host written
+for release 1.3 that used 7 for k = 8 must write 6. The noise power step
+``power_step`` keeps 7 as k = 8.
+
+A step written to or from 7 acts at the lane's next window opening. The
+hold follows the step in force when the engine claims the buffer, not the
+step under which the buffer was captured, so a window captured while the
+lane was held is written when the lane's next window has opened at another
+step before the claim. The host keeps 7 until ``updates`` has counted the
+update of every window captured while the hold was wanted. A lane holds at
+most one capture buffer, so the host takes a snapshot after the last such
+window has opened and writes the new step once a later snapshot shows a
+higher count. Counted from a snapshot taken before that opening, the wait
+is at most two updates.
+
 Configuration and status
 ------------------------
 
@@ -108,6 +136,7 @@ offset    bits   field
 ========  =====  ======================================================
 0         1      ``enable``, tracker setting
 1         3      ``step``, template averaging step code, set at window
+                 opening. 7 holds the lane (see Template hold)
 4         22     ``phase``, tracker setting
 ========  =====  ======================================================
 
@@ -181,6 +210,13 @@ whitener read and write-back, one      the write-back takes a slot of the
 word                                   four-cycle group with no read; every
                                        read sees every earlier update
 ring update during a transfer          held until the transfer ends
+ring update that changes a lane's      the update keeps the step of its
+step during an update of that lane     claim, held at 7 and written
+                                       otherwise, and the new step acts
+                                       at the lane's next window opening
+window captured at step 7, claimed     written, since the hold follows
+after the lane's next window opened    the step at the claim
+at another step
 ring reset during a transfer           the whole new image or nothing
 second update with no shift since the  the ring's status part takes the
 first                                  newer snapshot, the older one is

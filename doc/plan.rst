@@ -51,8 +51,12 @@ arithmetic right shift of ``v + 2^(s-1)``. ``sat16(v)`` clamps to the range
 -32768 to 32767, and ``usat16(v)`` clamps to 0 to 65535. Every narrowing is
 written below with both, and intermediate values are exact.
 
-An averaging step is coded in three bits as ``code``, and its shift is
-``k = min(code + 2, 8)``, so codes 0 to 6 give k = 2 to 8 and code 7 gives 8.
+An averaging step is coded in three bits as ``code``. Codes 0 to 6 give the
+shift ``k = code + 2``, from 2 to 8. For the noise power step code 7 also
+gives k = 8. For a lane's template step code 7 is the hold (see Update
+engine), which keeps the lane's template, gain and trained flag. Release 1.3
+gave the template step code 7 the shift 8, so a host that wrote 7 for k = 8
+must now write 6.
 
 Stream timing
 -------------
@@ -224,7 +228,7 @@ advancing cycle L of the last transfer, and ``rmd_req`` falls after it.
   cancellation, put back
 * ``r = sat16(c + own - d * 16)``, the residual noise in Q12.4
 * ``Tn = trained ? sat16(T + rnd(r - T, k)) : r``, with k from the latched
-  step, so the first update after reset replaces the template
+  step, so the first written update after reset replaces the template
 * ``Srt = Srt + r * Tn`` and ``Stt = Stt + Tn * Tn``, exact, starting at
   zero
 
@@ -239,6 +243,29 @@ which is ``Srt / Stt`` in Q1.9, rounded half up and saturated. The engine
 finishes at the end of advancing cycle L + 32: the gain is written, the lane
 becomes trained and idle, the lane's update counter counts, the buffer is
 released, and the engine is idle again in advancing cycle L + 33.
+
+*Hold.* An update whose latched template step is 7 is held. It runs as
+above: it claims the buffer, raises ``rmd_req``, takes the 512 transfers,
+counts a wrong ``rmd_last`` in ``framing``, finishes at the end of L + 32,
+counts in the lane's ``updates`` and releases the buffer. It writes no template word and no gain,
+and ``trained`` keeps its value. A trained lane at step 7 therefore goes on
+cancelling with the template and gain that it had, and an untrained lane at
+step 7 stays untrained and its product stays zero. A step written to or from
+7 acts at the lane's next window opening, like every template step, so an
+update in flight when the ring update arrives keeps the step of its claim.
+From another step the lane averages on from the held template.
+
+The hold follows the step latched at the claim, which is the step copied at
+the lane's latest window opening, not the step under which the claimed
+buffer was captured. When the engine runs behind, a window captured at step
+7 can be claimed after the lane's next window has opened at another step,
+and that update is written. The host therefore keeps step 7 until the
+lane's ``updates`` has counted the update of every window captured while
+the hold was wanted. A lane holds at most one capture buffer, so once the
+last such window has opened at most one of them is still waiting, and a
+snapshot taken after that opening followed by one with a higher count
+shows that it has been processed. Counted from a snapshot taken before that
+opening, the wait is at most two updates.
 
 Because a claimed lane skips its windows, a template and a gain never
 change during a window, and the engine never meets an open window on the
@@ -427,7 +454,8 @@ Memories and fill rules
 memory    macro                             count   fill rule
 ========  ================================  ======  ============================
 template  RM_IHPSG13_1P_512x32_c2_bm_bist   LANES   read only while trained; the
-                                                    first update replaces it
+                                                    first update that is not
+                                                    held replaces it
 capture   RM_IHPSG13_1P_512x32_c2_bm_bist   2       a word is read only after a
                                                     window wrote it
 power     RM_IHPSG13_1P_1024x64_c2_bm_bist  1       filled with the initial
@@ -858,3 +886,32 @@ before the first ``ring_clk`` edge. The reset points inside a transfer,
 from 0.7 to 210 ns after the update edge, test the asynchronous assertion
 at several phases of ``ring_clk``, and the testbench accepts either
 outcome of the transfer there.
+
+Release 1.4 puts the hold into existing runs, which stay twelve:
+
+==============  ==========================================================
+run             hold case
+==============  ==========================================================
+``gaps``        lane 1 starts at step 7 and stays untrained through a held
+                update, trains at step 2, then is held over two updates
+                while the impulse is reversed, with its template words and
+                gain unchanged while lane 0 learns, and averages on after
+                it is set back
+``overlap``     lane 3 joins the four adjacent windows at step 7, so its
+                updates count, it stays untrained and its window passes
+                the pairs unchanged
+``config``      lane 2 takes step 7 in the mid-window update. Ring updates
+                in the middle of one of the lane's updates then take lane
+                2 back from 7 and lane 3 to 7. The update in flight keeps
+                the step of its claim and the next one takes the new step.
+``overrun``     lane 2 captures a reversed impulse at step 7 while the
+                engine is a period behind, is set to 3 before the claim,
+                and that update is written
+``main_reset``  lane 0 is at step 7 until the main reset during a ring
+                update, and the first main reset meets its held update
+==============  ==========================================================
+
+The overlap run set lane 3, and the config run lane 2, to code 7 as k = 8
+before release 1.4, and both are now hold cases. The overlap run's noise
+power step of 7 stays k = 8. The workload run is unchanged, so its activity
+and power compare with release 1.3.
