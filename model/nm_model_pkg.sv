@@ -147,6 +147,7 @@ package nm_model_pkg;
     int buffer_open [2];
     int buffer_start [2];
     int buffer_order [2];
+    int buffer_step [2];
     int capture [2][1024];
     int next_order;
 
@@ -386,6 +387,7 @@ package nm_model_pkg;
         buffer_open[b] = ac;
         buffer_start[b] = (ac + 3) % (1 << 24);
         buffer_order[b] = next_order;
+        buffer_step[b] = lane_step[lane];
         next_order++;
         missed[lane] = 0;
         return;
@@ -556,7 +558,7 @@ package nm_model_pkg;
         engine_lane = buffer_lane[claim_buffer];
         engine_gain = lane_gain[engine_lane];
         engine_trained = lane_trained[engine_lane];
-        engine_step = lane_step[engine_lane];
+        engine_step = buffer_step[claim_buffer];
         engine_held = engine_step == HOLD_STEP;
         buffer_state[claim_buffer] = BUFFER_PROCESSED;
         lane_state[engine_lane] = LANE_CLAIMED;
@@ -662,6 +664,11 @@ package nm_model_pkg;
 
     function bit update_held();
       return engine_state != ENGINE_IDLE && engine_held;
+    endfunction
+
+    // template step of the window in the engine, -1 when idle
+    function int update_step();
+      return engine_state != ENGINE_IDLE ? engine_step : -1;
     endfunction
 
     function int update_lane();

@@ -1837,9 +1837,9 @@ module noise_mitigation_tb;
                status_skipped(candidates[0].status(), held[round]), waiting[round]);
     end
 
-    // Lane 2 is held while a window captures a reversed impulse, the engine is a period behind on lane 1, and the
-    // host writes step 3 before the engine claims that buffer. The update follows the step of the latest window
-    // opening, so the disturbed window is written, which the host rule for the hold avoids.
+    // Each update takes the step of its own window. The engine is a period behind on lane 1 while lane 2 captures
+    // a reversed impulse, and the host changes lane 2's step before the engine claims that buffer, so lane 2's
+    // next window opens at the new step and is not captured. A window captured at 7 and claimed at 3 stays unwritten.
     configure_lanes_off();
     cfg_enable[1] = 1'b1;
     cfg_phase[1] = 100;
@@ -1849,6 +1849,8 @@ module noise_mitigation_tb;
     ring_write(build_image());
     wait_crossings(2);
     update_end(2);
+    if (!candidates[0].trained(2) || candidates[0].gain(2) == 0)
+      fail("stimulus: lane 2 was meant to be trained before its step cases");
     agent_hold_at = 500;
     wait_phase(700);
     pulse_scale = -1;
@@ -1866,14 +1868,49 @@ module noise_mitigation_tb;
     agent_hold_at = -1;
     next_update(2, held_update);
     keep_lane(2);
-    if (held_update || ac - int'(candidates[0].outputs().rmd_req_start) < zc_period)
-      fail($sformatf("stimulus: the update of lane 2 was meant to take the window of the period before (held %0d)",
-                     held_update));
+    if (ac - int'(candidates[0].outputs().rmd_req_start) < zc_period)
+      fail("stimulus: the update of lane 2 was meant to take the window of the period before");
+    if (!held_update || candidates[0].update_step() != 7)
+      fail($sformatf("lane 2 window captured at step 7 and claimed at step 3 not held (update step %0d)",
+                     candidates[0].update_step()));
     update_end(2);
     $display("INFO lane 2 window captured at step 7, claimed at step 3: %0d template words written, gain %0d -> %0d",
              words_changed(2), kept_gain[2], candidates[0].gain(2));
+    if (words_changed(2) != 0 || candidates[0].gain(2) != kept_gain[2] || !candidates[0].trained(2))
+      fail("lane 2 template or gain written by an update of a window captured at step 7");
+
+    // the reverse: a window captured at 3 and claimed after the lane was set to 7 is written with k = 5, and the
+    // lane's next window at 7 cancels with the written template
+    agent_hold_at = 500;
+    wait_crossings(1);
+    wait_phase(700);
+    pulse_scale = -1;
+    wait_phase(810);
+    if (candidates[0].active_step(2) != 3 || !candidates[0].lane_in_window(2))
+      fail("stimulus: lane 2 window was meant to open at step 3");
+    wait_phase(1400);
+    pulse_scale = 1;
+    cfg_step[2] = 7;
+    ring_write(build_image());
+    wait_crossings(1);
+    wait_phase(820);
+    if (candidates[0].active_step(2) != 7 || candidates[0].update_lane() != 1)
+      fail("stimulus: lane 2 was meant to open held while the engine is still on lane 1");
+    agent_hold_at = -1;
+    next_update(2, held_update);
+    keep_lane(2);
+    if (ac - int'(candidates[0].outputs().rmd_req_start) < zc_period)
+      fail("stimulus: the update of lane 2 was meant to take the window of the period before");
+    if (held_update || candidates[0].update_step() != 3 || template_shift(candidates[0].update_step()) != 5)
+      fail($sformatf("lane 2 window captured at step 3 and claimed at step 7: held %0d, update step %0d, expected k = 5",
+                     held_update, candidates[0].update_step()));
+    update_end(2);
+    $display("INFO lane 2 window captured at step 3, claimed at step 7: %0d template words written, gain %0d -> %0d",
+             words_changed(2), kept_gain[2], candidates[0].gain(2));
     if (words_changed(2) == 0 || candidates[0].gain(2) == kept_gain[2])
-      fail("lane 2 update claimed at step 3 did not write the template and gain");
+      fail("lane 2 template and gain not written by an update of a window captured at step 3");
+    wait_crossings(1);
+    wait_phase(800 + 520);
     ring_read_status();
     end_run();
   endtask
@@ -1984,7 +2021,7 @@ module noise_mitigation_tb;
       fail("lane 0 window not open at its new phase");
 
     // Mid-update: lane 2 back from 7 to 2 during one of its held updates, then lane 3 from 4 to 7 during one of its
-    // written updates. The update in flight keeps the step of its claim, and the new one acts from the next window.
+    // written updates. The update in flight keeps the step of its window, and the new one acts from the next window.
     for (int pass = 0; pass < 2; pass++) begin
       lane = (pass == 0) ? 2 : 3;
       code = cfg_step[lane];
@@ -2002,18 +2039,22 @@ module noise_mitigation_tb;
       ring_update_pulse();
       if (agent_requests != requests || candidates[0].update_lane() != lane || agent_count >= 512)
         fail($sformatf("stimulus: the step of lane %0d was meant to change within one of its updates", lane));
+      if (candidates[0].update_step() != code)
+        fail($sformatf("lane %0d update in flight at step %0d, expected its window's %0d", lane,
+                       candidates[0].update_step(), code));
       update_end(lane);
       if (candidates[0].active_step(lane) != code)
         fail($sformatf("lane %0d step %0d before its next window, expected %0d", lane,
                        candidates[0].active_step(lane), code));
       if (pass == 0 && (words_changed(lane) != 0 || candidates[0].gain(lane) != kept_gain[lane]))
-        fail("lane 2 template or gain written by an update claimed at step 7");
+        fail("lane 2 template or gain written by an update of a window captured at step 7");
       if (pass == 1 && words_changed(lane) == 0)
-        fail("lane 3 template not written by an update claimed at step 4");
+        fail("lane 3 template not written by an update of a window captured at step 4");
       next_update(lane, held);
       $display("INFO lane %0d step %0d -> %0d in mid-update: that update %0s, the next one %0s", lane, code,
                cfg_step[lane], (pass == 0) ? "held" : "written", held ? "held" : "written");
-      if (held != (pass == 1) || candidates[0].active_step(lane) != cfg_step[lane])
+      if (held != (pass == 1) || candidates[0].active_step(lane) != cfg_step[lane]
+          || candidates[0].update_step() != cfg_step[lane])
         fail($sformatf("lane %0d update after the step change at step %0d, held %0d", lane,
                        candidates[0].active_step(lane), held));
     end
