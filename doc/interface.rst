@@ -96,30 +96,48 @@ cancelling meanwhile with the lane's old template.
 Template hold
 -------------
 
-A lane is held while its template step, as copied at its latest window
-opening, is 7. At the ports a held lane is seen as any other lane. Its
-windows open at its phase and subtract its products from ``cln_*``, its
-full buffers raise ``rmd_req`` with its lane and window start, the engine
-takes the 512 transfers at the usual ``rmd_ready`` rate, and ``framing``,
-``skipped``, ``missed`` and ``updates`` count as usual. An update claimed
-while the lane is held leaves its template, gain and trained flag as they
-were, so the lane's later windows cancel with the template and gain that it
-had, and an untrained lane's products stay zero.
+Every update uses the template step of its own window, the step copied at
+the opening of the window that the claimed buffer captured. This holds for
+the hold and for k alike. A window captured at step 7 is held. At the ports
+its lane is seen as any other lane. The lane's windows open at its phase
+and subtract its products from ``cln_*``, the full buffer raises
+``rmd_req`` with its lane and window start, the engine takes the 512
+transfers at the usual ``rmd_ready`` rate, and ``framing``, ``skipped``,
+``missed`` and ``updates`` count as usual. The held update leaves the
+lane's template, gain and trained flag as they were, so the lane's later
+windows cancel with the template and gain that it had, and an untrained
+lane's products stay zero.
+
+Each capture buffer keeps its window's step in a three-bit step tag, loaded
+in the first advancing cycle of the capture. The tag has no reset. It is
+written in every capture before the buffer can be claimed, and a main
+reset frees both buffers and stops the engine, so no update reads a tag
+that its own capture did not write, and a reset has no effect on it that
+can be seen at the ports.
 
 In release 1.3 code 7 gave the shift k = 8, as code 6 does. A host written
 for release 1.3 that used 7 for k = 8 must write 6. The noise power step
 ``power_step`` keeps 7 as k = 8.
 
-A step written to or from 7 acts at the lane's next window opening. The
-hold follows the step in force when the engine claims the buffer, not the
-step under which the buffer was captured, so a window captured while the
-lane was held is written when the lane's next window has opened at another
-step before the claim. The host keeps 7 until ``updates`` has counted the
-update of every window captured while the hold was wanted. A lane holds at
-most one capture buffer, so the host takes a snapshot after the last such
-window has opened and writes the new step once a later snapshot shows a
-higher count. Counted from a snapshot taken before that opening, the wait
-is at most two updates.
+A step written to or from 7 acts at the lane's next window opening. A
+window captured at step 7 is never written, however late the engine claims
+it, and a window captured at another step is written with that step's k
+even when the lane has since been set to 7.
+
+Release 1.4 takes the step from the lane when the engine claims the
+buffer, the step copied at the lane's latest window opening. The two
+releases differ only when the engine claims a buffer after the lane's next
+window has opened at another step: release 1.4 then writes a window
+captured at step 7 and holds a window captured at another step if the lane
+has been set to 7. Nothing in the ring or status images tells the host
+which release it runs on. Firmware that may run on release 1.4 silicon must
+therefore keep release 1.4's host rule, which costs nothing on release 1.5.
+The host keeps 7 until ``updates`` has counted the update of every window
+captured while the hold was wanted. A lane holds at most one capture
+buffer, so the host takes a snapshot after the last such window has opened
+and writes the new step once a later snapshot shows a higher count. Counted
+from a snapshot taken before that opening, the wait is at most two updates.
+Only firmware bound to release 1.5 may drop the rule.
 
 Configuration and status
 ------------------------
@@ -211,12 +229,15 @@ word                                   four-cycle group with no read; every
                                        read sees every earlier update
 ring update during a transfer          held until the transfer ends
 ring update that changes a lane's      the update keeps the step of its
-step during an update of that lane     claim, held at 7 and written
+step during an update of that lane     window, held at 7 and written
                                        otherwise, and the new step acts
                                        at the lane's next window opening
-window captured at step 7, claimed     written, since the hold follows
-after the lane's next window opened    the step at the claim
+window captured at step 7, claimed     held (written in release 1.4)
+after the lane's next window opened
 at another step
+window captured at another step,       written with the k of its own
+claimed after the lane's next window   step (held in release 1.4)
+opened at step 7
 ring reset during a transfer           the whole new image or nothing
 second update with no shift since the  the ring's status part takes the
 first                                  newer snapshot, the older one is

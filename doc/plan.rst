@@ -180,8 +180,22 @@ when a crossing disables its lane):
 A capturing buffer writes the cleaned pair of window pair k (the values on
 ``cln_*`` in advancing cycle n + 6 + k) as its word k at the end of that
 cycle, with sample 0 in bits 15:0. It is full from advancing cycle n + 518,
-and records the lane, the window start ``(n + 3) mod 2^24`` and its place in
-capture order.
+and records the lane, the window start ``(n + 3) mod 2^24``, its place in
+capture order and the window's template step.
+
+The template step is kept in the buffer's step tag, three bits. The lane's
+active step takes the shadow's step at the end of the opening cycle n, the
+same edge at which the buffer starts to capture, and the tag is loaded from
+the active step of the buffer's lane at the end of the first advancing cycle
+after n. At the opening edge the active step still holds the previous
+window's code, and a selection of the shadow step by the opening lane would
+lengthen the path from the tracker into the capture buffer. The active step
+changes only when the lane's next window opens, which is more than 500
+advancing cycles later and after the buffer is full, so the tag is stable
+when the engine reads it. The tag has no reset. It is written in every
+capture before the buffer can be claimed, and a main reset frees both
+buffers, so no claim reads a tag that was not written. A window that is not
+captured writes no tag.
 
 A lane stops being missed when one of its windows is captured. When the
 update engine releases a buffer at the end of advancing cycle r, the buffer
@@ -207,8 +221,8 @@ oldest full buffer, if there is one and its lane is idle and not due in m.
 The engine looks at the oldest full buffer only, and waits while that
 buffer's lane is in a window or due. At the end of m the buffer becomes
 processed, the lane becomes claimed, and the engine latches the lane's
-index, gain, trained flag and template step (the step copied at the lane's
-latest window opening), and the buffer's window start. ``rmd_req`` rises with ``rmd_req_lane`` and
+index, gain and trained flag, and the buffer's window start and step tag.
+Every update therefore takes the template step of its own window. ``rmd_req`` rises with ``rmd_req_lane`` and
 ``rmd_req_start`` from cycle m + 1.
 
 *Transfers.* While transferring, ``rmd_ready`` is high in an advancing
@@ -247,25 +261,35 @@ released, and the engine is idle again in advancing cycle L + 33.
 *Hold.* An update whose latched template step is 7 is held. It runs as
 above: it claims the buffer, raises ``rmd_req``, takes the 512 transfers,
 counts a wrong ``rmd_last`` in ``framing``, finishes at the end of L + 32,
-counts in the lane's ``updates`` and releases the buffer. It writes no template word and no gain,
-and ``trained`` keeps its value. A trained lane at step 7 therefore goes on
-cancelling with the template and gain that it had, and an untrained lane at
-step 7 stays untrained and its product stays zero. A step written to or from
-7 acts at the lane's next window opening, like every template step, so an
-update in flight when the ring update arrives keeps the step of its claim.
-From another step the lane averages on from the held template.
+counts in the lane's ``updates`` and releases the buffer. It writes no
+template word and no gain, ``trained`` keeps its value, and the engine makes
+no access to the lane's template SRAM in the cycles in which it would write,
+so a held write cycle is neither a write nor a read. A trained lane at step
+7 therefore goes on cancelling with the template and gain that it had, and
+an untrained lane at step 7 stays untrained and its product stays zero. A
+step written to or from 7 acts at the lane's next window opening, like every
+template step, so an update in flight when the ring update arrives keeps the
+step of its window. From another step the lane averages on from the held
+template.
 
-The hold follows the step latched at the claim, which is the step copied at
-the lane's latest window opening, not the step under which the claimed
-buffer was captured. When the engine runs behind, a window captured at step
-7 can be claimed after the lane's next window has opened at another step,
-and that update is written. The host therefore keeps step 7 until the
-lane's ``updates`` has counted the update of every window captured while
-the hold was wanted. A lane holds at most one capture buffer, so once the
-last such window has opened at most one of them is still waiting, and a
-snapshot taken after that opening followed by one with a higher count
-shows that it has been processed. Counted from a snapshot taken before that
-opening, the wait is at most two updates.
+A window captured at step 7 is never written, whenever the engine claims
+it, and a window captured at another step is written with that step's k,
+even when the lane has since been set to 7.
+
+Release 1.4 took the hold and k from the step copied at the lane's latest
+window opening before the claim, and had no step tag. The two releases
+differ only when the engine claims a buffer after the lane's next window
+has opened at another step. Release 1.4 then writes a window captured at
+step 7 and holds one captured at another step that is claimed after the
+lane was set to 7. Its host rule keeps step 7 until the lane's ``updates``
+has counted the update of every window captured while the hold was wanted.
+A lane holds at most one capture buffer, so once the last such window has
+opened at most one of them is still waiting, and a snapshot taken after
+that opening followed by one with a higher count shows that it has been
+processed. Counted from a snapshot taken before that opening, the wait is
+at most two updates. The ring and status images of the two releases are the
+same, so firmware that may run on release 1.4 silicon must keep this rule.
+On release 1.5 it is harmless.
 
 Because a claimed lane skips its windows, a template and a gain never
 change during a window, and the engine never meets an open window on the
@@ -887,7 +911,7 @@ from 0.7 to 210 ns after the update edge, test the asynchronous assertion
 at several phases of ``ring_clk``, and the testbench accepts either
 outcome of the transfer there.
 
-Release 1.4 puts the hold into existing runs, which stay twelve:
+The hold cases are placed in existing runs, which stay twelve:
 
 ==============  ==========================================================
 run             hold case
@@ -903,15 +927,19 @@ run             hold case
 ``config``      lane 2 takes step 7 in the mid-window update. Ring updates
                 in the middle of one of the lane's updates then take lane
                 2 back from 7 and lane 3 to 7. The update in flight keeps
-                the step of its claim and the next one takes the new step.
-``overrun``     lane 2 captures a reversed impulse at step 7 while the
-                engine is a period behind, is set to 3 before the claim,
-                and that update is written
+                the step of its window and the next one takes the new step.
+``overrun``     with the engine a period behind, lane 2 captures a
+                reversed impulse at step 7 and is set to 3 before the
+                claim, and that update is held. It then captures one at
+                step 3 and is set to 7 before the claim, and that update is
+                written with k = 5. Each is seen through the lane's next
+                window.
 ``main_reset``  lane 0 is at step 7 until the main reset during a ring
                 update, and the first main reset meets its held update
 ==============  ==========================================================
 
 The overlap run set lane 3, and the config run lane 2, to code 7 as k = 8
-before release 1.4, and both are now hold cases. The overlap run's noise
+before release 1.4, and both are now hold cases. Release 1.5 changes the
+overrun case, where release 1.4 wrote the window captured at step 7. The overlap run's noise
 power step of 7 stays k = 8. The workload run is unchanged, so its activity
 and power compare with release 1.3.
