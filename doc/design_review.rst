@@ -420,3 +420,88 @@ the spare groups nearest the lanes' logic have the gates that a lane needs
 (eight of nine); the new wires stay within the slew and capacitance limits
 at both corners; no register is added, so the scan chains and the clock
 tree stay as released.
+
+Release 1.5
+-----------
+
+The release 1.5 plan, an all-layer revision that puts the template hold
+into the RTL and stays pin-compatible with release 1.4, was read against
+the requirements, the whole plan, the released specification, RTL, model
+and testbench, and the release 1.4 records. Its findings, numbered on from
+the rows above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - Power: the goal is 18.2 mW and release 1.4 draws 18.139 mW, which
+       leaves 0.061 mW. A full rebuild synthesizes, places and builds the
+       clock tree again, and the spare cells' placement once cost the tree
+       0.31 mW while moving the spare flip-flop leaves cost 0.117 mW, so an
+       ordinary rebuild misses the power goal.
+     - high
+     - A power budget in the plan. The capture-buffer and engine-stage
+       clock gates go in, and their mutants are caught by better tests or
+       by assertions. A trial through clock tree synthesis with the power
+       check comes before the layout work.
+     - power check of the trial and of the release run
+   * - 32
+     - Tag load point: the lane's active step loads from the shadow at the
+       same advancing edge at which the buffer starts to capture. A tag
+       taken at that edge holds the previous window's code, so a window
+       opened at 7 after the host wrote 7 is written with the old k, and
+       the first window after going back is held. Taking the shadow step
+       of the opening lane instead puts a multiplexer at the end of the
+       path from the tracker into the capture buffer, release 1.4's worst
+       path under the magic-derived rules.
+     - medium
+     - The tag loads from the owning lane's active step in the first
+       advancing cycle of the capture, off the opening path, and is stable
+       for more than 500 cycles before the claim.
+     - ``overrun`` (a window captured at 7 and claimed after the next
+       opening at 3 is held, one captured at 3 and claimed after the lane
+       was set to 7 is written with k = 5) and ``config`` (the update in
+       flight keeps its window's step), on the RTL and the netlists; the
+       fault ``step_tag_load_stuck_on``; the magic-rule own check and the
+       stall-enable report with the tags
+   * - 33
+     - Mutants: the bar is 26 of 30 and release 1.4 stood at 26. A tag
+       reset is written before it can be read, so a mutant of it changes
+       no output, and the draws held no mutant of the hold logic, which is
+       why the release 1.4 configuration carried the hold faults. Retiring
+       that configuration leaves no run of tag or hold mutants.
+     - medium
+     - The tag has no reset, and the specification says why. The hold and
+       tag faults move into the main configuration and must fail the
+       bench.
+     - mutant check, and the faults ``step_tag_from_lane_at_claim``,
+       ``step_from_written_step_at_claim``, ``step_tag_load_stuck_off``,
+       ``step_tag_load_stuck_on``, ``hold_ignored_at_engine_access`` and
+       ``hold_ignored_at_gain_write``
+   * - 34
+     - Mixed silicon: release 1.4 parts stay in the field, and the ring
+       and status images are unchanged, so firmware cannot tell the
+       releases apart. Firmware that drops the host rule for release 1.5
+       and runs on a release 1.4 part writes a disturbed window in the case
+       of row 30.
+     - low
+     - The interface and the integration notes keep the release 1.4 host
+       rule for firmware that may run on release 1.4 silicon. Only
+       firmware bound to release 1.5 may drop it.
+     - none, a documented rule
+
+Checked and found to hold: the active step changes only at openings, a
+lane holds at most one buffer, a claimed lane skips its windows and a claim
+waits for an idle lane that is not due, so the releases differ only in the
+stated case; a missed window writes no tag, and a main reset frees the
+buffers and clears the engine before a tag can be read; with the engine's
+access gated and its write schedule kept, the macro's enable, write enable
+and the read-pending flag stay low in held write cycles, stalled ones
+included; the workload uses steps 1 to 4, so its activity is the same in
+both releases.
