@@ -509,9 +509,11 @@ request, acknowledge, reload   two-stage synchronizers
 =============================  ============================================
 
 Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on each lane, the
-update engine, the whitener and its noise power fill, the tracker's
-settings and period, the configuration registers' shadow and snapshot, and
-the ring and the image in ``ring_clk``. Each opens for every cycle in which
+update engine and four groups of its pipeline stages, each capture buffer's
+window registers and its read register, the capture data register, the
+whitener and its noise power fill, the tracker's settings and period, the
+configuration registers' shadow and snapshot, and the ring and the image in
+``ring_clk``. Each opens for every cycle in which
 its registers can change, so gating never changes the function. The
 enables of the two ``ring_clk`` gates are made in ``ring_clk`` from
 ``ring_shift``, ``ring_update`` and the held update, and those of the
@@ -690,6 +692,36 @@ With them the testbench, which is locked for this release, catches 25 of
 the 30 mutants, under the bar of 26, and two of the survivors are new ones
 that it cannot see.
 
+Release 1.5 puts these gates in (changes 6 and 7), because its full rebuild
+leaves almost no room under the power goal. Each gate opens in every
+advancing cycle in which one of its registers can load, and the registers
+keep their own load conditions.
+
+==========================  =============================  ======================
+gate                        registers                      enable, with the
+                                                           stall enable
+==========================  =============================  ======================
+capture window, one a       window start, word count,      the buffer opens or is
+buffer                      write address, step tag        capturing
+capture read, one a buffer  read register                  a read is pending
+capture data                write data register            either buffer is
+                                                           capturing
+engine stage 1              template, capture word and     ``pipe[1]``
+                            decisions of a word
+engine stage 2              product, template, capture     ``pipe[2]`` or
+                            and decision of a sample       ``pipe[3]``
+engine stages 3 and 4       residual, templates, template  ``pipe[3]`` to
+                            write data                     ``pipe[5]``
+engine stage 5              correlation products           ``pipe[5]`` or
+                                                           ``pipe[6]``
+==========================  =============================  ======================
+
+``pipe[i]`` is high in the advancing cycle i + 1 after an accepted
+transfer. The window gate is open in the capture's first advancing cycle,
+which loads the step tag. The window start, word count and write address
+keep their reset to zero. The step tag, the read and write data registers
+and the engine's stage registers have no reset.
+
 ==  =======================  ===================================================
 #   change                   reason
 ==  =======================  ===================================================
@@ -711,6 +743,14 @@ that it cannot see.
 5   clock gate on the        release 1.1 workload: 12 registers, 0.052 mW,
     ``whitener`` fill        loaded only in the 1,025 cycles of the fill;
                              expected saving about 0.06 mW
+6   step tag in each         the template hold of release 1.4 in the RTL, with
+    capture buffer; hold     each update taking the step of its own window
+    and k from the claimed   (review of the release 1.5 plan, tag load point
+    buffer's tag in the      and mixed silicon)
+    engine
+7   clock gates on the       power budget of release 1.5: 1.58 mW saved on the
+    capture buffers and      release 1.2 trial, against 0.061 mW left under
+    the engine stages        the goal by release 1.4
 ==  =======================  ===================================================
 
 Floorplan
