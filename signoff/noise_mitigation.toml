@@ -207,3 +207,39 @@ build = "mkdir -p build/faults && awk '/RESOVER/ { res = 1 } /^Metal [0-9]+ (OVE
 command = "RC_RULES_slow=$(test -f build/faults/heavy_max.rules && echo build/faults/heavy_max.rules || echo $PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules) scripts/own_checks.sh rc_rules"
 says = "below the floor of -1.252 ns"
 needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.odb"]
+
+# template hold and step tag
+# Each update takes the hold and k from the step tag of its claimed buffer.
+# A draw of 30 mutants seldom lands in this logic, so each of these faults,
+# planted in a copy of the RTL, must fail the bench: the overrun run's two
+# late claims, seen through the lane's next window, or the engine's
+# assertions on a held update.
+[[fault]]
+name = "step_tag_from_lane_at_claim"
+build = '''sed -i "s/assign full_step = step_tag\[oldest_full\];/assign full_step = owner_step[oldest_full];/" rtl/capture_buffer.sv'''
+fails = "bench"
+
+[[fault]]
+name = "step_from_written_step_at_claim"
+build = '''sed -i "s/assign full_step = step_tag\[oldest_full\];/assign full_step = owner_step[oldest_full];/" rtl/capture_buffer.sv && sed -i "s/^    \.step_active        (step_active),$/    .step_active        (lane_step_shadow),/" rtl/noise_mitigation.sv'''
+fails = "bench"
+
+[[fault]]
+name = "step_tag_load_stuck_off"
+build = '''sed -i "s/if (stall_en_capture \&\& state\[b\] == CAPTURING \&\& count\[b\] == '0) begin/if (1'b0) begin/" rtl/capture_buffer.sv'''
+fails = "bench"
+
+[[fault]]
+name = "step_tag_load_stuck_on"
+build = '''sed -i -e "s/always_ff @(posedge window_clk\[b\]) begin/always_ff @(posedge clk) begin/" -e "s/if (stall_en_capture \&\& state\[b\] == CAPTURING \&\& count\[b\] == '0) begin/if (stall_en_capture) begin/" rtl/capture_buffer.sv'''
+fails = "bench"
+
+[[fault]]
+name = "hold_ignored_at_engine_access"
+build = '''sed -i "s/((read_next \&\& access_trained) || (write_next \&\& !hold));/((read_next \&\& access_trained) || write_next);/" rtl/update_engine.sv'''
+fails = "bench"
+
+[[fault]]
+name = "hold_ignored_at_gain_write"
+build = '''sed -i "s/gain_write\[l\] <= (lane == 3'(l)) \&\& !hold;/gain_write[l] <= (lane == 3'(l));/" rtl/update_engine.sv'''
+fails = "bench"
