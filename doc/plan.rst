@@ -189,10 +189,11 @@ same edge at which the buffer starts to capture, and the tag is loaded from
 the active step of the buffer's lane at the end of the first advancing cycle
 after n. At the opening edge the active step still holds the previous
 window's code, and a selection of the shadow step by the opening lane would
-lengthen the path from the tracker into the capture buffer. The active step
-changes only when the lane's next window opens, which is more than 500
-advancing cycles later and after the buffer is full, so the tag is stable
-when the engine reads it. The tag has no reset. It is written in every
+lengthen the path from the tracker into the capture buffer. The tag loads
+only in that cycle, and the active step changes only when the lane's next
+window opens, more than 500 advancing cycles later, so the tag holds the
+step of its own window until the engine claims the buffer. The tag has no
+reset. It is written in every
 capture before the buffer can be claimed, and a main reset frees both
 buffers, so no claim reads a tag that was not written. A window that is not
 captured writes no tag.
