@@ -37,9 +37,10 @@ difference between the releases::
 
   ERROR 837350.0 ns cycle 83735 ac 57839: output mismatch (advancing)main: cln_sample_0 exp 3494 got 3482 cln_sample_1 exp 1739 got 1686
 
-On the release 1.5 RTL (merge f62ba02)::
+On the release 1.5 RTL, at merge f62ba02 (572 s) and again at merge
+027def2 with the packed capture buffer arrays::
 
-  PASS  bench        16 of 16 items passed, 572 s
+  PASS  bench        16 of 16 items passed, 564 s
   figures: bench_symbol_cycles=4096 bench_sample_latency=4 bench_tone_latency=6
 
 The logs of the other eleven runs are equal line for line on both RTLs,
@@ -49,18 +50,34 @@ unchanged, so its activity compares with release 1.4.
 Mutants
 -------
 
-::
+The first mutant run, on merge f62ba02, missed the bar over all modules by
+two::
 
   FAIL  mutants      1 of 2 items passed, 548 s
         fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
         note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model
         note: survivors were not tried for differences that no output uses: the design has a cell that cannot be modelled, $mem_v2
 
-The draw over all modules misses the bar by two, and the draw in control
-logic meets it with 18 of 20. No mutant of the new clock gates survives.
-The only gate mutant drawn, ``pipe[4]`` stuck at 0 in the enable of engine
-stages 3 and 4, is caught by ``config``, and the claim's latch of the hold
-is caught by the same run.
+The command's model of the design stopped at::
+
+  Line 134555: Cannot find the model for subcircuit $mem_v2.
+
+The proof netlist held two ``$mem_v2`` cells, the capture buffer's step
+tags and read registers. Both were unpacked arrays (``step_tag [2]``,
+``read_word [2]``) whose two entries are now written on different gated
+clocks, so the RTL reader kept them as memories, and no survivor could be
+proved equivalent or set aside. The RTL on the main line now declares both
+as packed arrays. On the merged RTL (merge 027def2)::
+
+  FAIL  mutants      1 of 2 items passed, 838 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+        note: all: set aside by rule, without proof, and redrawn: 27
+  control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The draw in control logic meets its bar, and the draw over all modules
+misses it by one. No mutant of the new clock gates survives. The gate
+mutant drawn, ``pipe[4]`` stuck at 0 in the enable of engine stages 3 and
+4, and the claim's latch of the hold are both caught by ``config``.
 
 =====================================  ==============================================
 survivor                               why no output changes
@@ -71,37 +88,28 @@ survivor                               why no output changes
 (``capture_buffer.sv:282``)            entries are written when the later one waits
 9, whitener read gate test pin at 1    the fetched word is used only in the cycle
 (``clock_gate.sv:8``)                  after its read
-12, capture SRAM A read data with      changes only the model's read data in a write
-the write term stuck at 0              cycle, which no register takes
-(``sram_512x32.sv:16``)
+12, capture SRAM A read enable high    the macro passes the written word to its
+in write cycles                        output, and the read register loads only
+(``sram_512x32.sv:16``)                after a read, which the next read of the
+                                       buffer replaces
 16, noise power address bit 7          every read and write-back is mirrored alike,
 inverted (``whitener.sv:254``)         over words that the fill sets equal
-27, lane 2 SRAM address bit 3          one address bit inverted at every access of
-inverted (``template_lane.sv:110``)    the macro
 90, early first-word writes            overwritten by the same window before any
 (``capture_buffer.sv:223``)            read
-109, capture order loaded in stalls    loads the value that it already holds
-(``capture_buffer.sv:297``)
 =====================================  ==============================================
 
 Survivors 2, 4, 9 and 16 and control survivor 90 are those of release 1.4.
-Survivors 12 and 27 are of the kinds that the command sets aside, a RAM's
-pins while idle or one address bit inverted at every access. In release
-1.4 two such mutants were set aside and replaced, and the bar stood at 26.
-Here the analysis did not run. Its model of the design stopped at::
+Survivor 12 changes only reads that no output uses, a kind that the command
+sets aside, but its analysis (``prlimit --cpu=11 yosys-abc ... pdr``)
+ended in the middle of the search at frame 121, which is how the CPU limit
+ended such analyses in the run record "Mutant score and the proof time
+limit". Mutant 27, one address bit of lane 2's macro inverted at every
+access, was set aside and redrawn, and control mutant 109, the capture
+order loaded in stalls, was proved equivalent and replaced.
 
-  Line 134555: Cannot find the model for subcircuit $mem_v2.
-
-The proof netlist holds two ``$mem_v2`` cells. They are the capture
-buffer's step tags and read registers, both unpacked arrays
-(``step_tag [2]``, ``read_word [2]``) whose two entries are now written on
-different gated clocks, so synthesis keeps them as memories. In a copy of
-the project with only these two declarations packed (``logic [1:0][2:0]``
-and ``logic [1:0][31:0]``) the model builds without a ``$mem_v2``. The
-result of the mutant check on that copy is given below.
-
-No test is written for the eight survivors: none changes an output in any
-cycle.
+No test is written for the six survivors, because none changes an output
+in any cycle, and the bench's twelve runs can only see the ports. The
+draw was not changed.
 
 Coverage
 --------
@@ -111,7 +119,8 @@ Coverage
   lines: 99.406 % (at least 90), 837 of 842 covered
   branches: 95.787 % (at least 90), 341 of 356 covered
 
-Release 1.4 gave 97.4% of branches. The six new uncovered branches are
+The figures are the same at both merges. Release 1.4 gave 97.4% of
+branches. The six new uncovered branches are
 the ``else`` of the load conditions of the newly gated registers
 (``capture_buffer.sv`` lines 342, 376 and 394, ``update_engine.sv`` lines
 338, 349 and 398). Each gate's enable equals its registers' load condition,
@@ -161,8 +170,9 @@ assertion sees the change. The engine's assertion covers the access alone.
 What failed or was not run
 --------------------------
 
-* The mutant check misses the bar over all modules, 24 of 30, because its
-  equivalence and set-aside analyses cannot model the two memories above.
+* The mutant check misses the bar over all modules, 25 of 30. The five
+  survivors there change no output, and the set-aside analysis of one of
+  them (12) was stopped by the prover's CPU limit.
 * The fault of the hold at the template write broadcast is not caught.
 * The faults check of the whole configuration was not run here. Its other
   faults need the layout, which this worktree does not build.
