@@ -167,6 +167,21 @@ held write cycle the engine raises no access, and a lane writes only when
 the access and the broadcast write are both high, so no port and no
 assertion sees the change. The engine's assertion covers the access alone.
 
+Figures
+-------
+
+The release 1.4 column is that of its bench record, on the patched copy.
+
+=========================  ===========  ===========
+figure                     release 1.4  release 1.5
+=========================  ===========  ===========
+bench runs passing         12 of 12     12 of 12
+mutants, all               26 of 30     25 of 30
+mutants, control           18 of 20     19 of 20
+line coverage              99.4%        99.4%
+branch coverage            97.4%        95.8%
+=========================  ===========  ===========
+
 What failed or was not run
 --------------------------
 
