@@ -482,8 +482,9 @@ the rows above:
        bench.
      - mutant check, and the faults ``step_tag_from_lane_at_claim``,
        ``step_from_written_step_at_claim``, ``step_tag_load_stuck_off``,
-       ``step_tag_load_stuck_on``, ``hold_ignored_at_engine_access`` and
-       ``hold_ignored_at_gain_write``
+       ``step_tag_load_stuck_on``, ``hold_ignored_at_engine_access``,
+       ``hold_ignored_at_gain_write`` and
+       ``hold_ignored_at_template_write_broadcast``
    * - 34
      - Mixed silicon: release 1.4 parts stay in the field, and the ring
        and status images are unchanged, so firmware cannot tell the

@@ -37,10 +37,11 @@ difference between the releases::
 
   ERROR 837350.0 ns cycle 83735 ac 57839: output mismatch (advancing)main: cln_sample_0 exp 3494 got 3482 cln_sample_1 exp 1739 got 1686
 
-On the release 1.5 RTL, at merge f62ba02 (572 s) and again at merge
-027def2 with the packed capture buffer arrays::
+On the release 1.5 RTL, at merge f62ba02 (572 s), at merge 027def2 with
+the packed capture buffer arrays (564 s), and at merge 4c43b2f with the
+engine's assertion on the template write broadcast::
 
-  PASS  bench        16 of 16 items passed, 564 s
+  PASS  bench        16 of 16 items passed, 599 s
   figures: bench_symbol_cycles=4096 bench_sample_latency=4 bench_tone_latency=6
 
 The logs of the other eleven runs are equal line for line on both RTLs,
@@ -133,10 +134,20 @@ The hold and step tag faults stand at the end of the sign-off
 configuration, each a ``sed`` on the RTL of the copy that the command makes.
 Each ``sed`` was applied to a copy of ``rtl/`` first and compared with
 ``diff``, which showed exactly the intended lines changed. They were run
-with a copy of the configuration that holds these faults alone::
+with a copy of the configuration that holds these faults alone, first at
+merge f62ba02 with the broadcast fault added::
 
   FAIL  faults       6 of 7 items passed, 1723 s
         fail hold_ignored_at_template_write_broadcast: no item of bench went from pass to fail
+
+and again at merge 027def2, with the same failing lines::
+
+  PASS  faults       6 of 6 items passed, 1936 s
+
+The broadcast fault went into the configuration once the engine's
+assertion also covered the broadcast, and was run alone at merge 4c43b2f::
+
+  PASS  faults       1 of 1 items passed, 1168 s
 
 ==================================  ==================================  ===============================================
 fault                               change                              first failing run and line
@@ -153,6 +164,8 @@ hold_ignored_at_engine_access       held write cycles access the        ``gaps``
                                     lane's macro                        ``held_write_no_access``
 hold_ignored_at_gain_write          a held update writes the gain and   ``gaps`` and five more: assertion
                                     trained flag                        ``held_no_gain_write``
+hold_ignored_at_template_write_     held write cycles raise the         ``gaps`` and five more: assertion
+broadcast                           template write broadcast            ``held_write_no_access``
 ==================================  ==================================  ===============================================
 
 The tag's load enable stuck at 1 behind its own gate changes nothing,
@@ -162,10 +175,12 @@ free-running clock as well, so that it follows the lane's step in every
 advancing cycle.
 
 The hold ignored at the template write broadcast (``bcast_tpl_write``
-without the hold) is not caught, and is not in the configuration. In a
-held write cycle the engine raises no access, and a lane writes only when
-the access and the broadcast write are both high, so no port and no
-assertion sees the change. The engine's assertion covers the access alone.
+without the hold) changes no port. In a held write cycle the engine raises
+no access, and a lane writes only when the access and the broadcast write
+are both high. At merge f62ba02 the engine's assertion covered the access
+alone, and the fault went through the bench. The assertion now also holds
+the broadcast low in a held update's write cycles, as the specification
+states, and fails the bench in six runs.
 
 Figures
 -------
@@ -188,7 +203,10 @@ What failed or was not run
 * The mutant check misses the bar over all modules, 25 of 30. The five
   survivors there change no output, and the set-aside analysis of one of
   them (12) was stopped by the prover's CPU limit.
-* The fault of the hold at the template write broadcast is not caught.
+* The fault of the hold at the template write broadcast went through the
+  bench until the engine's assertion covered the broadcast.
 * The faults check of the whole configuration was not run here. Its other
-  faults need the layout, which this worktree does not build.
+  faults need the layout, which this worktree does not build. Mutants and
+  coverage were not repeated at merge 4c43b2f, whose RTL change is in an
+  assertion, which the mutant check leaves out.
 * Gate-level runs, the capture simulation and equivalence were not run.

@@ -249,3 +249,8 @@ fails = "bench"
 name = "hold_ignored_at_gain_write"
 build = '''sed -i "s/gain_write\[l\] <= (lane == 3'(l)) \&\& !hold;/gain_write[l] <= (lane == 3'(l));/" rtl/update_engine.sv'''
 fails = "bench"
+
+[[fault]]
+name = "hold_ignored_at_template_write_broadcast"
+build = '''sed -i "s/bcast_tpl_write <= write_next \&\& !hold;/bcast_tpl_write <= write_next;/" rtl/update_engine.sv'''
+fails = "bench"
