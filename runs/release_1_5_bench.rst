@@ -149,30 +149,31 @@ assertion also covered the broadcast, and was run alone at merge 4c43b2f::
 
   PASS  faults       1 of 1 items passed, 1168 s
 
-==================================  ==================================  ===============================================
-fault                               change                              first failing run and line
-==================================  ==================================  ===============================================
-step_tag_from_lane_at_claim         ``full_step`` from the owner's      ``overrun``: output mismatch at cycle 83735,
-                                    active step at the claim            lane 2's window after the held claim
-step_from_written_step_at_claim     the same, from the owner's shadow   ``gaps`` (also ``config``, ``overrun``):
-                                    step                                output mismatch at cycle 21147
-step_tag_load_stuck_off             the tag never loads                 ``directed`` and ten more runs: output
-                                                                        mismatch at cycle 24794
-step_tag_load_stuck_on              the tag loads in every advancing    ``overrun``: output mismatch at cycle 83735
-                                    cycle, on the free clock
-hold_ignored_at_engine_access       held write cycles access the        ``gaps`` and five more: assertion
-                                    lane's macro                        ``held_write_no_access``
-hold_ignored_at_gain_write          a held update writes the gain and   ``gaps`` and five more: assertion
-                                    trained flag                        ``held_no_gain_write``
-hold_ignored_at_template_write_     held write cycles raise the         ``gaps`` and five more: assertion
-broadcast                           template write broadcast            ``held_write_no_access``
-==================================  ==================================  ===============================================
+========================================  ================================  ============================================
+fault                                     change                            first failing run and line
+========================================  ================================  ============================================
+step_tag_from_lane_at_claim               ``full_step`` from the owner's    ``overrun``: output mismatch at cycle 83735,
+                                          active step at the claim          lane 2's window after the held claim
+step_from_written_step_at_claim           the same, from the owner's        ``gaps`` (also ``config``, ``overrun``):
+                                          shadow step                       output mismatch at cycle 21147
+step_tag_load_stuck_off                   the tag never loads               ``directed`` and ten more runs: output
+                                                                            mismatch at cycle 24794
+step_tag_load_stuck_on                    the tag loads in every advancing  ``overrun``: output mismatch at cycle 83735
+                                          cycle, on the free clock
+hold_ignored_at_engine_access             held write cycles access the      ``gaps`` and five more: assertion
+                                          lane's macro                      ``held_write_no_access``
+hold_ignored_at_gain_write                a held update writes the gain     ``gaps`` and five more: assertion
+                                          and trained flag                  ``held_no_gain_write``
+hold_ignored_at_template_write_broadcast  held write cycles raise the       ``gaps`` and five more: assertion
+                                          template write broadcast          ``held_write_no_access``
+========================================  ================================  ============================================
 
-The tag's load enable stuck at 1 behind its own gate changes nothing,
-since the gate opens only at the opening and during the capture, while the
-lane's active step is constant. The fault therefore moves the tag onto the
-free-running clock as well, so that it follows the lane's step in every
-advancing cycle.
+The tag's load enable stuck at 1 behind its own gate changes almost
+nothing. The gate opens at the opening, where the next cycle overwrites the
+tag, and during the capture, where the lane's active step changes only if
+its next window opens at another step in the capture's last two cycles,
+which no run does. The fault therefore moves the tag onto the free-running
+clock as well, so that it follows the lane's step in every advancing cycle.
 
 The hold ignored at the template write broadcast (``bcast_tpl_write``
 without the hold) changes no port. In a held write cycle the engine raises
