@@ -51,8 +51,12 @@ arithmetic right shift of ``v + 2^(s-1)``. ``sat16(v)`` clamps to the range
 -32768 to 32767, and ``usat16(v)`` clamps to 0 to 65535. Every narrowing is
 written below with both, and intermediate values are exact.
 
-An averaging step is coded in three bits as ``code``, and its shift is
-``k = min(code + 2, 8)``, so codes 0 to 6 give k = 2 to 8 and code 7 gives 8.
+An averaging step is coded in three bits as ``code``. Codes 0 to 6 give the
+shift ``k = code + 2``, from 2 to 8. For the noise power step code 7 also
+gives k = 8. For a lane's template step code 7 is the hold (see Update
+engine), which keeps the lane's template, gain and trained flag. Release 1.3
+gave the template step code 7 the shift 8, so a host that wrote 7 for k = 8
+must now write 6.
 
 Stream timing
 -------------
@@ -176,8 +180,23 @@ when a crossing disables its lane):
 A capturing buffer writes the cleaned pair of window pair k (the values on
 ``cln_*`` in advancing cycle n + 6 + k) as its word k at the end of that
 cycle, with sample 0 in bits 15:0. It is full from advancing cycle n + 518,
-and records the lane, the window start ``(n + 3) mod 2^24`` and its place in
-capture order.
+and records the lane, the window start ``(n + 3) mod 2^24``, its place in
+capture order and the window's template step.
+
+The template step is kept in the buffer's step tag, three bits. The lane's
+active step takes the shadow's step at the end of the opening cycle n, the
+same edge at which the buffer starts to capture, and the tag is loaded from
+the active step of the buffer's lane at the end of the first advancing cycle
+after n. At the opening edge the active step still holds the previous
+window's code, and a selection of the shadow step by the opening lane would
+lengthen the path from the tracker into the capture buffer. The tag loads
+only in that cycle, and the active step changes only when the lane's next
+window opens, more than 500 advancing cycles later, so the tag holds the
+step of its own window until the engine claims the buffer. The tag has no
+reset. It is written in every
+capture before the buffer can be claimed, and a main reset frees both
+buffers, so no claim reads a tag that was not written. A window that is not
+captured writes no tag.
 
 A lane stops being missed when one of its windows is captured. When the
 update engine releases a buffer at the end of advancing cycle r, the buffer
@@ -203,8 +222,8 @@ oldest full buffer, if there is one and its lane is idle and not due in m.
 The engine looks at the oldest full buffer only, and waits while that
 buffer's lane is in a window or due. At the end of m the buffer becomes
 processed, the lane becomes claimed, and the engine latches the lane's
-index, gain, trained flag and template step (the step copied at the lane's
-latest window opening), and the buffer's window start. ``rmd_req`` rises with ``rmd_req_lane`` and
+index, gain and trained flag, and the buffer's window start and step tag.
+Every update therefore takes the template step of its own window. ``rmd_req`` rises with ``rmd_req_lane`` and
 ``rmd_req_start`` from cycle m + 1.
 
 *Transfers.* While transferring, ``rmd_ready`` is high in an advancing
@@ -224,7 +243,7 @@ advancing cycle L of the last transfer, and ``rmd_req`` falls after it.
   cancellation, put back
 * ``r = sat16(c + own - d * 16)``, the residual noise in Q12.4
 * ``Tn = trained ? sat16(T + rnd(r - T, k)) : r``, with k from the latched
-  step, so the first update after reset replaces the template
+  step, so the first written update after reset replaces the template
 * ``Srt = Srt + r * Tn`` and ``Stt = Stt + Tn * Tn``, exact, starting at
   zero
 
@@ -239,6 +258,39 @@ which is ``Srt / Stt`` in Q1.9, rounded half up and saturated. The engine
 finishes at the end of advancing cycle L + 32: the gain is written, the lane
 becomes trained and idle, the lane's update counter counts, the buffer is
 released, and the engine is idle again in advancing cycle L + 33.
+
+*Hold.* An update whose latched template step is 7 is held. It runs as
+above: it claims the buffer, raises ``rmd_req``, takes the 512 transfers,
+counts a wrong ``rmd_last`` in ``framing``, finishes at the end of L + 32,
+counts in the lane's ``updates`` and releases the buffer. It writes no
+template word and no gain, ``trained`` keeps its value, and the engine makes
+no access to the lane's template SRAM in the cycles in which it would write,
+so a held write cycle is neither a write nor a read. A trained lane at step
+7 therefore goes on cancelling with the template and gain that it had, and
+an untrained lane at step 7 stays untrained and its product stays zero. A
+step written to or from 7 acts at the lane's next window opening, like every
+template step, so an update in flight when the ring update arrives keeps the
+step of its window. From another step the lane averages on from the held
+template.
+
+A window captured at step 7 is never written, whenever the engine claims
+it, and a window captured at another step is written with that step's k,
+even when the lane has since been set to 7.
+
+Release 1.4 took the hold and k from the step copied at the lane's latest
+window opening before the claim, and had no step tag. The two releases
+differ only when the engine claims a buffer after the lane's next window
+has opened at another step. Release 1.4 then writes a window captured at
+step 7 and holds one captured at another step that is claimed after the
+lane was set to 7. Its host rule keeps step 7 until the lane's ``updates``
+has counted the update of every window captured while the hold was wanted.
+A lane holds at most one capture buffer, so once the last such window has
+opened at most one of them is still waiting, and a snapshot taken after
+that opening followed by one with a higher count shows that it has been
+processed. Counted from a snapshot taken before that opening, the wait is
+at most two updates. The ring and status images of the two releases are the
+same, so firmware that may run on release 1.4 silicon must keep this rule.
+On release 1.5 it is harmless.
 
 Because a claimed lane skips its windows, a template and a gain never
 change during a window, and the engine never meets an open window on the
@@ -427,7 +479,8 @@ Memories and fill rules
 memory    macro                             count   fill rule
 ========  ================================  ======  ============================
 template  RM_IHPSG13_1P_512x32_c2_bm_bist   LANES   read only while trained; the
-                                                    first update replaces it
+                                                    first update that is not
+                                                    held replaces it
 capture   RM_IHPSG13_1P_512x32_c2_bm_bist   2       a word is read only after a
                                                     window wrote it
 power     RM_IHPSG13_1P_1024x64_c2_bm_bist  1       filled with the initial
@@ -457,9 +510,11 @@ request, acknowledge, reload   two-stage synchronizers
 =============================  ============================================
 
 Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on each lane, the
-update engine, the whitener and its noise power fill, the tracker's
-settings and period, the configuration registers' shadow and snapshot, and
-the ring and the image in ``ring_clk``. Each opens for every cycle in which
+update engine and four groups of its pipeline stages, each capture buffer's
+window registers and its read register, the capture data register, the
+whitener and its noise power fill, the tracker's settings and period, the
+configuration registers' shadow and snapshot, and the ring and the image in
+``ring_clk``. Each opens for every cycle in which
 its registers can change, so gating never changes the function. The
 enables of the two ``ring_clk`` gates are made in ``ring_clk`` from
 ``ring_shift``, ``ring_update`` and the held update, and those of the
@@ -638,6 +693,36 @@ With them the testbench, which is locked for this release, catches 25 of
 the 30 mutants, under the bar of 26, and two of the survivors are new ones
 that it cannot see.
 
+Release 1.5 puts these gates in (changes 6 and 7), because its full rebuild
+leaves almost no room under the power goal. Each gate opens in every
+advancing cycle in which one of its registers can load, and the registers
+keep their own load conditions.
+
+==========================  =============================  ======================
+gate                        registers                      enable, with the
+                                                           stall enable
+==========================  =============================  ======================
+capture window, one a       window start, word count,      the buffer opens or is
+buffer                      write address, step tag        capturing
+capture read, one a buffer  read register                  a read is pending
+capture data                write data register            either buffer is
+                                                           capturing
+engine stage 1              template, capture word and     ``pipe[1]``
+                            decisions of a word
+engine stage 2              product, template, capture     ``pipe[2]`` or
+                            and decision of a sample       ``pipe[3]``
+engine stages 3 and 4       residual, templates, template  ``pipe[3]`` to
+                            write data                     ``pipe[5]``
+engine stage 5              correlation products           ``pipe[5]`` or
+                                                           ``pipe[6]``
+==========================  =============================  ======================
+
+``pipe[i]`` is high in the advancing cycle i + 1 after an accepted
+transfer. The window gate is open in the capture's first advancing cycle,
+which loads the step tag. The window start, word count and write address
+keep their reset to zero. The step tag, the read and write data registers
+and the engine's stage registers have no reset.
+
 ==  =======================  ===================================================
 #   change                   reason
 ==  =======================  ===================================================
@@ -659,6 +744,14 @@ that it cannot see.
 5   clock gate on the        release 1.1 workload: 12 registers, 0.052 mW,
     ``whitener`` fill        loaded only in the 1,025 cycles of the fill;
                              expected saving about 0.06 mW
+6   step tag in each         the template hold of release 1.4 in the RTL, with
+    capture buffer; hold     each update taking the step of its own window
+    and k from the claimed   (review of the release 1.5 plan, tag load point
+    buffer's tag in the      and mixed silicon)
+    engine
+7   clock gates on the       power budget of release 1.5: 1.58 mW saved on the
+    capture buffers and      release 1.2 trial, against 0.061 mW left under
+    the engine stages        the goal by release 1.4
 ==  =======================  ===================================================
 
 Floorplan
@@ -858,3 +951,36 @@ before the first ``ring_clk`` edge. The reset points inside a transfer,
 from 0.7 to 210 ns after the update edge, test the asynchronous assertion
 at several phases of ``ring_clk``, and the testbench accepts either
 outcome of the transfer there.
+
+The hold cases are placed in existing runs, which stay twelve:
+
+==============  ==========================================================
+run             hold case
+==============  ==========================================================
+``gaps``        lane 1 starts at step 7 and stays untrained through a held
+                update, trains at step 2, then is held over two updates
+                while the impulse is reversed, with its template words and
+                gain unchanged while lane 0 learns, and averages on after
+                it is set back
+``overlap``     lane 3 joins the four adjacent windows at step 7, so its
+                updates count, it stays untrained and its window passes
+                the pairs unchanged
+``config``      lane 2 takes step 7 in the mid-window update. Ring updates
+                in the middle of one of the lane's updates then take lane
+                2 back from 7 and lane 3 to 7. The update in flight keeps
+                the step of its window and the next one takes the new step.
+``overrun``     with the engine a period behind, lane 2 captures a
+                reversed impulse at step 7 and is set to 3 before the
+                claim, and that update is held. It then captures one at
+                step 3 and is set to 7 before the claim, and that update is
+                written with k = 5. Each is seen through the lane's next
+                window.
+``main_reset``  lane 0 is at step 7 until the main reset during a ring
+                update, and the first main reset meets its held update
+==============  ==========================================================
+
+The overlap run set lane 3, and the config run lane 2, to code 7 as k = 8
+before release 1.4, and both are now hold cases. Release 1.5 changes the
+overrun case, where release 1.4 wrote the window captured at step 7. The overlap run's noise
+power step of 7 stays k = 8. The workload run is unchanged, so its activity
+and power compare with release 1.3.
