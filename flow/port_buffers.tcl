@@ -15,9 +15,31 @@ proc constant {net} {
   return 0
 }
 
+# the spot in a row nearest the pin
+# The rows are those of the L, cut at the notch keep-out and around the
+# SRAMs, so a buffer of a notch pin stands west of or below the notch
+# rather than in it, where the core's rectangle would put it.
+proc row_spot {x y width} {
+  set best {}
+  set distance 1e12
+  foreach row [[outline_block] getRows] {
+    lassign [outline_row_box $row] rx0 ry0 rx1 ry1
+    if {$rx1 - $rx0 < $width} continue
+    set site [outline_um [[$row getSite] getWidth]]
+    set spot_x [expr {$rx0 + floor((min(max($x, $rx0), $rx1 - $width) - $rx0) / $site + 1e-9) * $site}]
+    set spot_y [expr {min(max($y, $ry0), $ry1)}]
+    set gap [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set best [list $spot_x $ry0 [$row getOrient]]
+    }
+  }
+  return $best
+}
+
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-lassign [outline_core] core_x0 core_y0 core_x1 core_y1
+set buffer_width [outline_um [$buffer_master getWidth]]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -51,11 +73,35 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm X] connect $net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max([outline_um [$box xMin]], $core_x0 + 2.0), $core_x1 - 6.0)}]
-  set y [expr {min(max([outline_um [$box yMin]], $core_y0 + 2.0), $core_y1 - 6.0)}]
+  lassign [row_spot [outline_um [$box xMin]] [outline_um [$box yMin]] $buffer_width] x y orient
+  $buffer setOrient $orient
   $buffer setLocation [outline_to_dbu $x] [outline_to_dbu $y]
   $buffer setPlacementStatus PLACED
   incr added
 }
+
+# The global placer lets the buffers that were inserted at the ports before
+# it overlap the notch keep-out by a few microns, so those go to the row spot
+# by their pin as well.
+lassign [outline_core] core_x0 core_y0 core_x1 core_y1
+set keepout [outline_notch_keepout]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
+    set box [outline_inst_box $inst]
+    lassign $box x0 y0 x1 y1
+    if {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1 && ![outline_overlap $box $keepout]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [row_spot [outline_um [$pin xMin]] [outline_um [$pin yMin]] [outline_um [[$inst getMaster] getWidth]]] x y orient
+    $inst setOrient $orient
+    $inst setLocation [outline_to_dbu $x] [outline_to_dbu $y]
+    incr moved
+  }
+}
+
 global_connect
-puts "port buffers added: $added"
+puts "port buffers added: $added, moved into the L's rows: $moved"

@@ -101,6 +101,34 @@ foreach net [$block getNets] {
 }
 check {$wires_inside == 0} "no wire or grid shape in the notch ($wires_inside found)"
 
+# port buffers in the L: inside the core and clear of the notch keep-out
+set port_buffers 0
+set outside {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
+    incr port_buffers
+    set box [outline_inst_box $inst]
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $cx0 - 0.01 || $y0 < $cy0 - 0.01 || $x1 > $cx1 + 0.01 || $y1 > $cy1 + 0.01 || [outline_overlap $box $keepout]} {
+      lappend outside [format "%s at %.2f %.2f" [$inst getName] $x0 $y0]
+    }
+  }
+}
+set placed_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { incr placed_cells; break }
+}
+if {$port_buffers || $placed_cells} {
+  set named [expr {[llength $outside] ? ": [join [lrange $outside 0 4] {, }]" : ""}]
+  check {$port_buffers > 0 && [llength $outside] == 0} "port buffers in the L's rows ($port_buffers placed, [llength $outside] outside$named)"
+} else {
+  puts "note: no cell placed yet, port buffers not judged"
+}
+
 # keep-outs: the notch's obstructions and blockage, the channel blockages,
 # and rows clear of the SRAMs
 set obstructed {}

@@ -68,7 +68,7 @@ utilization:
 	mkdir -p $(CHECK_LOGS)
 	cd $(PROJECT_DIR) && env $(STAGE_ENV) DESIGN=$(UTILIZATION_DESIGN) CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	  $(PNR) -exit scripts/check_floorplan.tcl > $(CHECK_LOGS)/3_utilization.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL): utilization|^floorplan check' $(CHECK_LOGS)/3_utilization.log; exit $$status
+	  status=$$?; grep -E '^(pass|FAIL): (utilization|port buffers)|^floorplan check' $(CHECK_LOGS)/3_utilization.log; exit $$status
 
 # worst setup slack of the paths through the stall enable copies and
 # through the broadcast nets, on the routed block with its parasitics at

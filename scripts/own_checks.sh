@@ -77,9 +77,11 @@ utilization() {
   local log=$out/utilization/3_utilization.log
   figure=$(sed -n -E 's/^(pass|FAIL): utilization over the L ([0-9.]+%).*(target [^)]*)\)$/\2 over the L, \3/p' "$log" | head -1)
   [ -n "$figure" ] && figure="$figure, $(basename "$design")"
-  local others
-  others=$(grep -c '^FAIL: ' "$log" 2>/dev/null)
-  grep -q '^pass: utilization' "$log" && grep -q '^floorplan check:' "$log" || return 1
+  local others outside
+  others=$(grep -v '^FAIL: port buffers' "$log" 2>/dev/null | grep -c '^FAIL: ')
+  outside=$(pick '^FAIL: port buffers in the L.s rows \(([0-9]+ placed, [0-9]+ outside).*$' "$log")
+  [ -n "$outside" ] && figure="$figure; port buffers $outside the L"
+  grep -q '^pass: utilization' "$log" && grep -q '^floorplan check:' "$log" && [ -z "$outside" ] || return 1
   if [ "${others:-0}" -gt 0 ]; then
     figure="$figure; note: $others other floorplan items failed, see $log"
   fi

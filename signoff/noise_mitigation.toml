@@ -108,6 +108,13 @@ says = "FAIL: utilization over the L"
 needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/3_3_place_gp.def"]
 
 [[fault]]
+name = "port_buffer_in_notch"
+build = "sed -i -E 's/^( *- port_buffer_scan_en sg13g2_buf_2 \\+ PLACED \\( )[0-9]+ [0-9]+/\\11600000 1000000/' build/flow/results/ihp-sg13g2/noise_mitigation/base/3_3_place_gp.def"
+command = "UTILIZATION_DESIGN=build/flow/results/ihp-sg13g2/noise_mitigation/base/3_3_place_gp.def scripts/own_checks.sh utilization"
+says = "FAIL: port buffers in the L's rows"
+needs = ["build/flow/results/ihp-sg13g2/noise_mitigation/base/3_3_place_gp.def"]
+
+[[fault]]
 name = "clock_leaf_late"
 build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'clknet_leaf_*' 10000 --count 1"
 command = "scripts/own_checks.sh skew"
