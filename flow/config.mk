@@ -95,7 +95,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export CLOCK_ROOT_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 # spare flops more than 50 um from their leaf buffer get a buffer of their own
 export SPARE_LEAF_REACH ?= 50
-export SPARE_LEAF_CELL ?= sg13g2_buf_2
+export SPARE_LEAF_CELL ?= sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

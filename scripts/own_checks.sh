@@ -102,6 +102,16 @@ skew() {
   mean_fast=$(pick '^clk mean arrival shift fast ([-+0-9.]+) ns.*$' "$out/skew/6_skew_fast_rc.log")
   moved=$(cat "$out"/skew/6_skew_*.log 2>/dev/null | grep -c 'moved by more than')
   figure="$figure; mean arrival against release 1.1 $mean_slow ns slow, $mean_fast ns fast${moved:+$([ "$moved" -gt 0 ] && echo ", moved by more than the tolerance")}"
+  local spares
+  spares=$(cat "$out"/skew/6_skew_*.log 2>/dev/null | sed -n -E 's/^clk spare (spare_[0-9]+_flop) ([a-z]+) outside .*/\1 \2/p' | sort -u | paste -sd, | sed 's/,/, /g')
+  if grep -q '^clk latest sink .* is a spare flop' "$out"/skew/6_skew_*.log 2>/dev/null; then
+    spares="${spares:+$spares; }a spare flop is the latest sink"
+  fi
+  if [ -n "$spares" ]; then
+    figure="$figure; spare flops outside the functional arrivals: $spares"
+  else
+    figure="$figure; spare flops within the functional arrivals at both corners"
+  fi
   [ "$unjudged" -gt 0 ] && figure="${figure:+$figure, }$unjudged clock pins with no clock arrival"
   [ "$status" -eq 0 ] && [ -n "$slow" ] && [ -n "$fast" ] && [ -n "$slow_rc" ] && [ -n "$fast_rc" ] && [ "$unjudged" -eq 0 ] \
     && [ -n "$mean_slow" ] && [ -n "$mean_fast" ] \

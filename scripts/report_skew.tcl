@@ -124,19 +124,51 @@ foreach clock {clk ring_clk} {
   }
 
   # spare flops
-  # A spare flop must hang on a free-running branch of clk and arrive with
-  # its neighbours, so that a metal-only change can use it in any unit.
+  # A spare flop must hang on a free-running branch of clk and arrive within
+  # the spread of the functional flip-flops, never as the latest sink, so
+  # that a metal-only change can use it in any unit without a new hold or
+  # skew limit.
   if {$clock eq "clk"} {
+    set functional {}
+    foreach arrival $arrivals {
+      lassign $arrival time pin
+      if {[string match spare_*_flop/* $pin]} continue
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+      lappend functional $time
+    }
+    if {![llength $functional]} {
+      puts "clk has no functional flip-flop at $corner"
+      set status 1
+      set functional {0 0}
+    }
+    set first [tcl::mathfunc::min {*}$functional]
+    set last [tcl::mathfunc::max {*}$functional]
+    puts [format "clk functional flops %s %d, %.3f to %.3f ns" $corner [llength $functional] $first $last]
+    set spares 0
+    set outside 0
     foreach arrival $arrivals {
       lassign $arrival time pin
       if {![regexp {^(spare_[0-9]+_flop)/CLK$} $pin -> name]} continue
+      incr spares
       set gate [spare_clock_gate $name]
-      puts [format "clk spare %s %s %.3f ns, %+.3f ns against the mean, leaf %s, %s" $name $corner $time \
-        [expr {$time - $mean}] [spare_leaf $name] [expr {$gate eq "" ? "free-running" : "behind $gate"}]]
+      puts [format "clk spare %s %s %.3f ns, %+.3f ns against the mean, %+.3f ns against the latest flop, leaf %s, %s" \
+        $name $corner $time [expr {$time - $mean}] [expr {$time - $last}] [spare_leaf $name] \
+        [expr {$gate eq "" ? "free-running" : "behind $gate"}]]
       if {$gate ne ""} {
         puts [format "clk spare %s is behind the clock gate %s" $name $gate]
         set status 1
       }
+      if {$time < $first || $time > $last} {
+        puts [format "clk spare %s %s outside the functional flops, %.3f ns not within %.3f to %.3f ns" $name $corner $time $first $last]
+        incr outside
+        set status 1
+      }
+    }
+    puts [format "clk spares %s %d, %d outside the functional flops" $corner $spares $outside]
+    if {[regexp {^spare_[0-9]+_flop/} [lindex $arrivals end 1]]} {
+      puts [format "clk latest sink %s is a spare flop" $corner]
+      set status 1
     }
   }
 
