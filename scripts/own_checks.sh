@@ -156,8 +156,15 @@ stall_bcast() {
   local gates lanes
   gates=$(pick '^stall_en gate enable worst setup slack (.*)$' "$log")
   lanes=$(pick '^stall_en lane enable worst setup slack (.*)$' "$log")
-  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, clock gate enables from stall_en ${gates:-none}, lane macro enables and gain loads ${lanes:-none}, routed, slow corner"
-  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]] && [[ $lanes =~ ^[0-9.]+\ ns ]]
+  local tags loads stages
+  tags=$(pick '^stall_en tag register worst setup slack (.*) ns at .*$' "$log")
+  loads=$(pick '^stall_en tag load enable worst setup slack (.*) ns at .*$' "$log")
+  stages=$(pick '^stall_en capture and engine gate enable worst setup slack (.*)$' "$log")
+  [[ $tags =~ ^-?[0-9.]+$ ]] && tags="$tags ns"
+  [[ $loads =~ ^-?[0-9.]+$ ]] && loads="$loads ns"
+  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, clock gate enables from stall_en ${gates:-none}, lane macro enables and gain loads ${lanes:-none}, step tags ${tags:-none}, their load enable ${loads:-none}, capture and engine gate enables ${stages:-none}, routed, slow corner"
+  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]] && [[ $lanes =~ ^[0-9.]+\ ns ]] \
+    && [[ $tags =~ ^[0-9.]+\ ns$ ]] && [[ $loads =~ ^[0-9.]+\ ns$ ]] && [[ $stages =~ ^[0-9.]+\ ns ]]
 }
 
 mkdir -p "$out"

@@ -112,6 +112,77 @@ foreach entry [lsort -integer -index 0 $lanes] {
 }
 puts "stall_en lane enable worst setup slack [slack_text $lane_slack] ns ($lane_macros macro enables, $lane_loads load registers)"
 if {$lane_macros == 0} { lappend missing "stall_en registers to the lane macro enables" }
+
+# worst path through the stall enable copies to the pins, and its endpoint
+proc stall_slack_to {pins {through {}}} {
+  global stall_pins
+  set worst ""
+  set endpoint ""
+  if {![llength $stall_pins] || ![llength $pins]} { return [list "" ""] }
+  set options [list -through $stall_pins]
+  if {[llength $through]} { lappend options -through $through }
+  foreach path [find_timing_paths {*}$options -to $pins -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack eq "" || abs($slack) > 1e20} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [list $worst $endpoint]
+}
+
+# capture buffer step tags: the registers' data pins, and their load
+# enable, the input of the gate in front of each data pin that the three
+# tags of a buffer share (the tags' own outputs aside)
+set tag_data {}
+set tag_outputs {}
+set tag_drivers {}
+foreach cell [get_cells -quiet *] {
+  if {![regexp {(^|[./])step_tag[^./]*$} [get_full_name $cell]]} continue
+  if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+  set data [get_pins -quiet -of_objects $cell -filter "name == D"]
+  lappend tag_data {*}$data
+  lappend tag_outputs {*}[lmap pin [get_pins -quiet -of_objects $cell -filter "direction == output"] { get_full_name [get_nets -of_objects $pin] }]
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $data] -filter "direction == output"] {
+    lappend tag_drivers [get_cells -of_objects $driver]
+  }
+}
+set inputs_on {}
+foreach driver [lsort -unique $tag_drivers] {
+  foreach pin [get_pins -quiet -of_objects $driver -filter "direction == input"] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$net ni $tag_outputs} { dict lappend inputs_on $net $pin }
+  }
+}
+set tag_selects {}
+dict for {net pins} $inputs_on {
+  if {[llength $pins] >= 2} { lappend tag_selects {*}$pins }
+}
+lassign [stall_slack_to $tag_data] tag_slack tag_endpoint
+lassign [stall_slack_to $tag_data $tag_selects] tag_enable_slack tag_enable_endpoint
+puts "stall_en tag register worst setup slack [slack_text $tag_slack] ns at $tag_endpoint ([llength $tag_data] registers)"
+puts "stall_en tag load enable worst setup slack [slack_text $tag_enable_slack] ns at $tag_enable_endpoint ([llength $tag_selects] enable pins)"
+if {$tag_slack eq ""} { lappend missing "stall_en registers to the step tags" }
+if {$tag_enable_slack eq ""} { lappend missing "stall_en registers to the step tags' load enable" }
+
+# the capture buffers' window, data and read gates and the engine's stage gates
+set stage_gate_slack ""
+set stage_gates 0
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] {
+  set name [get_full_name $cell]
+  if {![regexp {^u_(capture|engine)[.].*u_(window|data|read|stage)_gate} $name]} continue
+  incr stage_gates
+  lassign [stall_slack_to [get_pins -of_objects $cell -filter "name == GATE"]] slack endpoint
+  puts "stall_en gate $name enable setup slack [slack_text $slack] ns"
+  if {$slack eq ""} {
+    lappend missing "stall_en registers to the enable of $name"
+  } elseif {$stage_gate_slack eq "" || $slack < $stage_gate_slack} {
+    set stage_gate_slack $slack
+  }
+}
+puts "stall_en capture and engine gate enable worst setup slack [slack_text $stage_gate_slack] ns ($stage_gates gates)"
+if {$stage_gates == 0} { lappend missing "stall_en registers to the capture and engine gate enables" }
 if {[llength $missing]} {
   puts "no timed path through the [join $missing { or the }]"
   exit 1

@@ -15,7 +15,8 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 source scripts/report_stall_bcast.tcl
-if {$stall_slack < 0 || $bcast_slack < 0 || $lane_slack < 0 || ($gate_slack ne "" && $gate_slack < 0)} {
+if {$stall_slack < 0 || $bcast_slack < 0 || $lane_slack < 0 || ($gate_slack ne "" && $gate_slack < 0)
+    || $tag_slack < 0 || $tag_enable_slack < 0 || $stage_gate_slack < 0} {
   puts "setup violated on the stall enable or the broadcast"
   exit 1
 }
