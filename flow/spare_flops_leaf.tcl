@@ -4,14 +4,17 @@
 # leaf up to a few hundred microns away. A spare whose leaf buffer is far
 # gets a buffer of its own. Below the leaf that buffer made the spares the
 # latest sinks of clk, so it is tried on the nearest free-running nets of
-# the tree, leaves and the nets that feed them, and stays on the one that
-# brings the spare closest to the middle of the functional flops' arrivals. It
-# stands by that net's nearest pin and drives the long wire itself, so
-# that the tree's own nets keep their length.
+# the tree and the nets a level above and below them, in several sizes,
+# beside each net's nearest pin, and is kept where the estimate brings the
+# spare near the middle of the functional flops' arrivals. It drives the
+# long wire itself, so that the tree's own nets keep their length.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set spare_leaf_reach [expr {$::env(SPARE_LEAF_REACH) * $units}]
 set fanout_limit 8
+set db [ord::get_db]
+set spare_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set spare_tolerance 0.035
 set tried_nets 8
 
 proc clock_driver {net} {
@@ -48,6 +51,7 @@ set total 0.0
 set count 0
 set first 1e30
 set last -1e30
+set slew 0.0
 foreach pin [all_registers -clock clk -clock_pins] {
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[string match spare_* $cell]} continue
@@ -58,12 +62,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
   set total [expr {$total + $arrival}]
   set first [expr {min($first, $arrival)}]
   set last [expr {max($last, $arrival)}]
+  set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
   incr count
 }
 if {!$count} { error "spare flops: no timed functional flop of clk" }
 set aim [expr {($first + $last) / 2}]
-puts [format "spare flops: functional flops' arrivals %.3f to %.3f ns, mean %.3f ns over %d flops" $first $last \
-  [expr {$total / $count}] $count]
+set slew_limit $slew
+puts [format "spare flops: functional flops' arrivals %.3f to %.3f ns, mean %.3f ns over %d flops, clock slew up to %.3f ns" \
+  $first $last [expr {$total / $count}] $count $slew]
 
 # free-running buffered nets of clk, which a spare's buffer may join
 set feeds {}
@@ -75,6 +81,8 @@ foreach net [$block getNets] {
 }
 if {![llength $feeds]} { error "spare flops: no free-running net of clk" }
 
+# each far spare gets its buffer on its own leaf first
+set spares {}
 foreach inst [$block getInsts] {
   if {![string match spare_*_flop [$inst getName]]} continue
   set name [$inst getName]
@@ -94,10 +102,17 @@ foreach inst [$block getInsts] {
     -load_pins [list "$name/CLK"] -location [list [expr {double($x) / $units}] [expr {double($y) / $units + 3.78}]] \
     -buffer_name ${name}_clock -net_name ${name}_clock]
   [[$buffer findITerm X] getNet] setSigType CLOCK
-  set input [$buffer findITerm A]
+  lappend spares [list $name $buffer $net $driver $x $y]
+}
 
-  # nearest nets with room for one more load, by their nearest pin
-  set candidates {}
+# every choice of each spare: the nearest nets with room for one more
+# load, by their nearest pin, and the nets a level above and below them,
+# with each buffer size whose clock slew is no worse than the flops'
+set choices {}
+foreach spare $spares {
+  lassign $spare name buffer net driver x y
+  set input [$buffer findITerm A]
+  set reach {}
   foreach feed $feeds {
     if {[llength [$feed getITerms]] - 1 >= $fanout_limit && $feed ne $net} continue
     set nearest 1e18
@@ -109,30 +124,89 @@ foreach inst [$block getInsts] {
         set spot [list $pin_x [expr {$pin_y + round(3.78 * $units)}]]
       }
     }
-    lappend candidates [list $nearest $feed $spot]
+    dict set reach $feed [list $nearest $spot]
   }
-  set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tried_nets - 1}]] {
-    lassign $candidate nearest feed spot
+  set tried {}
+  foreach feed [lrange [lsort -real -index 1 [lmap {feed entry} $reach { list $feed [lindex $entry 0] }]] 0 [expr {$tried_nets - 1}]] {
+    set feed [lindex $feed 0]
+    set family [list $feed [[[clock_driver $feed] findITerm A] getNet]]
+    foreach iterm [$feed getITerms] {
+      set output [[$iterm getInst] findITerm X]
+      if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} { lappend family [$output getNet] }
+    }
+    foreach member $family {
+      if {[dict exists $reach $member] && $member ni $tried} { lappend tried $member }
+    }
+  }
+  set results {}
+  foreach feed $tried {
+    lassign [dict get $reach $feed] nearest spot
     $input disconnect
     $input connect $feed
     $buffer setLocation {*}$spot
-    set miss [expr {[spare_arrival $name] - $aim}]
-    if {$best eq "" || abs($miss) < abs([lindex $best 0])} { set best [list $miss $feed $nearest $spot] }
+    foreach cell $spare_leaf_cells {
+      $buffer swapMaster [$db findMaster $cell]
+      set miss [expr {[spare_arrival $name] - $aim}]
+      if {[get_property [get_pins $name/CLK] slew_max_rise] <= $slew_limit} {
+        lappend results [list $miss $feed $nearest $spot $cell]
+      }
+    }
   }
-  lassign $best miss feed nearest spot
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [$db findMaster $::env(SPARE_LEAF_CELL)]
+  if {![llength $results]} { error "spare flops: no feed for $name within the flops' clock slew" }
+  set fitting {}
+  set closest 1e18
+  foreach result $results {
+    if {abs([lindex $result 0]) > $spare_tolerance} continue
+    lappend fitting [lindex $result 1]
+    set closest [expr {min($closest, [lindex $result 2])}]
+  }
+  lappend choices [list [llength [lsort -unique $fitting]] $closest $spare $results]
+}
+
+set removed {}
+
+# The spares with the fewest nets within the tolerance of the aim pick
+# first, the nearer one first where two have as many, each the nearest
+# such net that still has room, so that a far spare does not take the last
+# load of a net that a near one needs.
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $choices]] {
+  lassign $entry fitting closest spare results
+  lassign $spare name buffer net driver x y
+  set input [$buffer findITerm A]
+  set open {}
+  foreach result $results {
+    set feed [lindex $result 1]
+    if {$feed in $removed} continue
+    if {$feed eq $net || [llength [$feed getITerms]] - 1 < $fanout_limit} { lappend open $result }
+  }
+  if {![llength $open]} { error "spare flops: no feed with room left for $name" }
+  set best ""
+  foreach result [lsort -real -index 2 $open] {
+    if {abs([lindex $result 0]) <= $spare_tolerance} {
+      set best $result
+      break
+    }
+  }
+  if {$best eq ""} {
+    set best [lrange [lindex [lsort -real -index 0 [lmap result $open { list [expr {abs([lindex $result 0])}] {*}$result }]] 0] 1 end]
+  }
+  lassign $best miss feed nearest spot cell
   $input disconnect
   $input connect $feed
   $buffer setLocation {*}$spot
+  $buffer swapMaster [$db findMaster $cell]
 
   # a leaf left to the spare alone goes
   if {$feed ne $net && [llength [$net getITerms]] == 1} {
     puts "spare flops: removed the leaf [$driver getName], which drove $name alone"
-    set feeds [lsearch -all -inline -exact -not $feeds $net]
+    lappend removed $net
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
-  puts [format "spare flop %s on its own buffer %s, fed by %s %.1f um away, %+.3f ns against the aim" $name \
-    [$buffer getName] [$feed getName] [expr {double($nearest) / $units}] $miss]
+  puts [format "spare flop %s on its own buffer %s (%s), fed by %s %.1f um away, %+.3f ns against the aim by the estimate" \
+    $name [$buffer getName] $cell [$feed getName] [expr {double($nearest) / $units}] $miss]
 }
 estimate_parasitics -placement
