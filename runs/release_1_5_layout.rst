@@ -266,9 +266,13 @@ Bench, coverage, mutants and gate-level simulation fail on the two runs of
 the release 1.3 bench that set step 7 (overlap and config), which the
 release 1.5 RTL holds as it should; the bench for release 1.5 is not in
 this branch. The rtl check stops before it compares anything: its reading
-of the RTL finds a memory cell (``$mem_v2``), most likely the capture
-buffer's ``step_tag`` array, which has no reset and is read by a variable
-index, and its second reader stops on ``rtl/sample_input.sv`` line 73.
+of the RTL leaves memory cells (``$mem_v2``) unmapped, and its second
+reader stops on ``rtl/sample_input.sv`` line 73. Yosys with the same
+reader and ``memory_collect`` makes memories of two capture buffer arrays,
+``u_capture.step_tag`` and ``u_capture.read_word``, each element of which
+is now written on its own gated clock (``window_clk[b]``, ``read_clk[b]``)
+and read by a variable index; packed arrays or separate registers would
+keep them registers.
 
 Slack by mode, in ns (hold includes removal):
 
