@@ -77,9 +77,11 @@ utilization() {
   local log=$out/utilization/3_utilization.log
   figure=$(sed -n -E 's/^(pass|FAIL): utilization over the L ([0-9.]+%).*(target [^)]*)\)$/\2 over the L, \3/p' "$log" | head -1)
   [ -n "$figure" ] && figure="$figure, $(basename "$design")"
-  local others
-  others=$(grep -c '^FAIL: ' "$log" 2>/dev/null)
-  grep -q '^pass: utilization' "$log" && grep -q '^floorplan check:' "$log" || return 1
+  local others outside
+  others=$(grep -v '^FAIL: port buffers' "$log" 2>/dev/null | grep -c '^FAIL: ')
+  outside=$(pick '^FAIL: port buffers in the L.s rows \(([0-9]+ placed, [0-9]+ outside).*$' "$log")
+  [ -n "$outside" ] && figure="$figure; port buffers $outside the L"
+  grep -q '^pass: utilization' "$log" && grep -q '^floorplan check:' "$log" && [ -z "$outside" ] || return 1
   if [ "${others:-0}" -gt 0 ]; then
     figure="$figure; note: $others other floorplan items failed, see $log"
   fi
@@ -100,6 +102,16 @@ skew() {
   mean_fast=$(pick '^clk mean arrival shift fast ([-+0-9.]+) ns.*$' "$out/skew/6_skew_fast_rc.log")
   moved=$(cat "$out"/skew/6_skew_*.log 2>/dev/null | grep -c 'moved by more than')
   figure="$figure; mean arrival against release 1.1 $mean_slow ns slow, $mean_fast ns fast${moved:+$([ "$moved" -gt 0 ] && echo ", moved by more than the tolerance")}"
+  local spares
+  spares=$(cat "$out"/skew/6_skew_*.log 2>/dev/null | sed -n -E 's/^clk spare (spare_[0-9]+_flop) ([a-z]+) outside .*/\1 \2/p' | sort -u | paste -sd, | sed 's/,/, /g')
+  if grep -q '^clk latest sink .* is a spare flop' "$out"/skew/6_skew_*.log 2>/dev/null; then
+    spares="${spares:+$spares; }a spare flop is the latest sink"
+  fi
+  if [ -n "$spares" ]; then
+    figure="$figure; spare flops outside the functional arrivals: $spares"
+  else
+    figure="$figure; spare flops within the functional arrivals at both corners"
+  fi
   [ "$unjudged" -gt 0 ] && figure="${figure:+$figure, }$unjudged clock pins with no clock arrival"
   [ "$status" -eq 0 ] && [ -n "$slow" ] && [ -n "$fast" ] && [ -n "$slow_rc" ] && [ -n "$fast_rc" ] && [ "$unjudged" -eq 0 ] \
     && [ -n "$mean_slow" ] && [ -n "$mean_fast" ] \
@@ -144,8 +156,15 @@ stall_bcast() {
   local gates lanes
   gates=$(pick '^stall_en gate enable worst setup slack (.*)$' "$log")
   lanes=$(pick '^stall_en lane enable worst setup slack (.*)$' "$log")
-  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, clock gate enables from stall_en ${gates:-none}, lane macro enables and gain loads ${lanes:-none}, routed, slow corner"
-  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]] && [[ $lanes =~ ^[0-9.]+\ ns ]]
+  local tags loads stages
+  tags=$(pick '^stall_en tag register worst setup slack (.*) ns at .*$' "$log")
+  loads=$(pick '^stall_en tag load enable worst setup slack (.*) ns at .*$' "$log")
+  stages=$(pick '^stall_en capture and engine gate enable worst setup slack (.*)$' "$log")
+  [[ $tags =~ ^-?[0-9.]+$ ]] && tags="$tags ns"
+  [[ $loads =~ ^-?[0-9.]+$ ]] && loads="$loads ns"
+  [ -n "$stall$bcast" ] && figure="stall_en ${stall:-none}, bcast ${bcast:-none}, clock gate enables from stall_en ${gates:-none}, lane macro enables and gain loads ${lanes:-none}, step tags ${tags:-none}, their load enable ${loads:-none}, capture and engine gate enables ${stages:-none}, routed, slow corner"
+  [ "$status" -eq 0 ] && [[ $stall =~ ^[0-9.]+\ ns$ ]] && [[ $bcast =~ ^[0-9.]+\ ns$ ]] && [[ $lanes =~ ^[0-9.]+\ ns ]] \
+    && [[ $tags =~ ^[0-9.]+\ ns$ ]] && [[ $loads =~ ^[0-9.]+\ ns$ ]] && [[ $stages =~ ^[0-9.]+\ ns ]]
 }
 
 mkdir -p "$out"
