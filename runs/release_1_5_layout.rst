@@ -301,3 +301,11 @@ the trial fails. The floorplan check on a final
 database still finds four or five of the eight scan chains from
 ``scan_in``, on release 1.3's final database as well, since it follows
 buffers only; it is meant for the placed design, where it passes.
+
+A faults run on the trial layout (``--only faults``) passed 10 of 19. The
+fault ``port_buffer_in_notch`` passed: the utilization check passed on the
+clean copy and failed on the moved buffer. The nine errors are faults of the
+skew and hand-off checks whose clean run read ``build/handoff-1.3``, which
+held no views of this layout (its SPEF was of an earlier build), so the
+clean run failed first; they need the hand-off views written from the
+trial's layout.
