@@ -92,7 +92,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # insertion delay of release 1.1 (the plan, clock tree).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 800 -load_ratio 1.2 -max_skew 0.25
-export CLOCK_ROOT_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export CLOCK_ROOT_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_buf_2
 # spare flops more than 50 um from their leaf buffer get a buffer of their own
 export SPARE_LEAF_REACH ?= 50
 export SPARE_LEAF_CELL ?= sg13g2_buf_4
