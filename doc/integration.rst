@@ -11,21 +11,92 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views that ``make handoff`` writes are those of release 1.4, the
-template hold, made as a metal-only change on the release 1.3 layout and
-signed off in the whole sign-off run ``signoff14`` of ``make signoff`` from
-a clean checkout (release notes). Release 1.4 keeps the ports, pins, pin
-order, outline, base layers, placement and clock tree of release 1.3, which
-the sign-off command's frozen check holds to 0 changes; it reconnects 32
-spare gates in metal and routes 69 nets again (see Release 1.4). Release
-1.3 has the ports, pins and outline of releases 1.0 to 1.2, the wrapping
-status counters of release 1.1 and the clock gates, power-built clock tree
-and spare cells of release 1.2 (see Clocks, Power and Spare cells). It adds
-a timed scan capture mode (see Scan), and its spare flip-flops are clocked
-from free-running leaves. The figures below come from run ``signoff13`` of
-release 1.3 unless another run is named; those that release 1.4 changes
-are given under Release 1.4. ``make handoff-1.3`` writes the release 1.3
-views into ``build/handoff-1.3``.
+The views that ``make handoff`` writes are those of release 1.5, an
+all-layer revision that carries the template hold of release 1.4 in its
+RTL, built from synthesis to GDS on the release 1.3 floorplan. Release
+1.5 is not signed off yet: its figures come from run ``check15b`` at
+commit 49392c7, every sign-off check but DRC and the record, and the
+project's own checks on the same build (release notes). Release 1.5 is a drop-in for release 1.4: the ports, pin
+positions and layers, pin order and outline are those of release 1.3,
+which the sign-off command's frozen check holds against the release 1.3
+floorplan, and the port budgets and the mean insertion delay at ``clk``
+are kept (see Release 1.5). Release 1.4 was a metal-only change on the
+release 1.3 layout, and release 1.3 has the ports, pins and outline of
+releases 1.0 to 1.2, the wrapping status counters of release 1.1 and the
+clock gates, power-built clock tree and spare cells of release 1.2 (see
+Clocks, Power and Spare cells), and a timed scan capture mode (see Scan).
+The figures below come from run ``signoff13`` of release 1.3 unless
+another run is named; those that release 1.5 changes are given under
+Release 1.5. Releases 1.3 and 1.4 are rebuilt from their own commits
+(README).
+
+Release 1.5
+-----------
+
+At the ports release 1.5 behaves as release 1.4 (see Release 1.4), with
+one difference: each template update takes the hold and the shift k from
+the step of its own window, which each capture buffer records in the
+first advancing cycle of its capture. A window captured at step 7 is never
+written, and a window captured at another step is written with that
+step's k even when the lane has since been set to 7. The releases differ
+only when the engine claims a buffer after the lane's next window has
+opened at another step, and nothing in the ring or status images tells
+them apart. Firmware that may run on release 1.4 silicon must keep the
+release 1.4 host rule, which costs nothing on release 1.5; only firmware
+bound to release 1.5 may drop it ("Noise mitigation block: interface",
+Template hold).
+
+For the chip:
+
+* Pins, layers, pin order and outline are unchanged, and so are the port
+  budgets (see Port budgets), the supplies and the feed points. The
+  sign-off command's frozen check read 0 changes in ports, pins, pin
+  order and outline against the release 1.3 floorplan DEF.
+* The mean insertion delay at ``clk`` stays within 50 ps of release 1.1,
+  against which the chip balances its tree: -8 ps at the slow corner and
+  -27 ps at the fast corner with the hand-off SPEF (mean arrival 2.345 and
+  0.937 ns against 2.353 and 0.964 ns).
+* The block was synthesized, placed and routed again, so every path, the
+  clock tree and the scan chains are new. The chains keep their ports and
+  clocks but not their lengths or order (see Scan), so the chip's scan
+  patterns must be generated again.
+* All 14 spare groups are full again, each with its 13 cells (see Spare
+  cells), and no spare flip-flop is the latest ``clk`` sink: each arrives
+  within the arrival spread of the functional registers at both corners
+  (2.187 to 2.283 ns within 2.164 to 2.356 ns at the slow corner, 0.929
+  to 0.984 ns within 0.917 to 1.000 ns at the fast corner, flow extraction).
+* The port buffers stand in the L's rows next to their pins, none over the
+  notch.
+* Ten clock gates are added in the capture buffers and the update engine,
+  and the registers behind a gate rise from 2,116 to 2,305 of 2,613 of the
+  ``clk`` registers (``make gating-report``).
+
+=========================================  ==================  ==================
+figure                                     release 1.4         release 1.5
+=========================================  ==================  ==================
+power, workload, typical corner            18.14 mW            16.81 mW
+setup slack, func, slow                    +1.176 ns           +1.324 ns
+hold slack, every mode, fast               +0.082 ns           +0.077 ns
+shift setup, slow                          +3.181 ns           +2.547 ns
+capture setup, slow, typical, fast         +8.904, +9.326,     +8.761, +9.264,
+                                           +9.576 ns           +9.534 ns
+capture hold, slow, typical                +0.308, +0.166 ns   +0.323, +0.181 ns
+``clk`` skew, slow and fast                0.264, 0.106 ns     0.275, 0.110 ns
+mean ``clk`` arrival, slow and fast        2.361, 0.968 ns     2.345, 0.937 ns
+(hand-off SPEF)
+clock slew, typical                        94 ps               101 ps
+broadcast setup, slow                      +5.226 ns           +6.505 ns
+stall enable setup, slow                   +2.174 ns           +3.204 ns
+setup, magic-derived rules, slow           -0.925 ns           -0.816 ns
+static IR drop                             0.027%              0.025%
+placed cells, cell area                    30,216, 437,827     30,188, 437,593
+                                           um2                 um2
+=========================================  ==================  ==================
+
+The release 1.5 column is run ``check15b`` and the own checks on its
+build. The hand-off views of that build passed the hand-off check, and
+the faults that damage them failed it as they should; DRC of the release
+1.5 layout was not run to its end.
 
 Release 1.4
 -----------
@@ -78,9 +149,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-layout (release 1.4's from the ECO layout, with the patched plan, interface
-and model, which the check compares with the patched copy), and ``make
-handoff-check`` holds them to the routed block:
+layout, and ``make handoff-check`` holds them to the routed block:
 
 * the GDS boundary and the abstract's OVERLAP layer give the L, the notch
   holds no shape in the GDS and no obstruction in the abstract, and the
@@ -621,14 +690,17 @@ chain report on the hand-off layout.
 =======  ============  ==============  ===============  ============
 chain    clock         input           output           flip-flops
 =======  ============  ==============  ===============  ============
-0 to 6   ``clk``       ``scan_in[k]``  ``scan_out[k]``  370 or 371
+0 to 6   ``clk``       ``scan_in[k]``  ``scan_out[k]``  373 or 374
 7        ``ring_clk``  ``scan_in[7]``  ``scan_out[7]``  408
 =======  ============  ==============  ===============  ============
 
-Chains 1 and 5 hold 371 flip-flops and the other ``clk`` chains 370, which
-makes 2,592 in ``clk`` and 3,000 in all. From release 1.2 the ``clk``
-chains also hold the 14 spare flip-flops (see Spare cells), 372 or 373
-each, 2,606 in ``clk`` and 3,014 in all. ``scan_en`` selects the scan input
+In release 1.5 chains 1 and 5 hold 374 flip-flops and the other ``clk``
+chains 373, 2,613 in ``clk`` with the 14 spare flip-flops (see Spare
+cells) and 3,021 in all. The six step tag registers and the engine's hold
+register are the seven added. The flow stitches the chains by placement,
+so their order differs from release 1.3's, whose ``clk`` chains held 372
+or 373 flip-flops (2,606 in ``clk``, 3,014 in all), and the chip's
+patterns must be generated again. ``scan_en`` selects the scan input
 of each flip-flop and opens the test enable of each clock gate.
 ``scan_mode`` bypasses the reset synchronizers, so that ``rst_n`` and
 ``ring_rst_n`` reach the registers directly.
@@ -963,8 +1035,10 @@ within the fanout limit. Note that the database refuses to disconnect a
 pin from a dont_touch net, so the change must first clear dont_touch on
 the nets and cells that it edits.
 
-Release 1.4 uses 32 spare gates, eight in each of groups 6, 7, 11 and 12
-(eco/template_hold.tcl, runs/template_hold_eco.rst):
+Release 1.4 used 32 spare gates, eight in each of groups 6, 7, 11 and 12
+(the change script of commit 4d6edc6, runs/template_hold_eco.rst). Release
+1.5 is built again from its RTL, so all 14 groups are full again, and the
+table below holds for release 1.4 parts only:
 
 =====  ====  ===============================================  ==========================
 group  lane  cells used                                       left in the group

@@ -1,6 +1,110 @@
 Noise mitigation block: releases
 ================================
 
+Release 1.5
+-----------
+
+Release 1.5 of ``noise_mitigation`` is an all-layer revision that carries
+the template hold of release 1.4 in its RTL, and a drop-in for release 1.4
+at the chip: the same ports, pin positions and layers, pin order, outline,
+port budgets and clock insertion delay. Each template update now uses the
+step of its own window, for the hold (code 7) and for the shift k alike.
+A capture buffer records the owning lane's ``step_active`` in a three-bit
+step tag in the first advancing cycle of its capture, and the engine takes
+the step from the buffer that it claims. A window captured at step 7 is
+never written, however late it is claimed, and a window captured at
+another step is written with that step's k even when the lane has since
+been set to 7. A held update claims, requests, takes its 512 transfers,
+counts framing and ``updates`` and releases the buffer as in release 1.4,
+but the engine raises no template write, gain write or trained set and
+makes no macro access in its write cycles. Every other code, port, format,
+latency, counter, reset and configuration behaviour is release 1.4's.
+
+**Difference from release 1.4.** The two releases differ only when the
+engine claims a buffer after the lane's next window has opened at another
+step. Nothing in the ring or status images tells the releases apart, so
+firmware that may run on release 1.4 silicon keeps the release 1.4 host
+rule ("Noise mitigation block: interface", Template hold), which costs
+nothing on release 1.5.
+
+What changed in the design and the build:
+
+* RTL: the step tags, the hold decided in the engine from the claimed
+  buffer's tag, and ten clock gates, five in the capture buffers (each
+  buffer's window registers and tag, each buffer's read register, and the
+  capture data register) and four for the engine's stages 1, 2, 3 and 4,
+  and 5 (doc/plan.rst, changes 6 and 7). The lanes' macro enable and gain
+  load keep their release 1.3 terms.
+* Model, testbench and specification: release 1.4's, with the overrun and
+  configuration runs changed for the tag; twelve runs, the workload
+  stimulus unchanged (runs/release_1_5_bench.rst). Seven hold and tag
+  faults stand in the sign-off configuration and fail the bench.
+* Layout: a full build on the frozen outline with the release 1.3
+  floorplan, power grid and clock structure. The port buffers now stand
+  in the L's rows, and each spare flip-flop is hung on the clock tree
+  within the functional registers' arrivals (runs/release_1_5_layout.rst).
+* Repository: the ECO patches, change script and configuration of release
+  1.4 leave the main line. ``make signoff`` builds release 1.5 and the
+  release 1.3 floorplan from commit 2364976, whose DEF the frozen check
+  holds the ports, pins, pin order and outline to.
+
+Release 1.5 is not signed off yet. The first ``make signoff`` from a
+clean checkout of commit 7ed058b with an empty home folder (run
+``signoff15``, ``--record -j 6``) passed the 28 sign-off checks that had
+ended when it was stopped, among them frozen (4 of 4, 0 changes), bench,
+gate-level, equivalence, LVS, power (16.82 mW) and the mutants (26 of 30);
+DRC, faults, goals and the record had not ended. Its build missed the
+project's own insertion delay check (+0.178 ns slow, +0.050 ns fast from
+release 1.1 with the hand-off SPEF), and commit 49392c7 takes one delay
+cell out of the root chain. A clean build of that commit passed every
+sign-off check but DRC and the record in run ``check15b`` (29 passed,
+faults 26 of 26, goals 10 of 10, mutants open under the ``tool:`` row of
+``tb/pending``, SIGNOFF PARTIAL) and the own checks 8 of 8
+(runs/release_1_5.rst). The recorded whole run at the release commit is
+still to be made.
+
+================================  ===================  ==============  ==============
+figure                            limit or goal        ``signoff14``   ``check15b``
+================================  ===================  ==============  ==============
+power, workload, typical          at most 18.2 mW      18.14 mW        16.81 mW
+setup slack, func, slow           at least 0.5 ns      +1.176 ns       +1.324 ns
+hold slack, every mode, fast      >= 0                 +0.082 ns       +0.077 ns
+shift setup, slow                 >= 0, 40 ns period   +3.181 ns       +2.547 ns
+capture setup, slow, typical,     >= 0, 40 ns period   +8.904,         +8.761,
+fast                                                   +9.326,         +9.264,
+                                                       +9.576 ns       +9.534 ns
+stall enable, broadcast setup     >= 0                 +2.174,         +3.204,
+                                                       +5.226 ns       +6.505 ns
+step tags, tag load enable,       >= 0                 none            +7.101,
+capture and engine gate                                                +7.235,
+enables                                                                +3.576 ns
+mean ``clk`` arrival against      within 50 ps         +8, +4 ps       -8, -27 ps
+release 1.1, slow and fast
+(hand-off SPEF)
+``clk`` skew, slow and fast       0.6 ns               0.264,          0.275,
+                                                       0.106 ns        0.110 ns
+setup, magic-derived rules, slow  at least -1.252 ns   -0.925 ns       -0.816 ns
+frozen ports, pins, pin order,    no change            0 changes       0 changes
+outline
+line and branch coverage          90%                  99.4%, 97.4%    99.4%, 95.8%
+mutants, all modules and control  85%, 70%             26 of 30,       25 of 30
+                                                       18 of 20        (open),
+                                                                       19 of 20
+faults                            each fails           23 of 23        26 of 26
+DRC                               clean                clean           not run
+================================  ===================  ==============  ==============
+
+The ``signoff14`` column is the release 1.4 configuration of that run.
+
+Open rows of release 1.5, each in the README and the records: the
+recorded whole run with DRC; the mutant draw over all modules at 25 of 30
+in most runs, under a pending row of the sign-off command's proof limit;
+the gate saving below the plan's budget; and the open rows of release 1.3
+that still apply.
+
+Release 1.4 is rebuilt from commit 4d6edc6 (``git checkout 4d6edc6 &&
+make signoff``), with release 1.3 and the ECO in both configurations.
+
 Release 1.4
 -----------
 
@@ -74,9 +178,10 @@ mutants, all modules and control  85%, 70%             26 of 30,       26 of 30,
                                                        18 of 20        18 of 20
 ================================  ===================  ==============  ==============
 
-``make handoff`` writes the release 1.4 views into ``build/handoff`` from
-the ECO layout, with the patched plan, interface and model, and ``make
-handoff-1.3`` the release 1.3 views into ``build/handoff-1.3``. The
+At 4d6edc6 ``make handoff`` writes the release 1.4 views into
+``build/handoff`` from the ECO layout, with the patched plan, interface and
+model, and ``make handoff-1.3`` the release 1.3 views into
+``build/handoff-1.3``. The
 hand-off check passed on both in ``signoff14``. The stall enable figure
 of ``signoff13`` for the lane enables comes from the release 1.3 layout
 in the same run, whose report names them from this release on.
@@ -88,8 +193,7 @@ spare groups and the remaining spare inventory; and the open rows of
 release 1.3.
 
 Release 1.3 is rebuilt from commit 2364976 (``git checkout 2364976 &&
-make signoff``), and by ``make final handoff-1.3`` at the release 1.4
-commit.
+make signoff``), and by ``make final handoff-1.3`` at commit 4d6edc6.
 
 Release 1.3
 -----------

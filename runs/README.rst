@@ -273,6 +273,59 @@ without fill. The commit is the one the run was made from.
      - 437,827
      - template_hold_eco.rst
 
+   * - ``trial15``, power trial of the first release 1.5 RTL on the
+       release 1.3 flow
+     - ae8f90a
+     - GDS; power, slack, clocks, then every check but bench, mutants,
+       coverage, DRC, faults and record
+     - 0.000 (worst +0.967)
+     - 0.000
+     - +0.071
+     - not read
+     - not read
+     - routed, no violation
+     - not run
+     - 438,023
+     - release_1_5.rst
+   * - release 1.5 layout trial (``trial``, ``power``, ``base13``)
+     - a251007 (7051dc8 for the release 1.3 RTL)
+     - GDS; every check but DRC, faults and record; own checks
+     - 0.000 (worst +0.931)
+     - 0.000
+     - +0.089
+     - +2.818
+     - +6.464
+     - routed, no violation
+     - not run
+     - 438,818
+     - release_1_5_layout.rst
+   * - ``signoff15`` (release 1.5 attempt, stopped)
+     - 7ed058b
+     - clean checkout by ``make signoff``; 28 checks passed before the
+       stop, DRC unfinished; own skew check failed (insertion delay)
+     - 0.000
+     - 0.000
+     - not read
+     - +3.235
+     - +6.506
+     - routed, no violation
+     - unfinished
+     - not read
+     - release_1_5.rst
+   * - ``check15b`` (release 1.5, SIGNOFF PARTIAL)
+     - 49392c7
+     - clean build to GDS, views, every check but DRC and record, own
+       checks 8 of 8
+     - 0.000 (worst +1.324)
+     - 0.000
+     - +0.077
+     - +3.204
+     - +6.505
+     - routed, no violation
+     - not run
+     - 437,593
+     - release_1_5.rst
+
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the
 first layout with the configuration clock gate (commit 1541c4a) failed
@@ -297,7 +350,8 @@ signoff.csv, which the sign-off command writes with ``--record``: those of
 ``noise_mitigation`` from ``signoff13`` (release 1.3) and those of
 ``noise_mitigation-eco`` from ``signoff14`` (release 1.4, which replaced
 release 1.1's of ``signoff11``). The record check holds later
-runs to them.
+runs to them. No release 1.5 run has recorded yet. The mutant check alone
+at ``patience = 4`` (``mut_p4``) is in release_1_5.rst.
 
 The testbench's runs at other phases between ``clk`` and ``ring_clk``, and
 the two runs that this added, are recorded in clock_phase.rst.
