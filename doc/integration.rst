@@ -95,8 +95,9 @@ placed cells, cell area                    30,216, 437,827     30,188, 437,593
 
 The release 1.5 column is run ``check15b`` and the own checks on its
 build. The hand-off views of that build passed the hand-off check, and
-the faults that damage them failed it as they should; DRC of the release
-1.5 layout was not run to its end.
+the faults that damage them failed it as they should. DRC passed on the
+layout of 7ed058b (run ``signoff15``), whose root delay chain has one cell
+more, and was not run on 49392c7.
 
 Release 1.4
 -----------

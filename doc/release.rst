@@ -50,13 +50,13 @@ What changed in the design and the build:
 
 Release 1.5 is not signed off yet. The first ``make signoff`` from a
 clean checkout of commit 7ed058b with an empty home folder (run
-``signoff15``, ``--record -j 6``) passed the 28 sign-off checks that had
-ended when it was stopped, among them frozen (4 of 4, 0 changes), bench,
-gate-level, equivalence, LVS, power (16.82 mW) and the mutants (26 of 30);
-DRC, faults, goals and the record had not ended. Its build missed the
-project's own insertion delay check (+0.178 ns slow, +0.050 ns fast from
-release 1.1 with the hand-off SPEF), and commit 49392c7 takes one delay
-cell out of the root chain. A clean build of that commit passed every
+``signoff15``, ``--record -j 6``) ended SIGNOFF FAIL with 30 checks
+passed, among them frozen (4 of 4, 0 changes), DRC, bench, gate-level,
+equivalence, LVS, goals, power (16.82 mW) and the mutants (26 of 30). Its
+build missed the project's own insertion delay check (+0.178 ns slow,
++0.050 ns fast from release 1.1 with the hand-off SPEF), on which three
+skew faults of the faults check (23 of 26) stopped, and commit 49392c7
+takes one delay cell out of the root chain. A clean build of that commit passed every
 sign-off check but DRC and the record in run ``check15b`` (29 passed,
 faults 26 of 26, goals 10 of 10, mutants open under the ``tool:`` row of
 ``tb/pending``, SIGNOFF PARTIAL) and the own checks 8 of 8
@@ -91,7 +91,8 @@ mutants, all modules and control  85%, 70%             26 of 30,       25 of 30
                                                        18 of 20        (open),
                                                                        19 of 20
 faults                            each fails           23 of 23        26 of 26
-DRC                               clean                clean           not run
+DRC                               clean                clean           not run (clean
+                                                                       on 7ed058b)
 ================================  ===================  ==============  ==============
 
 The ``signoff14`` column is the release 1.4 configuration of that run.

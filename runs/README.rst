@@ -299,18 +299,18 @@ without fill. The commit is the one the run was made from.
      - not run
      - 438,818
      - release_1_5_layout.rst
-   * - ``signoff15`` (release 1.5 attempt, stopped)
+   * - ``signoff15`` (release 1.5 attempt, SIGNOFF FAIL)
      - 7ed058b
-     - clean checkout by ``make signoff``; 28 checks passed before the
-       stop, DRC unfinished; own skew check failed (insertion delay)
+     - clean checkout by ``make signoff``, whole run: 30 checks passed,
+       faults 23 of 26; own skew check failed (insertion delay)
+     - 0.000 (worst +1.328)
      - 0.000
-     - 0.000
-     - not read
+     - +0.071
      - +3.235
      - +6.506
      - routed, no violation
-     - unfinished
-     - not read
+     - 0
+     - 437,770
      - release_1_5.rst
    * - ``check15b`` (release 1.5, SIGNOFF PARTIAL)
      - 49392c7

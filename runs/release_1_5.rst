@@ -14,11 +14,13 @@ Runs
 
 ``signoff15``
   A clean clone of commit 7ed058b, an empty home folder and an empty build
-  folder, and ``make signoff SIGNOFF_FLAGS="--record -j 6"``. It was
-  stopped before its end, when the session's time ran out, with the DRC
-  check still in the kit's latch-up deck, which had run from 07:34 and
-  had not ended by 09:35. The 28 checks that had ended passed, and
-  rebuilt had nothing to judge.
+  folder, and ``make signoff SIGNOFF_FLAGS="--record -j 6"``, which took
+  3 h 7 min. It ended SIGNOFF FAIL with 30 checks passed, DRC among them
+  (3 of 3 in 9,746 s, most of it the kit's latch-up deck), and the faults
+  check at 23 of 26: the three skew faults stopped because the skew own
+  check already failed without them, on the insertion delay (below). The
+  own checks passed 7 of 8. Its figures went to the clone's
+  runs/signoff.csv and were not committed, since the run failed.
 
 ``check15b``
   A clean clone of commit 49392c7 (the root delay chain of two cells), the
@@ -53,6 +55,14 @@ and its own checks::
   PASS  rc_rules       setup -0.816 ns at the slow corner, floor -1.252 ns
   checks: 8 passed, 0 failed
 
+From ``signoff15``::
+
+  PASS  drc          3 of 3 items passed, 9746 s
+  PASS  goals        10 of 10 items passed, 0 s
+  ERROR faults       23 of 26 items passed, 1101 s
+        error clock_root_slow: the command fails without the fault: make[1]: *** [scripts/checks.mk:32: skew] Error 1
+  SIGNOFF FAIL noise_mitigation (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record
+
 In ``signoff15`` the mutant check passed, 26 of 30, where survivor 12 was
 set aside (``set aside by rule, without proof, and redrawn: 12, 27``); in
 ``check15b``, in CI at 7ed058b and in ``mut_p4`` the same mutant's
@@ -74,8 +84,7 @@ read::
 Insertion delay
 ---------------
 
-The own skew check on the ``signoff15`` build, run beside it on the same
-database, failed::
+The own skew check of ``signoff15`` failed::
 
   FAIL  skew           clk 0.286 ns slow, 0.115 ns fast; ...; mean arrival against release 1.1 +0.178 ns slow, +0.050 ns fast, moved by more than the tolerance
 
@@ -114,7 +123,8 @@ flow (7051dc8)                                -0.200
 layout trial (a251007)            17.181      gates and tags: about -0.95 in
                                               registers and logic, +0.19 in the tree
 ``signoff15`` (7ed058b)           16.820      the merged main line, three root cells
-``check15b`` (49392c7)            16.813      two root cells; clock network 1.966
+``check15b`` (49392c7)            16.813      two root cells; clock network 1.966,
+                                              as in ``signoff15``
 ================================  ==========  ======================================
 
 The gates fall short of the budget's 1.5 mW. In the trial's power report
@@ -122,8 +132,11 @@ the largest registers still on the free or engine clock are the capture
 buffer's miss counters (0.128 mW), the engine's divider remainder
 (0.091 mW), its sums (0.19 mW in four registers) and its decision and
 update counters (0.11 mW); the release 1.2 trial's RTL was not kept, so
-which of them it gated is not known. The tree came out 0.34 mW below the
-layout trial's, so the total meets the goal with 1.39 mW to spare.
+which of them it gated is not known. The clock network of the merged main
+line's build came out 0.34 mW below the layout trial's with three root
+cells and with two alike, so the difference lies in the tree built on the
+new placement, not in the root chain; the total meets the goal with
+1.39 mW to spare.
 
 What failed first
 -----------------
@@ -164,6 +177,6 @@ does not follow ``patience``. The row ``noise_mitigation:mutants:all`` in
 Not run
 -------
 
-DRC of the release 1.5 layout did not end in ``signoff15`` and was left
-out of ``check15b``, and no run has recorded release 1.5's figures. The
-faults, goals and record of ``signoff15`` had not run when it was stopped.
+DRC passed on the layout of 7ed058b in ``signoff15`` and was left out of
+``check15b``, so the layout of 49392c7, whose root chain has one cell
+fewer, has no DRC run. No run has recorded release 1.5's figures.

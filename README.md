@@ -39,12 +39,12 @@ DEF of release 1.3, which `make signoff` builds from its commit 2364976.
 
 **Status.** Release 1.5 is not signed off. The first `make signoff` from a
 clean checkout (run `signoff15`, commit 7ed058b, empty home folder,
-`--record -j 6`) passed every sign-off check that had ended when it was
-stopped (28, the frozen check and the mutants among them; DRC, faults,
-record and goals had not ended), but the project's own skew check found
-the mean `clk` insertion delay +0.178 ns (slow) and +0.050 ns (fast) from
-release 1.1 with the hand-off SPEF, outside the 50 ps that the chip
-balances to. The root delay chain lost one delay cell (49392c7). On that
+`--record -j 6`, 3 h 7 min) ended SIGNOFF FAIL with 30 checks passed, DRC,
+frozen, goals and mutants (26 of 30) among them: the project's own skew
+check found the mean `clk` insertion delay +0.178 ns (slow) and +0.050 ns
+(fast) from release 1.1 with the hand-off SPEF, outside the 50 ps that the
+chip balances to, and the three skew faults of the faults check (23 of 26)
+stopped on that. The root delay chain lost one delay cell (49392c7). On that
 commit a clean build passed the sign-off command's checks other than DRC
 and the record in run `check15b` (29 passed, faults 26 of 26, goals 10 of
 10, mutants open under a `tool:` row, SIGNOFF PARTIAL), and the own checks
@@ -80,7 +80,7 @@ the record were not run in `check15b`.
 | ports, pins, pin order, outline against release 1.3 (frozen check) | no change | 0 changes (ECO) | 0 changes each | met |
 | port buffers in the L's rows (floorplan check) | all | in the core's rectangle | 226 of 226 | met |
 | utilization at placement (own check) | 52% of the L | 51.8% | 51.9% | met |
-| DRC (with the kit's extra rules) | clean | clean | not run on 49392c7 | open |
+| DRC (with the kit's extra rules) | clean | clean | clean on 7ed058b (`signoff15`); not run on 49392c7 | open |
 | LVS, antenna, routing | clean | clean | clean | met |
 | line and branch coverage | 90% | 99.4%, 97.4% | 99.4%, 95.8% | met |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26, 18 | 25 (26 in `signoff15`), 19; open under a `tool:` row | open |
@@ -93,9 +93,9 @@ budget (tags +0.02 mW, the released spare gates on their ties -0.01 mW,
 the gates -1.5 mW, the tree within 0.3 mW): the release 1.3 RTL on the
 release 1.5 flow draws 0.20 mW less than release 1.4 (17.94 mW), the gates
 and tags save about 0.95 mW in registers and logic in the layout trial
-(runs/release_1_5_layout.rst), and the two-cell root chain of 49392c7
-draws 0.34 mW less clock network power than that trial (1.97 against
-2.31 mW). The SRAM share of every power figure is the power check's
+(runs/release_1_5_layout.rst), and the tree of the merged main line's
+build draws 0.34 mW less than that trial's (1.97 against 2.31 mW, with
+three root cells and with two alike). The SRAM share of every power figure is the power check's
 estimate (runs/power_recovery.rst). The block has 30,188 placed cells
 (437,593 um2) and seven SRAMs; the sign-off command's core area and
 utilization are taken over the core's bounding rectangle, notch included,
@@ -126,9 +126,9 @@ carries the locked files of its own time.
 
 Each is described where its figure is given.
 
-- **Release run with DRC.** The recorded whole `make signoff` at the
-  release commit has not been made; DRC of the release 1.5 layout was not
-  run to its end (see Release 1.5).
+- **Release run.** The recorded whole `make signoff` at the release
+  commit 49392c7 has not been made; DRC passed on the layout of 7ed058b,
+  whose root chain has one cell more (see Release 1.5).
 - **Mutant draw over all modules (pending row).** 25 of 30 are caught in
   `check15b`, in CI and in `mut_p4`, one under the bar of 26, and 26 of 30
   in `signoff15`; the draw in control logic passes with 19 of 20. The
@@ -178,8 +178,7 @@ Each is described where its figure is given.
   port buffers stand before some chains; it passes on the placed design
   that CI gives it.
 - **Sign-off time.** The kit's latch-up rules take most of the DRC check;
-  its latch-up deck alone ran over two and a half hours in `signoff15`, and
-  `make signoff` took 3 h 24 min in `signoff14`.
+  the check took 2 h 42 min and `make signoff` 3 h 7 min in `signoff15`.
 - **SRAM power.** The power check's SRAM figure is an estimate of its own
   kind; the states that occur give about 3 mW more over the seven macros
   (runs/power_recovery.rst).
