@@ -451,8 +451,8 @@ the rows above:
        by assertions. A trial through clock tree synthesis with the power
        check comes before the layout work.
      - power check of the trials (``trial15`` 16.82 mW on the release 1.3
-       flow, layout trial 17.18 mW) and of ``check15b`` at 49392c7
-       (16.81 mW); the recorded release run is still to be made
+       flow, layout trial 17.18 mW), of ``check15b`` at 49392c7 and of
+       the release run ``signoff15b`` (16.81 mW each)
    * - 32
      - Tag load point: the lane's active step loads from the shadow at the
        same advancing edge at which the buffer starts to capture. A tag

@@ -14,8 +14,9 @@ mitigation block: interface".
 The views that ``make handoff`` writes are those of release 1.5, an
 all-layer revision that carries the template hold of release 1.4 in its
 RTL, built from synthesis to GDS on the release 1.3 floorplan. Release
-1.5 is not signed off yet: its figures come from run ``check15b`` at
-commit 49392c7, every sign-off check but DRC and the record, and the
+1.5's figures come from its release run ``signoff15b`` (a whole ``make
+signoff`` at commit 4b68e61, layout of 49392c7), which ended SIGNOFF OPEN
+with one row open, the mutant draw over all modules, and from the
 project's own checks on the same build (release notes). Release 1.5 is a drop-in for release 1.4: the ports, pin
 positions and layers, pin order and outline are those of release 1.3,
 which the sign-off command's frozen check holds against the release 1.3
@@ -93,11 +94,10 @@ placed cells, cell area                    30,216, 437,827     30,188, 437,593
                                            um2                 um2
 =========================================  ==================  ==================
 
-The release 1.5 column is run ``check15b`` and the own checks on its
+The release 1.5 column is run ``signoff15b`` and the own checks on its
 build. The hand-off views of that build passed the hand-off check, and
-the faults that damage them failed it as they should. DRC passed on the
-layout of 7ed058b (run ``signoff15``), whose root delay chain has one cell
-more, and was not run on 49392c7.
+the faults that damage them failed it as they should. DRC passed with the
+kit's extra rules (3 of 3).
 
 Release 1.4
 -----------

@@ -48,23 +48,23 @@ What changed in the design and the build:
   release 1.3 floorplan from commit 2364976, whose DEF the frozen check
   holds the ports, pins, pin order and outline to.
 
-Release 1.5 is not signed off yet. The first ``make signoff`` from a
-clean checkout of commit 7ed058b with an empty home folder (run
-``signoff15``, ``--record -j 6``) ended SIGNOFF FAIL with 30 checks
-passed, among them frozen (4 of 4, 0 changes), DRC, bench, gate-level,
-equivalence, LVS, goals, power (16.82 mW) and the mutants (26 of 30). Its
-build missed the project's own insertion delay check (+0.178 ns slow,
-+0.050 ns fast from release 1.1 with the hand-off SPEF), on which three
-skew faults of the faults check (23 of 26) stopped, and commit 49392c7
-takes one delay cell out of the root chain. A clean build of that commit passed every
-sign-off check but DRC and the record in run ``check15b`` (29 passed,
-faults 26 of 26, goals 10 of 10, mutants open under the ``tool:`` row of
-``tb/pending``, SIGNOFF PARTIAL) and the own checks 8 of 8
-(runs/release_1_5.rst). The recorded whole run at the release commit is
-still to be made.
+The release run ``signoff15b`` is a ``make signoff`` from a clean clone of
+commit 4b68e61 (layout and sources of 49392c7; the later commits change
+documents only) with an empty home folder and ``--record -j 6``. It ended
+SIGNOFF OPEN with 30 checks passed, among them frozen (4 of 4, 0
+changes), DRC (3 of 3), LVS, bench, gate-level, equivalence, goals (10 of
+10), power (16.81 mW) and faults (26 of 26), and the own checks passed 8
+of 8. The mutant draw over all modules caught 25 of 30, one under the
+bar, and stays open under the ``tool:`` row of ``tb/pending``: survivor
+12 is of a kind that the command sets aside, but its analysis stops at the
+command's CPU limit (runs/release_1_5.rst). SIGNOFF OPEN is not signed
+off, so release 1.5 is released with that row open. The first attempt
+(``signoff15``, 7ed058b) failed the project's insertion delay check
+(+0.178 ns slow, +0.050 ns fast from release 1.1 with the hand-off SPEF),
+and commit 49392c7 takes one delay cell out of the root chain.
 
 ================================  ===================  ==============  ==============
-figure                            limit or goal        ``signoff14``   ``check15b``
+figure                            limit or goal        ``signoff14``   ``signoff15b``
 ================================  ===================  ==============  ==============
 power, workload, typical          at most 18.2 mW      18.14 mW        16.81 mW
 setup slack, func, slow           at least 0.5 ns      +1.176 ns       +1.324 ns
@@ -91,15 +91,15 @@ mutants, all modules and control  85%, 70%             26 of 30,       25 of 30
                                                        18 of 20        (open),
                                                                        19 of 20
 faults                            each fails           23 of 23        26 of 26
-DRC                               clean                clean           not run (clean
-                                                                       on 7ed058b)
+DRC                               clean                clean           clean
 ================================  ===================  ==============  ==============
 
-The ``signoff14`` column is the release 1.4 configuration of that run.
+The ``signoff14`` column is the release 1.4 configuration of that run; run
+``check15b`` on the same commit as ``signoff15b`` gave the same figures.
 
 Open rows of release 1.5, each in the README and the records: the
-recorded whole run with DRC; the mutant draw over all modules at 25 of 30
-in most runs, under a pending row of the sign-off command's proof limit;
+mutant draw over all modules at 25 of 30 in the release run and most
+others, under a pending row of the sign-off command's proof limit;
 the gate saving below the plan's budget; and the open rows of release 1.3
 that still apply.
 

@@ -325,6 +325,20 @@ without fill. The commit is the one the run was made from.
      - not run
      - 437,593
      - release_1_5.rst
+   * - ``signoff15b`` (release 1.5, SIGNOFF OPEN)
+     - 4b68e61 (layout of 49392c7)
+     - clean checkout by ``make signoff``, whole run, recorded: 30 checks
+       passed, mutants open under the ``tool:`` row, faults 26 of 26, own
+       checks 8 of 8
+     - 0.000 (worst +1.324)
+     - 0.000
+     - +0.077
+     - +3.204
+     - +6.505
+     - routed, no violation
+     - 0
+     - 437,593
+     - release_1_5.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the
@@ -349,8 +363,10 @@ The figures of the last recorded sign-off run of each configuration are in
 signoff.csv, which the sign-off command writes with ``--record``: those of
 ``noise_mitigation`` from ``signoff13`` (release 1.3) and those of
 ``noise_mitigation-eco`` from ``signoff14`` (release 1.4, which replaced
-release 1.1's of ``signoff11``). The record check holds later
-runs to them. No release 1.5 run has recorded yet. The mutant check alone
+release 1.1's of ``signoff11``). The ``noise_mitigation`` figures are
+release 1.5's from ``signoff15b`` since then, and the record check holds
+later runs to them; the ``noise_mitigation-eco`` rows stay as release
+1.4's record, and no configuration on the main line reads them. The mutant check alone
 at ``patience = 4`` (``mut_p4``) is in release_1_5.rst.
 
 The testbench's runs at other phases between ``clk`` and ``ring_clk``, and

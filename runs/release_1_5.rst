@@ -6,8 +6,8 @@ three-bit step tag in each capture buffer and the hold decided in the
 engine, adds ten clock gates in the capture buffers and engine stages, and
 lays the block out again on the release 1.3 floorplan (doc/plan.rst,
 changes 6 and 7; runs/release_1_5_bench.rst; runs/release_1_5_layout.rst).
-Two runs of the whole sign-off configuration were made on the merged main
-line.
+Three runs of the whole sign-off configuration were made on the merged
+main line; ``signoff15b`` is the release run.
 
 Runs
 ----
@@ -31,8 +31,53 @@ Runs
   and ``scripts/own_checks.sh`` on the same build. The sign-off run took
   50 minutes.
 
+``signoff15b``
+  The release run: a clean clone of commit 4b68e61 (layout and sources of
+  49392c7; the later commits change documents only), an empty home folder
+  and an empty build folder, and ``make signoff SIGNOFF_FLAGS="--record
+  -j 6"``, which took 3 h 21 min (10:46 to 14:08). It ended SIGNOFF OPEN
+  with 30 checks passed and the mutant check open under the ``tool:`` row
+  of ``tb/pending``; DRC passed 3 of 3 in 10,661 s, the faults 26 of 26
+  and the own checks 8 of 8. Its build gave the same figures as
+  ``check15b`` to the last digit, and its 16 figures are in
+  runs/signoff.csv.
+
 Verdicts
 --------
+
+From ``signoff15b``, the release run::
+
+  PASS  frozen       4 of 4 items passed, 1001 s
+  PASS  bench        16 of 16 items passed, 1489 s
+  PASS  lvs          11 of 11 items passed, 1759 s
+  PASS  power        4 of 4 items passed, 2027 s
+  PASS  gatesim      24 of 24 items passed, 2302 s
+  PASS  rtl          7 of 7 items passed, 2605 s
+  OPEN  mutants      1 of 2 items passed, 3172 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside); ... [open: tool: survivor 12 ...]
+        note: all: set aside by rule, without proof, and redrawn: 27. ...
+  PASS  drc          3 of 3 items passed, 10661 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       26 of 26 items passed, 997 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: ... power_mw=16.813 period_ns=10 setup_slack_ns=1.3242 hold_slack_ns=0.077098 timed_endpoints=28027 ...
+  SIGNOFF OPEN noise_mitigation (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+
+and its own checks::
+
+  PASS  scan_shift     8 chains of 373-408 flops, 508 shifts
+  PASS  capture        clk 64 patterns, 176960 bits compared, 16384 masked; ring_clk 64 patterns, 176960 bits compared, 16384 masked
+  PASS  utilization    51.9% over the L, target 52% within 3, 3_3_place_gp.odb
+  PASS  skew           clk 0.275 ns slow, 0.110 ns fast; 0.283 and 0.109 ns with the corners' capacitance; mean arrival against release 1.1 -0.008 ns slow, -0.027 ns fast; spare flops within the functional arrivals at both corners
+  PASS  stall_bcast    stall_en 3.204 ns, bcast 6.505 ns, ..., step tags 7.101 ns, their load enable 7.235 ns, capture and engine gate enables 3.576 ns (9 gates), routed, slow corner
+  PASS  rc_rules       setup -0.816 ns at the slow corner, floor -1.252 ns
+  checks: 8 passed, 0 failed
+
+The record check had no earlier release 1.5 figures to compare with (the
+file held release 1.3's), so it wrote them and judged nothing (N/A).
+The clock gating report of the same build: ``clk`` registers behind a
+clock gate 2,305 of 2,613 (88.2%), power 16.813 mW, clock network
+1.966 mW, clock gates 0.049 mW.
 
 From ``check15b``::
 
@@ -65,9 +110,11 @@ From ``signoff15``::
 
 In ``signoff15`` the mutant check passed, 26 of 30, where survivor 12 was
 set aside (``set aside by rule, without proof, and redrawn: 12, 27``); in
-``check15b``, in CI at 7ed058b and in ``mut_p4`` the same mutant's
-analysis stopped at the command's CPU limit and the check scored 25 of 30.
-The draw and its other survivors were the same in all four.
+``signoff15b``, ``check15b``, in CI at 7ed058b and in ``mut_p4`` the same
+mutant's analysis stopped at the command's CPU limit and the check scored
+25 of 30. In ``signoff15b`` that analysis (``prlimit --cpu=11 yosys-abc
+... pdr``) again ended at frame 121 after 7.43 s of its own search time.
+The draw and its other survivors were the same in all five.
 
 Frozen check
 ------------
@@ -76,8 +123,8 @@ Frozen check
 floorplan stage and writes its floorplan DEF, in which the scan tie cell
 and its net share the name ``scan_tie_low``. The command reads the start
 as a netlist and stops on that name, so the recipe renames the net in its
-copy and fails if the rename did not happen. Against that DEF both runs
-read::
+copy and fails if the rename did not happen. Against that DEF all three
+runs read::
 
   ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
 
@@ -104,8 +151,10 @@ root delay cells                         slow, hand-off  fast, hand-off
 4sd1, buf_2                              -0.394 ns       -0.198 ns
 =======================================  ==============  ==============
 
-The flow's extraction gives -0.022 and -0.019 ns for 49392c7. The chain
-is set by hand, so a change that moves the tree must be measured again.
+The flow's extraction gives -0.022 and -0.019 ns for 49392c7, and the
+release run ``signoff15b`` read -0.008 and -0.027 ns again with the
+hand-off SPEF. The chain is set by hand, so a change that moves the tree
+must be measured again.
 
 Power against the budget
 ------------------------
@@ -125,6 +174,7 @@ layout trial (a251007)            17.181      gates and tags: about -0.95 in
 ``signoff15`` (7ed058b)           16.820      the merged main line, three root cells
 ``check15b`` (49392c7)            16.813      two root cells; clock network 1.966,
                                               as in ``signoff15``
+``signoff15b`` (release run)      16.813      the same build as ``check15b``
 ================================  ==========  ======================================
 
 The gates fall short of the budget's 1.5 mW. In the trial's power report
@@ -177,6 +227,7 @@ does not follow ``patience``. The row ``noise_mitigation:mutants:all`` in
 Not run
 -------
 
-DRC passed on the layout of 7ed058b in ``signoff15`` and was left out of
-``check15b``, so the layout of 49392c7, whose root chain has one cell
-fewer, has no DRC run. No run has recorded release 1.5's figures.
+The record check judged nothing in ``signoff15b``, since runs/signoff.csv
+held no release 1.5 figures before it; a later run is held to them.
+``make handoff`` ran in ``signoff15b`` and its check passed; the faults
+that damage the views ran in the faults check (26 of 26).

@@ -9,9 +9,11 @@ and seven SRAMs inside an L-shaped outline of 2,076 x 1,383 um.
 
 ![layout](doc/layout.png)
 
-Release 1.5 layout at commit 49392c7 (`make layout-picture` on the build of run `check15b`).
+Release 1.5 layout at commit 49392c7 (`make layout-picture` on the build
+of the release run `signoff15b`; the builds of `check15b` and `signoff15b`
+give the same picture).
 
-## Release 1.5 (not signed off yet)
+## Release 1.5 (SIGNOFF OPEN: mutant draw under a `tool:` row)
 
 Release 1.5 is an all-layer revision that carries the template hold of
 release 1.4 in `rtl/`, `model/`, `tb/` and the specification, and a drop-in
@@ -37,26 +39,27 @@ every spare flip-flop within the functional registers' clock arrivals
 frozen table holds the ports, pins, pin order and outline to the floorplan
 DEF of release 1.3, which `make signoff` builds from its commit 2364976.
 
-**Status.** Release 1.5 is not signed off. The first `make signoff` from a
-clean checkout (run `signoff15`, commit 7ed058b, empty home folder,
-`--record -j 6`, 3 h 7 min) ended SIGNOFF FAIL with 30 checks passed, DRC,
-frozen, goals and mutants (26 of 30) among them: the project's own skew
-check found the mean `clk` insertion delay +0.178 ns (slow) and +0.050 ns
-(fast) from release 1.1 with the hand-off SPEF, outside the 50 ps that the
-chip balances to, and the three skew faults of the faults check (23 of 26)
-stopped on that. The root delay chain lost one delay cell (49392c7). On that
-commit a clean build passed the sign-off command's checks other than DRC
-and the record in run `check15b` (29 passed, faults 26 of 26, goals 10 of
-10, mutants open under a `tool:` row, SIGNOFF PARTIAL), and the own checks
-8 of 8, with the insertion delay at -0.008 and -0.027 ns. The recorded
-whole run of `make signoff` at that commit, with DRC, is still to be made;
-until then release 1.4 (`signoff14`) is the signed-off release.
+**Status.** The release run `signoff15b` is a `make signoff` from a clean
+clone of commit 4b68e61 (layout and sources of 49392c7; the later commits
+change documents only) with an empty home folder and `--record -j 6`,
+3 h 21 min. It ended **SIGNOFF OPEN**: 30 checks passed, DRC (3 of 3,
+10,661 s), frozen (4 of 4, 0 changes), faults (26 of 26) and goals (10 of
+10) among them, and the one check that failed, the mutant draw over all
+modules at 25 of 30 against the bar of 26, is open under the `tool:` row
+of `tb/pending` (see Open items). The project's own checks passed 8 of 8
+and the hand-off check passed on the run's views. SIGNOFF OPEN is not
+signed off: release 1.5 carries that one open row, and release 1.4
+(`signoff14`, SIGNOFF PASS) stays the last release signed off in full.
+The first attempt, `signoff15` at 7ed058b, missed the project's
+insertion delay check by +0.178 ns, and commit 49392c7 took one delay cell
+out of the root chain (runs/release_1_5.rst).
 
 ## Targets and results
 
-Figures of run `check15b` at 49392c7 and of the project's own checks on
-its build for release 1.5, and of run `signoff14` for release 1.4. DRC and
-the record were not run in `check15b`.
+Figures of the release run `signoff15b` (commit 4b68e61, layout of
+49392c7) and of the project's own checks on its build for release 1.5, and
+of run `signoff14` for release 1.4. Run `check15b` on the same commit gave
+every figure alike.
 
 | target | limit | release 1.4 | release 1.5 | status |
 |---|---|---|---|---|
@@ -80,13 +83,13 @@ the record were not run in `check15b`.
 | ports, pins, pin order, outline against release 1.3 (frozen check) | no change | 0 changes (ECO) | 0 changes each | met |
 | port buffers in the L's rows (floorplan check) | all | in the core's rectangle | 226 of 226 | met |
 | utilization at placement (own check) | 52% of the L | 51.8% | 51.9% | met |
-| DRC (with the kit's extra rules) | clean | clean | clean on 7ed058b (`signoff15`); not run on 49392c7 | open |
+| DRC (with the kit's extra rules) | clean | clean | clean (3 of 3, 10,661 s) | met |
 | LVS, antenna, routing | clean | clean | clean | met |
 | line and branch coverage | 90% | 99.4%, 97.4% | 99.4%, 95.8% | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26, 18 | 25 (26 in `signoff15`), 19; open under a `tool:` row | open |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26, 18 | 25 (26 in `signoff15`), 19; all modules open under a `tool:` row | open |
 | hold and tag faults (bench) | each fails the bench | 5 of 5 (ECO configuration) | 7 of 7, in faults 26 of 26 | met |
 | scan shift through every chain (own check) | every bit | 8 chains of 372 to 408 flops | 8 chains of 373 to 408 flops | met |
-| hand-off views against the routed block | 20 ps | pass | pass (faults on `build/handoff`) | met |
+| hand-off views against the routed block | 20 ps | pass | pass (and the faults on `build/handoff` fail it) | met |
 
 The power figure falls by 1.33 mW from release 1.4. Against the plan's
 budget (tags +0.02 mW, the released spare gates on their ties -0.01 mW,
@@ -126,11 +129,8 @@ carries the locked files of its own time.
 
 Each is described where its figure is given.
 
-- **Release run.** The recorded whole `make signoff` at the release
-  commit 49392c7 has not been made; DRC passed on the layout of 7ed058b,
-  whose root chain has one cell more (see Release 1.5).
 - **Mutant draw over all modules (pending row).** 25 of 30 are caught in
-  `check15b`, in CI and in `mut_p4`, one under the bar of 26, and 26 of 30
+  the release run `signoff15b`, in `check15b`, in CI and in `mut_p4`, one under the bar of 26, and 26 of 30
   in `signoff15`; the draw in control logic passes with 19 of 20. The
   survivors change no output in any cycle. Survivor 12 (the capture SRAM
   A's read enable held high in write cycles) is of a kind the sign-off
@@ -147,7 +147,7 @@ Each is described where its figure is given.
   gates saved about 0.95 mW in registers and logic for 0.19 mW more clock
   tree, against the 1.5 mW of the plan's budget and the 1.58 mW of the
   release 1.2 trial, whose RTL was not kept. The cause was not looked into;
-  the goal is met with 1.39 mW to spare in `check15b` (runs/release_1_5_layout.rst).
+  the goal is met with 1.39 mW to spare in `signoff15b` (runs/release_1_5_layout.rst).
 - **Branch coverage.** 95.8% against 97.4% in release 1.4: the `else`
   arms of the six newly gated register groups cannot be reached, since
   each gate's enable equals its registers' load condition.
@@ -163,7 +163,7 @@ Each is described where its figure is given.
 - **Spare flip-flop margin.** Each spare flip-flop arrives within the
   functional flops' arrivals, the earliest 12 ps after the earliest
   functional flop at the fast corner and 23 ps at the slow corner
-  (`check15b`); the flow chooses their leaves by the placement's estimate.
+  (`signoff15b`); the flow chooses their leaves by the placement's estimate.
 - **Insertion delay margin.** The mean `clk` arrival stands -27 ps from
   release 1.1 at the fast corner with the hand-off SPEF, 23 ps inside the
   50 ps; the first release build stood outside it (+0.178 ns slow), and the
@@ -178,7 +178,7 @@ Each is described where its figure is given.
   port buffers stand before some chains; it passes on the placed design
   that CI gives it.
 - **Sign-off time.** The kit's latch-up rules take most of the DRC check;
-  the check took 2 h 42 min and `make signoff` 3 h 7 min in `signoff15`.
+  the check took 2 h 58 min and `make signoff` 3 h 21 min in `signoff15b`.
 - **SRAM power.** The power check's SRAM figure is an estimate of its own
   kind; the states that occur give about 3 mW more over the seven macros
   (runs/power_recovery.rst).
@@ -223,7 +223,7 @@ and the floorplan check fails on one outside the L), `spare_5_flop` as the
 latest `clk` sink (every spare flop now within the functional arrivals,
 and the skew check fails otherwise), and `make handoff-1.3` (releases 1.3
 and 1.4 are rebuilt from their commits). The broadcast slack is measured
-again: +6.505 ns in `check15b`, against +5.226 ns in release 1.4.
+again: +6.505 ns in `signoff15b`, against +5.226 ns in release 1.4.
 
 ## Use
 
