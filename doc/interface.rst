@@ -247,6 +247,7 @@ ring reset during a read-out           the ring is cleared and no counter
                                        changes
 main reset during a ring update        the reload after release copies the
                                        image that is stable at that time
-crossing and lane disabled while       reservation passed on at the
-reserved                               crossing
+crossing and lane disabled, or its     reservation passed on at the
+phase not below the period measured    crossing, and the lane no longer
+there, while reserved                  missed
 =====================================  ====================================

@@ -204,9 +204,12 @@ is reserved for the lane with the oldest stamp (the lower index on a tie)
 among the lanes that were missed when cycle r began and whose window is not
 captured in r, and that lane is no longer missed. With no such lane the
 buffer is free. A lane that is first missed in cycle r is therefore not a
-candidate for a release in r. When a crossing loads a disabled enable for a lane, that
-lane stops being missed, and a buffer reserved for it is passed on by the
-same rule at the same edge.
+candidate for a release in r. A crossing drops every lane that cannot come
+due in the period that it starts: a lane whose enable, as loaded at the
+crossing, is disabled, or whose phase, as loaded there, is not below the
+period measured at that crossing. A dropped lane stops being missed, and a
+buffer reserved for it is passed on by the same rule at the same edge, so no
+reservation outlasts the crossing after which its lane cannot come due.
 
 With adjacent windows each lane is captured at least once in every
 ``ceil(LANES / 2)`` mains periods.
@@ -951,6 +954,21 @@ before the first ``ring_clk`` edge. The reset points inside a transfer,
 from 0.7 to 210 ns after the update edge, test the asynchronous assertion
 at several phases of ``ring_clk``, and the testbench accepts either
 outcome of the transfer there.
+
+The ``overrun`` run ends with lanes out of reach of the period. From a
+main reset, lanes 0 to 3 are enabled at phases 100, 200, 1,000 and 1,100
+with tolerance 0, the mains period is 3,000 pairs with no gaps, and the
+re-modulator offers a transfer in a random 30% of the cycles, so lanes 0
+and 1 take the buffers at their openings, lanes 2 and 3 miss, and the
+releases are reserved for them. After six periods the host shifts in
+phases 3,000 (the period itself) and 3,500 for lanes 2 and 3, both still
+enabled, and the
+re-modulator stops at transfer 500 of each update until phase 2,000. Once
+such a release reserves a buffer for lane 2 or 3, the host updates, so the
+reservation meets the crossing that loads those phases. The run checks
+that after that crossing neither lane is missed or has a reserved buffer,
+that in the 15 periods that follow lanes 0 and 1 are each updated at least
+five times, and that lanes 2 and 3 count no miss and no update.
 
 The hold cases are placed in existing runs, which stay twelve:
 

@@ -495,7 +495,7 @@ package nm_model_pkg;
     function void advance(nm_in_t in);
       nm_out_t out = outputs();
       bit due [MAX_LANES];
-      bit disabled [MAX_LANES];
+      bit dropped [MAX_LANES];
       bit was_missed [MAX_LANES];
       lane_state_t state_before [MAX_LANES];
       engine_state_t engine_before;
@@ -510,7 +510,8 @@ package nm_model_pkg;
       // decisions on the state held during this cycle
       for (int l = 0; l < MAX_LANES; l++) begin
         due[l] = l < lanes && is_due(l);
-        disabled[l] = l < lanes && in.crossing && !shadow_enable(l);
+        dropped[l] = l < lanes && in.crossing &&
+                     (!shadow_enable(l) || shadow_phase(l) >= ((ph + 1 < PHASE_MAX) ? ph + 1 : PHASE_MAX));
       end
       was_missed = missed;
       state_before = lane_state;
@@ -601,11 +602,11 @@ package nm_model_pkg;
         for (int l = 0; l < lanes; l++) begin
           lane_enable[l] = shadow_enable(l);
           lane_phase[l] = shadow_phase(l);
-          if (disabled[l])
+          if (dropped[l])
             missed[l] = 0;
         end
         for (int b = 0; b < 2; b++)
-          if (buffer_state[b] == BUFFER_RESERVED && disabled[buffer_lane[b]])
+          if (buffer_state[b] == BUFFER_RESERVED && dropped[buffer_lane[b]])
             pass_buffer(b, was_missed);
       end else if (ph < PHASE_MAX) begin
         ph++;
@@ -693,6 +694,18 @@ package nm_model_pkg;
 
     function bit locked();
       return is_locked;
+    endfunction
+
+    // a capture buffer is reserved for the lane
+    function bit reserved_for(int lane);
+      for (int b = 0; b < 2; b++)
+        if (buffer_state[b] == BUFFER_RESERVED && buffer_lane[b] == lane)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit lane_missed(int lane);
+      return missed[lane];
     endfunction
 
   endclass

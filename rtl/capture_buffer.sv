@@ -9,7 +9,7 @@ module capture_buffer #(
   input  logic [23:0]        pair_count,
   input  logic [31:0]        bcast_cap_data,
   input  logic               crossing,
-  input  logic [LANES-1:0]   lane_enable_shadow,
+  input  logic [LANES-1:0]   lane_in_reach,
   input  logic [LANES*3-1:0] step_active,
   input  logic               capture_claim,
   input  logic               capture_release,
@@ -23,7 +23,7 @@ module capture_buffer #(
   output logic [LANES*8-1:0] missed
 );
 
-  // A released buffer, or a reserved one whose lane is disabled, goes to
+  // A released buffer, or a reserved one whose lane is dropped, goes to
   // PENDING first. Its lane is picked in the next cycle from the registered
   // miss order, leaving out the lanes first missed in the cycle before,
   // which gives the same result as picking at the edge because only windows
@@ -111,7 +111,8 @@ module capture_buffer #(
   assign full_start = start[oldest_full];
   assign full_step = step_tag[oldest_full];
 
-  assign dropped = crossing ? ~lane_enable_shadow : '0;
+  // a crossing drops the lanes that cannot come due in the period it starts
+  assign dropped = crossing ? ~lane_in_reach : '0;
 
   // miss order: oldest stamp first, lower index on a tie
   assign candidate = waiting & ~recent;

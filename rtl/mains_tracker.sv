@@ -11,6 +11,7 @@ module mains_tracker #(
   input  logic [11:0]            tolerance_shadow,
   output logic [LANES-1:0]       due,
   output logic                   crossing,
+  output logic [LANES-1:0]       lane_in_reach,
   output logic                   locked,
   output logic [21:0]            period
 );
@@ -61,6 +62,16 @@ module mains_tracker #(
   end
 
   assign crossing = apply & stall_en_tracker;
+
+  // A lane is in reach at a crossing when the copy taken there enables it
+  // with a phase below the period measured there, so that it can come due in
+  // the period that the crossing starts. The capture buffers read this in
+  // crossing cycles only.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_in_reach[l] = lane_enable_shadow[l] && (lane_phase_shadow[l] < measured);
+    end
+  end
 
   // period measurement
   assign measured = (phase == PHASE_MAX) ? PHASE_MAX : phase + 22'd1;

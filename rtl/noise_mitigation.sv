@@ -77,6 +77,7 @@ module noise_mitigation #(
 
   logic [LANES-1:0] due;
   logic crossing;
+  logic [LANES-1:0] lane_in_reach;
   logic locked;
   logic [21:0] period;
 
@@ -155,6 +156,7 @@ module noise_mitigation #(
     .tolerance_shadow   (tolerance_shadow),
     .due                (due),
     .crossing           (crossing),
+    .lane_in_reach      (lane_in_reach),
     .locked             (locked),
     .period             (period)
   );
@@ -321,7 +323,7 @@ module noise_mitigation #(
     .pair_count         (pair_count),
     .bcast_cap_data     (bcast_cap_data),
     .crossing           (crossing),
-    .lane_enable_shadow (lane_enable_shadow),
+    .lane_in_reach      (lane_in_reach),
     .step_active        (step_active),
     .capture_claim      (capture_claim),
     .capture_release    (capture_release),

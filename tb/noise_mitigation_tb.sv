@@ -1912,7 +1912,137 @@ module noise_mitigation_tb;
     wait_crossings(1);
     wait_phase(800 + 520);
     ring_read_status();
+    reach_case();
     end_run();
+  endtask
+
+  // A lane whose phase is not below the measured period can never come due. The crossing that loads such a phase
+  // drops the lane: it stops being missed, and a buffer reserved for it is passed on, so the lanes that still come
+  // due keep being captured and updated. Lanes 0 and 1 take both buffers at their openings, lanes 2 and 3 miss and
+  // get the releases, then the host moves lanes 2 and 3 beyond the period while they are still enabled. The case
+  // starts from a main reset, as the last part of the overrun run.
+  task automatic reach_case();
+    logic [STS_MAX-1:0] status;
+    int updates_start [LANES];
+    int missed_start [LANES];
+    int requests_start;
+    bit reserved_seen;
+    bit missed_seen;
+    main_reset_assert();
+    configure_lanes_off();
+    for (int l = 0; l < LANES; l++)
+      cfg_enable[l] = 1'b1;
+    cfg_phase[0] = 100;
+    cfg_phase[1] = 200;
+    cfg_phase[2] = 1000;
+    cfg_phase[3] = 1100;
+    cfg_step[0] = 0;
+    cfg_step[1] = 2;
+    cfg_step[2] = 4;
+    cfg_step[3] = 6;
+    cfg_tolerance = 0;
+    pulse_at = {150, 1050};
+    pulse_scale = 1;
+    gap_percent = 0;
+    rmd_percent = 30;
+    agent_hold_at = -1;
+    ring_write(build_image());
+    main_reset_release();
+    wait_open();
+    start_mains(30, 3000);
+    wait_crossings(3);
+    if (!candidates[0].locked())
+      fail("stimulus: the tracker was meant to lock at the third crossing");
+    status = candidates[0].status();
+    for (int l = 0; l < LANES; l++) begin
+      updates_start[l] = status_updates(status, l);
+      missed_start[l] = status_missed(status, l);
+    end
+    wait_crossings(6);
+    status = candidates[0].status();
+    for (int l = 2; l < LANES; l++) begin
+      if (status_missed(status, l) == missed_start[l])
+        fail($sformatf("stimulus: lane %0d was meant to miss windows", l));
+      if (status_updates(status, l) == updates_start[l])
+        fail($sformatf("stimulus: lane %0d was meant to be updated from reserved buffers", l));
+    end
+    $display("INFO reach: in six periods lanes 0 to 3 updated %0d %0d %0d %0d times, lanes 2 and 3 missed %0d %0d",
+             status_updates(status, 0) - updates_start[0], status_updates(status, 1) - updates_start[1],
+             status_updates(status, 2) - updates_start[2], status_updates(status, 3) - updates_start[3],
+             status_missed(status, 2) - missed_start[2], status_missed(status, 3) - missed_start[3]);
+
+    // Lanes 2 and 3 stay enabled at phases not below the period, lane 2 at the period itself. The host shifts the
+    // new phases in. The re-modulator then stops at transfer 500 of every update until phase 2,000, so that one
+    // release a period falls after both lanes' windows, and the host updates once such a release reserves a buffer
+    // for lane 2 or 3, which therefore meets the crossing that loads the new phases.
+    cfg_phase[2] = 3000;
+    cfg_phase[3] = 3500;
+    @(negedge ring_clk);
+    ring_shift_in(build_image());
+    reserved_seen = 1'b0;
+    agent_hold_at = 500;
+    begin
+      int limit;
+      limit = crossings + 12;
+      while (!reserved_seen && crossings < limit) begin
+        wait_phase(2000);
+        agent_hold_at = -1;
+        while (!reserved_seen && phase_next < 2400) begin
+          @(negedge clk);
+          for (int l = 2; l < LANES; l++)
+            reserved_seen |= candidates[0].reserved_for(l);
+        end
+        agent_hold_at = 500;
+      end
+    end
+    if (!reserved_seen)
+      fail("stimulus: no buffer was reserved for lane 2 or 3 after their windows in 12 periods");
+    @(negedge ring_clk);
+    ring_update_pulse();
+    reserved_seen = 1'b0;
+    missed_seen = 1'b0;
+    begin
+      int target;
+      target = crossings + 1;
+      while (crossings < target) begin
+        reserved_seen = 1'b0;
+        missed_seen = 1'b0;
+        for (int l = 2; l < LANES; l++) begin
+          reserved_seen |= candidates[0].reserved_for(l);
+          missed_seen |= candidates[0].lane_missed(l);
+        end
+        @(negedge clk);
+      end
+    end
+    if (!reserved_seen)
+      fail("stimulus: a buffer was meant to be reserved for lane 2 or 3 at the crossing that loaded their new phases");
+    $display("INFO reach: at the crossing that loaded the new phases, reserved for lane 2 or 3: %0d, missed: %0d",
+             reserved_seen, missed_seen);
+    agent_hold_at = -1;
+    for (int l = 2; l < LANES; l++)
+      if (candidates[0].reserved_for(l) || candidates[0].lane_missed(l))
+        fail($sformatf("lane %0d still missed or reserved after the crossing that left it out of reach", l));
+
+    status = candidates[0].status();
+    for (int l = 0; l < LANES; l++) begin
+      updates_start[l] = status_updates(status, l);
+      missed_start[l] = status_missed(status, l);
+    end
+    requests_start = agent_requests;
+    wait_crossings(15);
+    ring_read_status();
+    status = candidates[0].status();
+    $display("INFO reach: in the 15 periods after, lanes 0 and 1 updated %0d %0d times and missed %0d %0d, %0d requests",
+             status_updates(status, 0) - updates_start[0], status_updates(status, 1) - updates_start[1],
+             status_missed(status, 0) - missed_start[0], status_missed(status, 1) - missed_start[1],
+             agent_requests - requests_start);
+    for (int l = 0; l < 2; l++)
+      if (status_updates(status, l) - updates_start[l] < 5)
+        fail($sformatf("lane %0d updated only %0d times in 15 periods after lanes 2 and 3 left the period", l,
+                       status_updates(status, l) - updates_start[l]));
+    for (int l = 2; l < LANES; l++)
+      if (status_missed(status, l) != missed_start[l] || status_updates(status, l) != updates_start[l])
+        fail($sformatf("lane %0d out of reach counted a miss or an update", l));
   endtask
 
   task automatic test_restart();
@@ -2417,7 +2547,7 @@ module noise_mitigation_tb;
       "directed": begin cycle_limit = 60000; test_directed(); end
       "gaps": begin cycle_limit = 120000; test_gaps(); end
       "overlap": begin cycle_limit = 120000; test_overlap(); end
-      "overrun": begin cycle_limit = 120000; test_overrun(); end
+      "overrun": begin cycle_limit = 220000; test_overrun(); end
       "restart": begin cycle_limit = 40000; test_restart(); end
       "config": begin cycle_limit = 120000; test_config(); end
       "ring_reset": begin cycle_limit = 80000; test_ring_reset(); end
