@@ -86,7 +86,8 @@ signal                    rule
                           cycle
 ``rmd_valid``             may rise and fall at will, a transfer happens
                           when both are high
-``rmd_last``              high with the 512th transfer only
+``rmd_last``              high with the 512th transfer only, and read
+                          only with a transfer
 ========================  ================================================
 
 Between requests ``rmd_req_lane`` and ``rmd_req_start`` hold their last
@@ -247,6 +248,9 @@ ring reset during a read-out           the ring is cleared and no counter
                                        changes
 main reset during a ring update        the reload after release copies the
                                        image that is stable at that time
+ring update and the reload after a     either goes first; the fill takes
+main reset                             ``power_init`` from the first copy
+                                       after the release
 crossing and lane disabled, or its     reservation passed on at the
 phase not below the period measured    crossing, and the lane no longer
 there, while reserved                  missed

@@ -101,7 +101,8 @@ Mains-phase tracker
 a third register for edge detection. A rising edge at the synchronizer
 output is held until it is applied in an advancing cycle: the *crossing* is
 applied in the first advancing cycle that starts at or after the second
-clock edge at which the first synchronizer stage reads 1. The pulse must be
+clock edge at which the first synchronizer stage reads 1. A further rising
+edge before the held one is applied is lost. The pulse must be
 high and low for at least two ``clk`` cycles each.
 
 The tracker holds a 22-bit phase ``ph`` (the phase of the current pair), a
@@ -211,9 +212,6 @@ period measured at that crossing. A dropped lane stops being missed, and a
 buffer reserved for it is passed on by the same rule at the same edge, so no
 reservation outlasts the crossing after which its lane cannot come due.
 
-With adjacent windows each lane is captured at least once in every
-``ceil(LANES / 2)`` mains periods.
-
 Update engine
 -------------
 
@@ -227,7 +225,10 @@ buffer's lane is in a window or due. At the end of m the buffer becomes
 processed, the lane becomes claimed, and the engine latches the lane's
 index, gain and trained flag, and the buffer's window start and step tag.
 Every update therefore takes the template step of its own window. ``rmd_req`` rises with ``rmd_req_lane`` and
-``rmd_req_start`` from cycle m + 1.
+``rmd_req_start`` from cycle m + 1. At a mains period that divides 516
+pairs an enabled lane is in a window in every advancing cycle, so its
+buffer is never claimed and no update starts. Such periods are not
+supported.
 
 *Transfers.* While transferring, ``rmd_ready`` is high in an advancing
 cycle when no transfer was accepted in the previous advancing cycle, so it
@@ -311,7 +312,8 @@ is high. The tone's index t is 0 when ``tone_first`` is high, and otherwise
 one more than the index of the previous accepted tone, modulo 4,096 (the
 first tone after reset without ``tone_first`` has index 0). The whitener
 settings (the averaging step) are copied from the shadow configuration when
-a tone with ``tone_first`` is accepted, and apply to that tone.
+a tone with ``tone_first`` is accepted, and apply to that tone. Until the
+first ``tone_first`` after a main reset the step code is 0 (k = 2).
 
 For a tone with decision error ``(ei, eq)``, accepted in the same cycle:
 
@@ -451,15 +453,24 @@ Resets
 
 Each reset acts on its own domain alone.
 
-*Main reset* (``rst_n``). Every register of the main domain is cleared, the
+*Main reset* (``rst_n``). Every register of the main domain is cleared
+except the snapshot, the step tags, the capture buffers' data registers,
+the engine's data and stage registers and the whitener's data, word and
+stage registers, each of which is written before it is read. The
 lanes become untrained, the counters and the tracker restart, and
 ``ports_open`` is low, so the stall enable, ``cln_valid`` and ``rmd_ready``
 are low and no port accepts a transfer. After release the main domain
 requests a reload: the ring domain answers with a transfer of its current
 image through the same handshake. The whitener then writes the programmed
 initial power to all 1,024 words of the noise power SRAM, one a cycle, and
-``ports_open`` rises after the last write. A main reset does not touch the
-ring domain.
+``ports_open`` rises after the last write, at most 1,032 ``clk`` cycles and
+3 ``ring_clk`` cycles after the release of ``rst_n`` while ``ring_rst_n``
+is high (1,044 ``clk`` cycles with ``ring_clk`` at 25 MHz). The first
+advancing cycle follows at the first ``clk`` edge after that with
+``afe_valid`` high. The fill writes the ``power_init`` of the reload's copy
+to every word. The reload's copy is the first copy after the release, of
+the reload's transfer or of a ring update's, whichever comes first. A main
+reset does not touch the ring domain.
 
 *Ring reset* (``ring_rst_n``). The request drops at once, the ring and the
 held update are cleared, and ``ring_shift`` and ``ring_update`` are ignored
