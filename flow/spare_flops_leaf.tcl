@@ -14,7 +14,8 @@ set spare_leaf_reach [expr {$::env(SPARE_LEAF_REACH) * $units}]
 set fanout_limit 8
 set db [ord::get_db]
 set spare_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
-set spare_tolerance 0.035
+set spare_tolerance 0.025
+set spare_wire_lag 0.00022
 set tried_nets 8
 
 proc clock_driver {net} {
@@ -41,10 +42,17 @@ proc spare_arrival {name} {
 }
 
 # middle of the functional flops' arrivals, the aim for every spare
-# The placement's estimate puts a far spare about 40 ps later against the
-# flops than the routed block does, so the aim is the middle of the
-# estimated arrivals, about 20 ps after their mean, which comes out near the
-# middle once routed.
+# The placement's estimate puts a spare later against the flops than the
+# routed block does, by more the longer the wire from the spare's own
+# buffer: on the release 1.5 layout with the reach rule, against the
+# functional flops' middle, about 20 ps for the spares on their leaves and
+# 50 to 100 ps for those 220 to 280 um from their buffers. The aim is
+# therefore the middle of the estimated arrivals plus 20 ps, and a spare
+# with its own buffer aims 0.22 ps later for each micron of that wire, so
+# that it comes out near the routed middle. The tolerance is kept below the
+# scatter of that rule's fit (about 25 ps), since the fast corner, which
+# the estimate does not see, leaves the spares about two thirds as much
+# room as the slow one.
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 set total 0.0
@@ -66,10 +74,10 @@ foreach pin [all_registers -clock clk -clock_pins] {
   incr count
 }
 if {!$count} { error "spare flops: no timed functional flop of clk" }
-set aim [expr {($first + $last) / 2}]
+set aim [expr {($first + $last) / 2 + 0.020}]
 set slew_limit $slew
-puts [format "spare flops: functional flops' arrivals %.3f to %.3f ns, mean %.3f ns over %d flops, clock slew up to %.3f ns" \
-  $first $last [expr {$total / $count}] $count $slew]
+puts [format "spare flops: functional flops' arrivals %.3f to %.3f ns, mean %.3f ns over %d flops, clock slew up to %.3f ns, aim %.3f ns" \
+  $first $last [expr {$total / $count}] $count $slew $aim]
 
 # free-running buffered nets of clk, which a spare's buffer may join
 set feeds {}
@@ -146,7 +154,7 @@ foreach spare $spares {
     $buffer setLocation {*}$spot
     foreach cell $spare_leaf_cells {
       $buffer swapMaster [$db findMaster $cell]
-      set miss [expr {[spare_arrival $name] - $aim}]
+      set miss [expr {[spare_arrival $name] - $aim - $spare_wire_lag * double($nearest) / $units}]
       if {[get_property [get_pins $name/CLK] slew_max_rise] <= $slew_limit} {
         lappend results [list $miss $feed $nearest $spot $cell]
       }
