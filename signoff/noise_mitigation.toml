@@ -207,6 +207,15 @@ name = "missed_held_at_255"
 build = '''sed -i "s/if (new_miss\[l\]) begin/if (new_miss[l] \&\& miss_count[l] != 8'hff) begin/" rtl/capture_buffer.sv'''
 fails = "bench"
 
+# a crossing drops a lane whose phase is not below the measured period;
+# the rule taken out of a copy of the RTL (release 1.5's drop on the enable
+# alone) fails the overrun run, whose lanes 2 and 3 leave the period while
+# a buffer is reserved for one of them
+[[fault]]
+name = "reach_ignored_at_crossing"
+build = '''sed -i "s/lane_in_reach\[l\] = lane_enable_shadow\[l\] \&\& (lane_phase_shadow\[l\] < measured);/lane_in_reach[l] = lane_enable_shadow[l];/" rtl/mains_tracker.sv'''
+fails = "bench"
+
 [[fault]]
 name = "clock_root_slow"
 build = "python3 tests/faults/inflate_net.py build/flow/results/ihp-sg13g2/noise_mitigation/base/6_final.spef 'clk' 150"
