@@ -11,25 +11,84 @@ its clocks against the logic around it. What the block does at its ports is
 given in the specification ("Noise mitigation block") and in "Noise
 mitigation block: interface".
 
-The views that ``make handoff`` writes are those of release 1.5, an
-all-layer revision that carries the template hold of release 1.4 in its
-RTL, built from synthesis to GDS on the release 1.3 floorplan. Release
-1.5's figures come from its release run ``signoff15b`` (a whole ``make
-signoff`` at commit 4b68e61, layout of 49392c7), which ended SIGNOFF OPEN
-with one row open, the mutant draw over all modules, and from the
-project's own checks on the same build (release notes). Release 1.5 is a drop-in for release 1.4: the ports, pin
-positions and layers, pin order and outline are those of release 1.3,
-which the sign-off command's frozen check holds against the release 1.3
-floorplan, and the port budgets and the mean insertion delay at ``clk``
-are kept (see Release 1.5). Release 1.4 was a metal-only change on the
+The views that ``make handoff`` writes are those of release 1.6, which
+changes one rule of the capture buffers (see Release 1.6) and is built
+from synthesis to GDS on the release 1.3 floorplan. Release 1.6's figures
+come from its release run ``signoff16`` (a whole ``make signoff`` at
+commit 42d5c3c), which ended SIGNOFF PASS, and from the project's own
+checks on the same build (release notes). Release 1.6 is a drop-in for
+releases 1.4 and 1.5: the ports, pin positions and layers, pin order and
+outline are those of release 1.3, which the sign-off command's frozen
+check holds against the release 1.3 floorplan, and the port budgets and
+the mean insertion delay at ``clk`` are kept. Release 1.5 carried the
+template hold of release 1.4 into the RTL with a step tag in each capture
+buffer (see Release 1.5). Release 1.4 was a metal-only change on the
 release 1.3 layout, and release 1.3 has the ports, pins and outline of
 releases 1.0 to 1.2, the wrapping status counters of release 1.1 and the
 clock gates, power-built clock tree and spare cells of release 1.2 (see
 Clocks, Power and Spare cells), and a timed scan capture mode (see Scan).
 The figures below come from run ``signoff13`` of release 1.3 unless
-another run is named; those that release 1.5 changes are given under
-Release 1.5. Releases 1.3 and 1.4 are rebuilt from their own commits
+another run is named; those that releases 1.5 and 1.6 change are given
+under their names. Releases 1.3 to 1.5 are rebuilt from their own commits
 (README).
+
+Release 1.6
+-----------
+
+At the ports release 1.6 behaves as release 1.5, with one difference: a
+crossing drops every lane that cannot come due in the period that it
+starts, a lane whose enable, as loaded there, is disabled or whose phase,
+as loaded there, is not below the period measured at that crossing. A
+dropped lane stops being missed and a buffer reserved for it is passed on
+("Noise mitigation block", Capture buffer). In release 1.5 a lane left
+enabled at a phase at or beyond the mains period kept a reserved buffer
+while the period stayed that short, and with two such lanes no window was
+captured and no lane updated. Firmware needs no change; on release 1.5
+silicon it keeps every enabled lane's phase below the mains period, or
+disables a lane that it moves beyond it.
+
+For the chip:
+
+* Pins, layers, pin order and outline are unchanged, and so are the port
+  budgets, the supplies and the feed points. The frozen check read 0
+  changes in ports, pins, pin order and outline against the release 1.3
+  floorplan DEF.
+* The mean insertion delay at ``clk`` stays within 50 ps of release 1.1:
+  -2 ps at the slow corner and -31 ps at the fast corner with the
+  hand-off SPEF (mean arrival 2.351 and 0.933 ns against 2.353 and 0.964
+  ns).
+* The block was synthesized, placed and routed again, so every path, the
+  clock tree and the scan chains are new (8 chains of 372 to 408
+  flip-flops); the chip's scan patterns must be generated again.
+* Every spare flip-flop arrives within the functional registers' arrivals
+  at both corners (2.217 to 2.304 ns within 2.164 to 2.366 ns slow, 0.935
+  to 0.979 ns within 0.916 to 1.005 ns fast, flow extraction).
+
+=========================================  ==================  ==================
+figure                                     release 1.5         release 1.6
+=========================================  ==================  ==================
+power, workload, typical corner            16.81 mW            16.93 mW
+setup slack, func, slow                    +1.324 ns           +1.169 ns
+hold slack, every mode, fast               +0.077 ns           +0.057 ns
+capture setup, slow, typical, fast         +8.761, +9.264,     +8.764, +9.267,
+                                           +9.534 ns           +9.538 ns
+capture hold, slow, typical                +0.323, +0.181 ns   +0.268, +0.136 ns
+``clk`` skew, slow and fast                0.275, 0.110 ns     0.280, 0.121 ns
+mean ``clk`` arrival, slow and fast        2.345, 0.937 ns     2.351, 0.933 ns
+(hand-off SPEF)
+clock slew, typical                        101 ps              93 ps
+broadcast setup, slow                      +6.505 ns           +6.382 ns
+stall enable setup, slow                   +3.204 ns           +2.759 ns
+setup, magic-derived rules, slow           -0.816 ns           -0.914 ns
+static IR drop                             0.025%              0.028%
+placed cells, cell area                    30,188, 437,593     30,336, 439,988
+                                           um2                 um2
+=========================================  ==================  ==================
+
+The release 1.6 column is run ``signoff16`` and the own checks on its
+build. The hand-off views of that build passed the hand-off check, and the
+faults that damage them failed it as they should. DRC passed with the
+kit's extra rules (3 of 3).
 
 Release 1.5
 -----------

@@ -1,6 +1,95 @@
 Noise mitigation block: releases
 ================================
 
+Release 1.6
+-----------
+
+Release 1.6 of ``noise_mitigation`` changes one rule of the capture
+buffers and is laid out again from its RTL on the release 1.5 floorplan,
+power grid and clock structure. It is a drop-in for release 1.5 at the
+chip: the same ports, pin positions and layers, pin order, outline, port
+budgets and clock insertion delay.
+
+**Difference from release 1.5.** A crossing now drops every lane that
+cannot come due in the period that it starts: a lane whose enable, as
+loaded at the crossing, is disabled, as before, or whose phase, as loaded
+there, is not below the period measured at that crossing. A dropped lane
+stops being missed, and a buffer reserved for it is passed on by the
+release rule at the same edge. In release 1.5 a buffer reserved for a
+lane that stayed enabled at a phase at or beyond the mains period stayed
+reserved, and the lane stayed missed, for as long as the period stayed
+that short; with two such lanes no window was captured and no lane was
+updated until the period grew again or the host disabled them. The
+releases differ only when a lane's phase is not below the measured period:
+in release 1.6 such a lane is not missed and holds no buffer, and the
+other lanes go on being captured and updated. Every other code, port,
+format, latency, counter, reset and configuration behaviour is release
+1.5's.
+
+What changed in the design and the build:
+
+* RTL: the tracker's ``lane_in_reach`` (enable and phase below the
+  measured period, per lane, in crossing cycles) replaces the shadow
+  enable in the capture buffers' drop (doc/plan.rst, Capture buffer).
+* Model, testbench and specification: the same rule in the model; the
+  ``overrun`` run ends with the case of lanes that leave the period while
+  a buffer is reserved for one of them (doc/plan.rst, Verification;
+  runs/release_1_6.rst). The fault ``reach_ignored_at_crossing`` puts
+  release 1.5's rule back into a copy of the RTL and fails the bench.
+* Layout: a full build from synthesis to GDS. The flow's choice of the
+  spare flip-flops' clock feeds now aims later by the length of each
+  spare's own clock wire, so that each spare lands within the functional
+  registers' arrivals at both corners (runs/release_1_6.rst).
+* Sign-off: the mutant draw over all modules is back at its bar, and the
+  pending list and its ``tool:`` row are removed.
+
+The release run ``signoff16`` is a ``make signoff`` from a clean clone of
+commit 42d5c3c (the later commits add documents, the run's figures and
+the release 1.4 ECO scripts outside the build) with an empty home folder
+and ``--record -j 6``, 1 h 49 min. It ended **SIGNOFF PASS** with 31
+checks passed, among them frozen (4 of 4, 0 changes), DRC (3 of 3),
+LVS, bench, gate-level, equivalence, mutants (26 of 30 and 19 of 20),
+goals (10 of 10), power (16.93 mW) and faults (27 of 27), and the own
+checks passed 8 of 8. Release 1.6 is signed off.
+
+================================  ===================  ==============  ==============
+figure                            limit or goal        ``signoff15b``  ``signoff16``
+================================  ===================  ==============  ==============
+power, workload, typical          at most 18.2 mW      16.81 mW        16.93 mW
+setup slack, func, slow           at least 0.5 ns      +1.324 ns       +1.169 ns
+hold slack, every mode, fast      >= 0                 +0.077 ns       +0.057 ns
+capture setup, slow, typical,     >= 0, 40 ns period   +8.761,         +8.764,
+fast                                                   +9.264,         +9.267,
+                                                       +9.534 ns       +9.538 ns
+stall enable, broadcast setup     >= 0                 +3.204,         +2.759,
+                                                       +6.505 ns       +6.382 ns
+step tags, tag load enable,       >= 0                 +7.101,         +6.635,
+capture and engine gate                                +7.235,         +6.815,
+enables                                                +3.576 ns       +3.692 ns
+mean ``clk`` arrival against      within 50 ps         -8, -27 ps      -2, -31 ps
+release 1.1, slow and fast
+(hand-off SPEF)
+``clk`` skew, slow and fast       0.6 ns               0.275,          0.280,
+                                                       0.110 ns        0.121 ns
+spare flip-flops within the       every one            2.187-2.283,    2.217-2.304,
+functional arrivals, slow and                          0.929-0.984 ns  0.935-0.979 ns
+fast
+setup, magic-derived rules, slow  at least -1.252 ns   -0.816 ns       -0.914 ns
+frozen ports, pins, pin order,    no change            0 changes       0 changes
+outline
+line and branch coverage          90%                  99.4%, 95.8%    99.4%, 95.8%
+mutants, all modules and control  85%, 70%             25 of 30        26 of 30,
+                                                       (open),         19 of 20
+                                                       19 of 20
+faults                            each fails           26 of 26        27 of 27
+DRC                               clean                clean           clean
+================================  ===================  ==============  ==============
+
+Open rows of release 1.6, each in the README and the records: the gate
+saving of release 1.5 below the plan's budget, and the open rows of
+release 1.3 that still apply. Release 1.5 is rebuilt from commit 5c9fb73
+(``git checkout 5c9fb73 && make signoff``).
+
 Release 1.5
 -----------
 

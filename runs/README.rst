@@ -339,6 +339,45 @@ without fill. The commit is the one the run was made from.
      - 0
      - 437,593
      - release_1_5.rst
+   * - ``build31a`` (release 1.6 first build)
+     - c18e728
+     - flow to GDS, views, own checks: skew failed on four spare flops
+     - not run
+     - not run
+     - not run
+     - +2.928
+     - +6.387
+     - routed
+     - not run
+     - not recorded
+     - release_1_6.rst
+   * - ``build31c`` (release 1.6)
+     - cb2eedf
+     - flow to GDS, views, own checks 7 of 7 that need no sign-off
+       report; slack, electrical, power and clocks passed (``quick31``)
+     - 0.000 (worst +1.169)
+     - 0.000
+     - +0.057
+     - +2.759
+     - +6.382
+     - routed, no violation
+     - not run
+     - 439,988
+     - release_1_6.rst
+   * - ``signoff16`` (release 1.6, SIGNOFF PASS)
+     - 42d5c3c (layout of cb2eedf)
+     - clean checkout by ``make signoff``, whole run, recorded: 31 checks
+       passed, mutants 26 of 30 and 19 of 20, faults 27 of 27, own checks
+       8 of 8
+     - 0.000 (worst +1.169)
+     - 0.000
+     - +0.057
+     - +2.759
+     - +6.382
+     - routed, no violation
+     - 0
+     - 439,988
+     - release_1_6.rst
 
 Between those two, shorter runs decided three changes, and their figures
 are given where the change is described. ``signoff run --only`` on the
