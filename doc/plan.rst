@@ -464,10 +464,15 @@ requests a reload: the ring domain answers with a transfer of its current
 image through the same handshake. The whitener then writes the programmed
 initial power to all 1,024 words of the noise power SRAM, one a cycle, and
 ``ports_open`` rises after the last write, at most 1,032 ``clk`` cycles and
-3 ``ring_clk`` cycles after the release of ``rst_n`` while ``ring_rst_n``
-is high (1,044 ``clk`` cycles with ``ring_clk`` at 25 MHz). The first
-advancing cycle follows at the first ``clk`` edge after that with
-``afe_valid`` high. The fill writes the ``power_init`` of the reload's copy
+3 ``ring_clk`` cycles after the release of ``rst_n``, or after the second
+``ring_clk`` edge that follows the release of ``ring_rst_n`` where that is
+later, provided ``ring_rst_n`` then stays high (1,044 ``clk`` cycles with
+``ring_clk`` at 25 MHz). The first advancing cycle follows at the first
+``clk`` edge after that with ``afe_valid`` high. The count starts at the
+second edge in the latter case because the ring domain holds the
+synchronizer of the reload request in reset until then, so a request that
+is already waiting is first sampled at the third edge and its transfer
+starts at the fifth. The fill writes the ``power_init`` of the reload's copy
 to every word. The reload's copy is the first copy after the release, of
 the reload's transfer or of a ring update's, whichever comes first. A main
 reset does not touch the ring domain.
