@@ -971,6 +971,12 @@ from 0.7 to 210 ns after the update edge, test the asynchronous assertion
 at several phases of ``ring_clk``, and the testbench accepts either
 outcome of the transfer there.
 
+The ``main_reset`` run ends with a main reset after which the first symbol
+starts without ``tone_first``. Its 300 tones take the indices 0 to 299 and
+the noise power step code 0 (k = 2) that a main reset sets, while the
+shadow holds code 5 (k = 7), until the ``tone_first`` of the next symbol.
+The run fails unless all 300 tones come before that ``tone_first``.
+
 The ``overrun`` run ends with lanes out of reach of the period. From a
 main reset, lanes 0 to 3 are enabled at phases 100, 200, 1,000 and 1,100
 with tolerance 0, the mains period is 3,000 pairs with no gaps, and the

@@ -292,6 +292,8 @@ module noise_mitigation_tb;
   real tone_hold_until = 0.0;
   bit quiet_errors = 1'b0;
   int tone_first_ac = -1;
+  bit marked_since_reset = 1'b0;
+  int unmarked_tones = 0;
 
   int rmd_percent = 100;
   bit agent_active = 1'b0;
@@ -860,6 +862,10 @@ module noise_mitigation_tb;
         agent_count++;
       if (tone_first_taken && tone_first_ac < 0)
         tone_first_ac = ac;
+      if (tone_first_taken)
+        marked_since_reset = 1'b1;
+      else if (tone_valid && !marked_since_reset)
+        unmarked_tones++;
       phase_next = crossing ? 0 : phase_next + 1;
       ac++;
       if (zc_on)
@@ -1013,6 +1019,8 @@ module noise_mitigation_tb;
     agent_active = 1'b0;
     tone_position = 0;
     tone_length = 0;
+    marked_since_reset = 1'b0;
+    unmarked_tones = 0;
     last_wht_first_ac = -1;
     prev_afe_valid = 1'b0;
     for (int l = 0; l < LANES; l++) begin
@@ -2416,6 +2424,20 @@ module noise_mitigation_tb;
       wait_open();
       wait_acs(40);
     end
+
+    // a main reset after which the first symbol starts without tone_first: its 300 tones take the indices 0 to 299
+    // and the noise power step code 0 (k = 2) of a main reset, not the shadow's code 5, until the tone_first of the
+    // next symbol
+    main_reset_assert();
+    symbol_length_queue.push_back(300);
+    symbol_first_queue.push_back(1'b0);
+    wait_cycles(3);
+    main_reset_release();
+    wait_open();
+    wait_acs(600);
+    if (unmarked_tones != 300 || !marked_since_reset)
+      fail($sformatf("stimulus: %0d tones were meant to come before the first tone_first after the main reset, %0d came",
+                     300, unmarked_tones));
     ring_read_status();
     end_run();
   endtask
