@@ -410,3 +410,6 @@ at ``patience = 4`` (``mut_p4``) is in release_1_5.rst.
 
 The testbench's runs at other phases between ``clk`` and ``ring_clk``, and
 the two runs that this added, are recorded in clock_phase.rst.
+The ``main_reset`` run's closing case for the whitener's reset step code,
+with the faulty RTL copies it fails on, CI and the gate-level runs, is
+recorded in reset_step_code.rst.
